@@ -1,0 +1,149 @@
+=========================
+Galloon-MXU design review
+=========================
+
+The first plan was reviewed against the requirements before any design work.
+Each fault below was shown with a concrete failing case worked by hand, and no
+tools were run for the review. The plan was corrected for every fault except
+where a reason is given. The specification states the corrected design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With eight-bit weights the weight path was two edges longer than the
+       issue-to-swap path, so reads started two cycles before token 0 of their
+       block was issued. A one-cycle gap in ``act_tvalid`` before token 0 let
+       block b+1 overwrite block b in the next registers of tiles 0 and 1, and
+       channels 0 and 1 were wrong.
+     - serious
+     - Reads of block b+1 start in the issue edge of token 0 of block b. The
+       issue-to-swap path was lengthened by two broadcast stages to equal the
+       weight path (L = 16).
+     - testbench runs with gaps before every token position and at group
+       boundaries, eight-bit and six-bit weights, and an assertion that no next
+       register is written twice between swaps
+   * - 2
+     - At eight-bit weights, nb = 32 and four groups per set, a load could start
+       only after its set stopped being active and after the registered
+       ``wgt_tready``. Every set switch slipped by 10 to 15 cycles (99.0% at
+       nb = 32, 93% at nb = 4).
+     - serious
+     - A set is free from the cycle after its last read launch, the loader
+       accepts beats ahead so that its first write lands there, and a load is
+       complete with its last write.
+     - sustained workload at four eight-bit groups per set (nb = 32 and 4) and
+       two four-bit groups per set (nb = 64), with ``wgt_tvalid`` always high
+   * - 3
+     - The rule "a group waits until its set's latest load is complete" passed
+       right after reset, so the first group read unwritten SRAM. At a layer
+       change a group read the previous layer's weights, a per-set loaded flag
+       could deadlock both streams, and a packet and a load starting in one
+       cycle mixed planes in one SRAM.
+     - serious
+     - One arbiter keeps each set empty, loading, full or in use. Reset empties
+       both sets, a group waits until its set is full or in use, and a load
+       waits only while its set is full or in use.
+     - testbench runs with activations before any weights, a first group on
+       set 1, a late load at a layer change, and a packet and a load starting
+       in one cycle, each with a watchdog
+   * - 4
+     - The first plan claimed full rate from nb = 3. The shadow copy is
+       committed about 15 edges before it happens and ``res_tready`` can fall
+       in between. At nb = 3 the resulting hold stopped issue for 12 of every
+       24 cycles.
+     - serious
+     - The sequencer commits a copy only when the previous group's beats have
+       left the shadows or fit into the collector, which has four beats. Full
+       rate at nb = 2 and 3 would need 12 to 19 beats of buffer or a second
+       shadow copy. This is declined, because the requirements give each tile
+       one shadow copy, and the specification states the lower rates.
+     - sustained runs at nb = 3, 4 and 5 against the derived rates, and a run
+       that drops ``res_tready`` in each of the 16 unload cycles and just after
+       the hold decision
+   * - 5
+     - The idle ratio and the static IR drop were judged at TT, while the
+       requirements give SS, 0.63 V and 100 C. Leakage at SS is about ten times
+       that at TT, so 11% idle at TT is about 17% at SS.
+     - serious
+     - Power and IR drop are judged at SS at both levels, and the idle-ratio
+       script uses SS.
+     - idle and workload power from the routed database at SS, and the IR
+       checks at SS
+   * - 6
+     - The sequencer leaves reset two edges before the tiles, so a one-cycle
+       reset pulse turned the tile clocks off before any tile register was
+       reset.
+     - moderate
+     - The tile clock gates stay enabled until reset has left every tile
+       register, and the specification states the shortest pulse.
+     - four-state simulation with one- and two-cycle pulses at power-on and in
+       mid-traffic
+   * - 7
+     - E4M3 blocks with both scales 61 and S = 2^24 - 1 give 2^-126 - 2^-150.
+       Rounded with an unbounded exponent it stays below 2^-126 and flushes to
+       0x00000000, while rounding on the subnormal grid gives 0x00800000. The
+       sign of S = 0 after a flushed -0 was also open.
+     - moderate
+     - Tininess is judged after rounding with a 24-bit significand and an
+       unbounded exponent, S = 0 is +0, and zero sums take their sign from IEEE
+       754.
+     - both vectors in the model's minimum-normal and zero tests and in the
+       testbench
+   * - 8
+     - A second packet in one group could change the set after the next
+       group's first block had been read, and a change from eight-bit to
+       four-bit weights between groups gave the tile one format for two blocks
+       that needed different ones.
+     - moderate
+     - The later packet wins and reads already begun are redone. Each tile
+       keeps the weight format with its next register.
+     - testbench runs with two packets in one group changing the set, and
+       back-to-back format changes in both directions
+   * - 9
+     - At P = 16 with the accumulator at 64.0 and a block of two 2^-18
+       products in different halves, one rounding gives 0x42800001 and a
+       rounding per half gives 0x42800000.
+     - moderate
+     - The two half sums form one exact S before scaling. P is set once in an
+       include read by the tile, the sequencer and the testbench.
+     - this vector in the model's tests and in the testbench at P = 32
+   * - 10
+     - Every set switch needs a configuration packet, whose beat carries no
+       block (1 in 1,025 cycles at nb = 32).
+     - moderate
+     - None. Configuration is in-band and per packet by requirement, and the
+       loss is 0.1% at full sets. The rate figure counts these beats as lost
+       slots.
+     - the sustained workload's rate figure
+   * - 11
+     - A tile fed along all of its M5 pins sees no drop along its straps, and
+       the top's analysis ends at the via landings, so the strap between two
+       landings counted in neither level (4.4 mV at a 32 um M8 pitch against
+       the tile's 3.15 mV).
+     - moderate
+     - The specification fixes the M8 pitch over the tiles, and the tile's IR
+       check places its sources at the landing points.
+     - the tile's IR check with those sources
+   * - 12
+     - The registers named for the top added up to about 6,000 flops against
+       the 4,700 stated, before loader staging, the sequencer and the duplicates
+       for the 24-sink limit.
+     - moderate
+     - The top budget was restated from a register list per unit (about 6,500
+       flops, near 20,000 cells), and the row registers' share of the channel
+       between tile columns 1 and 2 was checked.
+     - flops per top module from the first synthesis against that list
+
+The review also recomputed these items and found them sound: the exactness of
+the 42-bit sum for every pair of formats, the scaling exponent and NaN rules,
+the tile outline at 58%, the die ratio, the SRAM columns and their pin edges, the
+pin counts per edge, M6 use over the tiles, the scale SRAM's port use, the sink
+count of the broadcast registers, and the SRAM read path with a 1.40 slow-corner
+derate.

@@ -1,0 +1,87 @@
+=============================
+Galloon-MXU integration notes
+=============================
+
+Galloon-MXU is delivered as one hard macro, ``galloon_mxu``, which contains 16
+placed copies of the hard tile ``mxu_tile``. The cluster places one macro per
+cluster, fed by the operand stager and the weight fabric on its west edge and
+returning results to the vector register file on its east edge.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``galloon_mxu``
+     - ``mxu_tile``
+   * - layout (GDS) and abstract (LEF)
+     - yes
+     - yes
+   * - routed netlist (Verilog)
+     - yes
+     - yes
+   * - parasitics (SPEF)
+     - yes
+     - yes
+   * - timing model (Liberty) at SS and FF
+     - yes
+     - yes
+   * - constraints (SDC) for ``func`` and ``shift``
+     - yes
+     - yes
+
+The reference model in ``model/`` is handed over with the views, so that the
+cluster's own tests can predict every result bit. The SRAM timing views of the
+kit are typical-only abstract models, so every timing figure that depends on
+them is an estimate.
+
+Clock
+=====
+
+The macro has one clock pin, ``clk``. The cluster delivers it at 833.3 ps in
+``func`` and 10 ns in ``shift``, from the same source as the memory-side fabric.
+Every port register of the macro is on ``clk``, so there is no crossing at the
+boundary. The port budgets in *Galloon-MXU specification* are stated at the mean
+clock arrival at the port registers, and the cluster balances its own clock to
+that point.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, and the cluster must drive it from a
+register on ``clk``. One cycle is the shortest pulse. The macro has one clock
+domain, so its reset resets the whole unit, and the ports stay closed for the
+counts given in *Galloon-MXU interface*. Results not yet sent when reset is
+sampled are lost.
+
+Ports
+=====
+
+- Activations, weights, ``rst_n``, ``scan_en`` and ``scan_in`` enter on the west
+  edge. Results and ``scan_out`` leave on the east edge.
+- Every port is one register from its pin, and the budgets assume an input
+  driver of the strength of ``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
+- Full rate needs the weight fabric to keep ``wgt_tvalid`` high on every load
+  cycle when a set serves exactly four eight-bit groups (two four-bit ones).
+- The stager must not select a set that no pending load can fill. The unit then
+  waits until reset.
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
+straps, and the cluster's grid connects to them from above. The macro uses 2% of
+0.63 V for static IR drop inside it (0.5% in the tiles and 1.5% at the top), so
+the cluster's own drop to the M9 pins adds to that and must be budgeted by the
+cluster. The planned full-load power at SS is about 160 mW in the tiles and
+43 mW in the SRAMs, plus the top's logic. Idle standard-cell power is at most
+15% of the full-load figure.
+
+Test
+====
+
+The macro has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+shifted at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of
+every clock gate. It must be low in functional operation.

@@ -1,0 +1,457 @@
+=====================
+Galloon-MXU interface
+=====================
+
+The unit has three AXI4-Stream interfaces on one clock: activations and
+configuration in, weights in, and results out. Every input goes straight into a
+port register and every output comes straight from one. The arithmetic, the
+element formats and the pipeline are specified in *Galloon-MXU specification*.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - the only clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``act_tdata``
+     - in
+     - 256
+     - 32 elements of one block, or a configuration packet
+   * - ``act_tuser``
+     - in
+     - 9
+     - bits 7:0 block scale (E8M0), bit 8 marks a configuration packet
+   * - ``act_tvalid``
+     - in
+     - 1
+     -
+   * - ``act_tready``
+     - out
+     - 1
+     -
+   * - ``wgt_tdata``
+     - in
+     - 128
+     - one nibble plane of one block
+   * - ``wgt_tuser``
+     - in
+     - 8
+     - the scale of that block (E8M0)
+   * - ``wgt_tvalid``
+     - in
+     - 1
+     -
+   * - ``wgt_tlast``
+     - in
+     - 1
+     - ends a set load
+   * - ``wgt_tready``
+     - out
+     - 1
+     -
+   * - ``res_tdata``
+     - out
+     - 256
+     - eight FP32 results of one channel
+   * - ``res_tvalid``
+     - out
+     - 1
+     -
+   * - ``res_tlast``
+     - out
+     - 1
+     - marks the last beat of a group
+   * - ``res_tready``
+     - in
+     - 1
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift, and test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs, west edge
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, east edge
+
+A transfer takes place at every edge at which ``tvalid`` and ``tready`` are both
+sampled high. The sender must hold ``tvalid`` and its data until the transfer,
+as AXI4-Stream requires. The unit may lower ``act_tready`` and ``wgt_tready`` at
+any time.
+
+Activation stream
+=================
+
+Data beats
+----------
+
+A beat with ``act_tuser[8]`` low carries one block. Element i is in
+``act_tdata[8i+7:8i]``. An element of k bits uses bits k-1 to 0 of its byte, and
+the upper bits of the byte are ignored. ``act_tuser[7:0]`` is the block's scale.
+
+A token group is 8 x nb data beats, sent as block 0 of tokens 0 to 7, then block
+1 of tokens 0 to 7, and so on. The unit counts data beats to find the groups, so
+the stream has no ``tlast``. Accumulator t of each tile belongs to token t.
+
+Configuration packets
+---------------------
+
+A beat with ``act_tuser[8]`` high is a configuration packet. It carries no
+block, and its ``act_tuser[7:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits of ``act_tdata``
+     - Field
+     - Outcome of each value
+   * - 1:0
+     - activation format
+     - 0 E4M3, 1 E3M2, 2 E2M3, 3 E2M1
+   * - 3:2
+     - weight format
+     - 0 E4M3, 1 E3M2, 2 E2M3, 3 E2M1
+   * - 13:8
+     - nb - 1
+     - 0 to 63 give nb = 1 to 64. With weight format 0, 1 or 2, every nb above
+       32 is taken as 32.
+   * - 16
+     - weight set
+     - 0 or 1
+   * - all others
+     - none
+     - ignored
+
+After reset the configuration is activation E4M3, weight E4M3, nb = 1 and set 0.
+
+- A packet applies to the first token group that begins after it. A packet sent
+  inside a group takes effect at the end of that group.
+- When two or more packets arrive before the next group begins, the last one
+  wins.
+- A packet takes one issue slot, whatever its content.
+
+Weight stream
+=============
+
+A load is a packet of beats ending with ``wgt_tlast``. Loads go to set 0, set 1,
+set 0 and so on, starting with set 0 after reset. Beat k of a load (counting
+from 0) is written to SRAM k mod 4 of its set at word k/4. Its ``wgt_tuser`` is
+stored as scale k of the set. Beats from 1,024 on are accepted and discarded,
+and the load still ends at ``wgt_tlast``.
+
+Beat order
+----------
+
+Nibble i of a plane is in ``wgt_tdata[4i+3:4i]``. The low plane holds bits 3:0
+of each element and the high plane bits 7:4. E3M2 and E2M3 use only the low two
+bits of the high plane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Weight format
+     - Beat
+     - Contents
+   * - E4M3, E3M2, E2M3
+     - 32j + 4s
+     - block j of channel s, low plane (s = 0 to 7, j = 0 to 31)
+   * -
+     - 32j + 4s + 1
+     - block j of channel s, high plane
+   * -
+     - 32j + 4s + 2
+     - block j of channel s+8, low plane
+   * -
+     - 32j + 4s + 3
+     - block j of channel s+8, high plane
+   * - E2M1
+     - 16j + 4s + u
+     - block j of channel s + 4u, its only plane (s and u = 0 to 3,
+       j = 0 to 63)
+
+Every beat carries one scale. A block uses the scale of its low-plane beat (or
+of its only beat), and the scale carried by a high-plane beat is stored but never
+read.
+
+Weight sets
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Meaning and exit
+   * - empty
+     - After reset, and from the cycle after the last read of a set is launched
+       once a group on the other set has started. A load may write it.
+   * - loading
+     - From the first write of a load to its last write (the ``wgt_tlast`` beat).
+   * - full
+     - From the last write of a load until a group starts on the set.
+   * - in use
+     - While groups that select the set are issued. The set stays in use across
+       consecutive groups on it.
+
+A group reads exactly the weights of the last complete load of its set. Each
+run of consecutive groups on one set consumes one load, because the set is
+emptied when the unit switches away from it.
+
+Orders of loads and group selections
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - activations before any weights
+     - The first group waits, with no block issued, until set 0 is full. The
+       queue fills and ``act_tready`` falls.
+   * - first group selects set 1
+     - It waits until the second load (set 1) is complete.
+   * - a group selects a set that is loading
+     - It waits until the load's last write. Its first block may be issued from
+       the next cycle.
+   * - a group selects an empty set
+     - It waits until a load into that set is complete.
+   * - a load targets a full set or the set in use
+     - It waits. ``wgt_tready`` may stay high for a few beats, which are queued,
+       and then falls until the set becomes empty.
+   * - a load and a group switch start in the same cycle
+     - Each follows its own rule. The load writes only an empty set and the group
+       reads only a full one, so they never share an SRAM.
+   * - a group selects a set that no pending load can fill
+     - The unit waits until reset. For example, set 0 is full and unused, the
+       next load targets set 0, and the groups select set 1. The sender must
+       avoid this order.
+   * - a group needs a block that its set's last load did not carry
+     - The tile reads the set's older contents, which are unspecified after
+       reset.
+
+Results
+=======
+
+Each group gives 16 beats, one per channel, channel 0 first. Beat c carries
+channel c, with the FP32 accumulator of token t in ``res_tdata[32t+31:32t]``.
+``res_tlast`` is high on beat 15. Groups leave in the order in which they were
+sent.
+
+``res_tvalid``, ``res_tdata`` and ``res_tlast`` stay unchanged while
+``res_tvalid`` is high and ``res_tready`` is low. No result is lost or
+reordered, whatever ``res_tready`` does.
+
+Result timing
+-------------
+
+We define D with the unit idle, ``res_tready`` high and the result path empty.
+A group whose last data beat is transferred at edge T, followed by no activation
+beats, gives beat c with ``res_tvalid`` high in the cycle after edge T + D + c.
+D - L is the fixed copy and unload delay. D is stated here once the RTL fixes
+it.
+
+Reset
+=====
+
+``rst_n`` is sampled at every edge. When it is sampled low at edges E to E+N-1
+(N of 1 or more):
+
+- ``act_tready``, ``wgt_tready`` and ``res_tvalid`` are low after every edge
+  from E through E+N+1.
+- ``act_tready`` and ``wgt_tready`` are high after edge E+N+2, so the first
+  transfer can take place at edge E+N+3.
+- The configuration returns to its defaults, and both sets are empty.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - weight SRAM reads and load writes
+     - They never meet. A load writes only an empty set and reads touch only a
+       full set or the set in use, and the two sets are separate SRAMs.
+   * - scale SRAM reads and scale writes
+     - Reads take the port first. Up to two words wait in the loader's staging
+       buffer, and at most 5 of 8 cycles are used, so the buffer never
+       overflows. A read and a write never address the same set.
+   * - a set selected while it is loading
+     - The group waits for the load's last write (see the table above).
+   * - a second packet in one group
+     - The later packet wins. If the reads of the next group's first block have
+       already begun with the earlier settings, they are redone with the later
+       ones, and the next group starts after them.
+   * - the shadow copy and the unload
+     - The sequencer commits a copy only when the previous group's beats have
+       left the shadows or fit into the collector's free entries, so a copy
+       never overwrites an unsent beat. A copy and a shift never happen in one
+       edge.
+   * - reset and traffic
+     - A transfer at the first reset edge E completes on the port, but an
+       accepted input beat is discarded. Every block, load and result in flight
+       is dropped, and results of groups not fully sent are lost.
+
+Tile
+====
+
+The tile ``mxu_tile`` is placed 16 times. Its ports are driven and received by
+top registers or by the neighbouring tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 9 64
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset from the row register, used directly
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift, and test enable of every clock gate
+   * - ``act_data``
+     - in
+     - 256
+     - north
+     - 32 elements, one byte each
+   * - ``act_scale``
+     - in
+     - 8
+     - north
+     - E8M0 scale of the block
+   * - ``act_valid``
+     - in
+     - 1
+     - north
+     - the slot carries a block
+   * - ``act_token``
+     - in
+     - 3
+     - north
+     - accumulator index
+   * - ``act_first``
+     - in
+     - 1
+     - north
+     - the block adds into +0 (block 0 of its group)
+   * - ``act_last``
+     - in
+     - 1
+     - north
+     - copy strobe, with or without ``act_valid``
+   * - ``act_wswap``
+     - in
+     - 1
+     - north
+     - swap the current weights for the next ones (token 0 of each block)
+   * - ``act_fmt``
+     - in
+     - 2
+     - north
+     - activation format of the block
+   * - ``wgt_data``
+     - in
+     - 256
+     - south
+     - next weight block, one byte per element
+   * - ``wgt_scale``
+     - in
+     - 8
+     - south
+     - E8M0 scale of that block
+   * - ``wgt_fmt``
+     - in
+     - 2
+     - south
+     - weight format of that block
+   * - ``wgt_load``
+     - in
+     - 1
+     - south
+     - the next weight register takes ``wgt_data``, ``wgt_scale`` and
+       ``wgt_fmt``
+   * - ``res_in``
+     - in
+     - 256
+     - west
+     - shadow chain input
+   * - ``res_out``
+     - out
+     - 256
+     - east
+     - the shadow register, token t in bits 32t+31:32t
+   * - ``res_shift``
+     - in
+     - 1
+     - north
+     - shadow chain shift
+   * - ``scan_in``
+     - in
+     - 4
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - east
+     - chain outputs
+
+Tile timing
+-----------
+
+Edges are counted as in the pipeline table of the specification, where the tile
+input register is edge 5.
+
+- At edge 5 the input register takes every ``act_*`` port. A slot with
+  ``act_valid`` low still carries ``act_last``.
+- At edge 6 the next weight register takes ``wgt_data``, ``wgt_scale`` and
+  ``wgt_fmt`` whenever ``wgt_load`` is high. They come straight from the top's
+  row register, so the weights have no tile input register.
+- At edge 6 the decode register also takes the slot held in the input register.
+  When that slot has ``act_valid`` and ``act_wswap``, the current weight
+  register takes the decoded next register in the same edge. If ``wgt_load``
+  writes the next register in that edge, the current register takes its value
+  from before the edge, so token 0 of block b already multiplies with block b.
+- At edge 16 a valid slot writes accumulator ``act_token``. With ``act_first``
+  it adds into +0 and clears the accumulator's NaN state.
+- At edge 16 of a slot with ``act_last``, every shadow takes its accumulator's
+  value from before that edge's write.
+- ``res_shift`` is registered inside the tile, so the shadow chain shifts
+  (shadow takes ``res_in``) at the edge after the one at which the pin is
+  sampled high. The top never lets a copy and a shift meet. If they did, the
+  copy would win.

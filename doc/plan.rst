@@ -1,0 +1,698 @@
+=========================
+Galloon-MXU specification
+=========================
+
+Galloon-MXU is the block-scaled (MX) dot-product unit of one compute cluster.
+Sixteen identical tiles each hold the current weight block of one output channel.
+Every cycle the top broadcasts one activation block (32 elements and one E8M0
+scale) to all tiles, and each tile adds its exact block dot product, scaled by
+both block scales, into one of eight FP32 accumulators. At full rate the unit
+does 512 multiply-accumulates per cycle.
+
+The unit is hardened on ASAP7 at 1.2 GHz as two levels: the tile ``mxu_tile``,
+placed 16 times, and the top ``galloon_mxu``, which holds the streams, the
+sequencer, the nine SRAMs and the result collector. The ports, beat formats and
+every visible ordering rule are specified in *Galloon-MXU interface*. This
+document covers the architecture, its timing and the floorplan, and derives the
+budgets.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``galloon_mxu``
+     - port registers, tile instances, one clock gate per tile, reset registers
+   * - top
+     - ``mxu_act_queue``
+     - four-entry activation queue behind a registered ``act_tready``
+   * - top
+     - ``mxu_config_decoder``
+     - decodes configuration beats and holds the pending configuration
+   * - top
+     - ``mxu_sequencer``
+     - block and token issue, weight read schedule, set arbiter, stalls,
+       shadow copy and unload counts, tile clock enables
+   * - top
+     - ``mxu_broadcast``
+     - root, mid and row registers of the activation broadcast
+   * - top
+     - ``mxu_weight_loader``
+     - writes weight beats and scales into the set that is not being read
+   * - top
+     - ``mxu_weight_reader``
+     - reads the active set and drives the row weight buses
+   * - top
+     - ``mxu_result_collector``
+     - takes the row shadow chains, holds the result buffer, drives the result
+       port
+   * - tile
+     - ``mxu_tile``
+     - input registers, stage enables, clock gates
+   * - tile
+     - ``mxu_weight_regs``
+     - next and current weight block, decoded at the swap
+   * - tile
+     - ``mxu_lane`` (P copies)
+     - element decode, significand product, alignment to the 2^-18 grid
+   * - tile
+     - ``mxu_sum_tree``
+     - exact 42-bit sum of the P aligned products
+   * - tile
+     - ``mxu_accumulator``
+     - scaling, FP32 addition with one rounding, flush, eight accumulators and
+       their shadows
+   * - both
+     - ``mxu_sram_256x128``, ``mxu_sram_256x64``, ``mxu_clock_gate``
+     - wrappers of the kit's ``fakeram_256x128``, ``fakeram_256x64`` and
+       ``ICGx1_ASAP7_75t_L``
+
+The products per tile per cycle (P, ``MXU_PRODUCTS``) are set once in
+``rtl/mxu_params.vh``, which the tile, the sequencer and the testbench include.
+No instance overrides it. P = 32 is built. P = 16 is accepted by the
+requirements but not implemented, and selecting it stops elaboration with a
+message.
+
+Arithmetic
+==========
+
+Element formats
+---------------
+
+Activations and weights each use one of four element formats, chosen separately.
+Every element is an integer significand of at most four bits times a power of
+two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Format
+     - Normal value (e > 0)
+     - Subnormal value (e = 0)
+     - NaN
+   * - 0
+     - E4M3 (s.eeee.mmm)
+     - (8 + m) 2^(e-10)
+     - m 2^-9
+     - s.1111.111
+   * - 1
+     - E3M2 (s.eee.mm)
+     - (4 + m) 2^(e-5)
+     - m 2^-4
+     - none
+   * - 2
+     - E2M3 (s.ee.mmm)
+     - (8 + m) 2^(e-4)
+     - m 2^-3
+     - none
+   * - 3
+     - E2M1 (s.ee.m)
+     - (2 + m) 2^(e-2)
+     - m 2^-1
+     - none
+
+No format has an infinity, and both signed zeros are zero. A block scale is
+E8M0 with the value 2^(X-127) for X from 0 to 254. X = 255 is NaN.
+
+Block sum
+---------
+
+Every product of two elements is an integer on the grid of 2^-18 with a
+magnitude below 2^18. A tile therefore sums the 32 products of a block exactly
+as the integer S in units of 2^-18. The largest magnitude is 32 x 448 x 448 x
+2^18, about 1.7e12, which is below 2^41, so S is held as a 42-bit two's
+complement number for every pair of formats. The block value is
+S x 2^(Xa + Xw - 254 - 18), where Xa and Xw are the activation and weight scales.
+
+Accumulation
+------------
+
+The block value is added to the accumulator of its token as one exact addition
+followed by one round to nearest even. The following rules complete it.
+
+- Tininess is judged after rounding, with a 24-bit significand and an unbounded
+  exponent. A result whose rounded magnitude is below 2^-126 becomes a zero with
+  the sign of the exact sum. FP32 subnormals are never produced.
+- A result whose rounded magnitude is 2^128 or more becomes an infinity of its
+  sign. An infinite accumulator stays infinite, because every block value is
+  finite. Infinity minus infinity cannot occur.
+- S = 0 gives the value +0. An exact zero sum of nonzero operands is +0, and
+  (-0) + (+0) is +0, as IEEE 754 defines for this rounding.
+- The first block of a token group adds into +0.
+- A NaN element in either block (possible only where that block's format is
+  E4M3), or a scale of 0xFF on either side, makes the accumulator 0x7FC00000.
+  It stays so until the group ends, whatever the later blocks hold. Every NaN
+  result is 0x7FC00000.
+
+Because the requirements allow P = 16, the rounding count is fixed for it too.
+Its two half sums of a block must form one exact S before scaling, so a block is
+rounded once at either P.
+
+Pipeline
+========
+
+The latency L counts clock edges from the activation port register (edge 0) to
+the accumulator write. L is the same in every tile and is fixed at RTL freeze.
+We plan L = 16 against the limit of 18. The two stages in reserve are spent
+before freeze only where placed timing shows a need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Register that captures
+     - Place
+   * - 0
+     - activation port register
+     - top, west edge
+   * - 1
+     - issue register (configuration beats leave at the queue head)
+     - top, feeder
+   * - 2, 3
+     - broadcast root and mid registers
+     - top, west of the array
+   * - 4
+     - row register, one set per tile row, fan-out of four tiles
+     - top, channel between tile columns 1 and 2
+   * - 5
+     - tile input register
+     - tile
+   * - 6
+     - decode register, and the current weight register at a swap
+     - tile
+   * - 7
+     - significand product and exponent sum
+     - tile
+   * - 8
+     - product aligned to the 2^-18 grid, with its sign
+     - tile
+   * - 9, 10
+     - carry-save tree, then the 42-bit carry-propagate add
+     - tile
+   * - 11
+     - leading-one position and scale exponent Xa + Xw
+     - tile
+   * - 12 to 16
+     - accumulator read, align and add, normalize, round, accumulator write
+     - tile
+
+Each accumulator is updated every eighth issue, so its read, add, round and
+write must fit eight cycles. The recurrence takes 5 of them. The widest shifter,
+which aligns the 42-bit sum to the accumulator, sits inside it.
+
+At P = 16 the two half sums would be added in one more stage, so the planned L
+is 17 there. That value is not built.
+
+Weight path
+-----------
+
+The weight path is part of the frozen pipeline. The reads of block b+1 start in
+the edge at which token 0 of block b is issued, never earlier, because a stream
+gap or a hold can delay that issue. One read is launched per cycle after that,
+eight for E4M3, E3M2 and E2M3 weights and four for E2M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Weight path register
+   * - 1
+     - read address register, in the issue edge of token 0 of the previous
+       block
+   * - 2
+     - SRAM read
+   * - 3
+     - capture register beside each SRAM
+   * - 4
+     - half-array register (north: SRAMs 0 and 1, south: SRAMs 2 and 3)
+   * - 5
+     - row register, one 256-bit bus per tile row with scale, format and one
+       load strobe per tile
+   * - 6
+     - the tile's next weight register, in the same edge as the swap
+
+Read slot 0 therefore lands in the swap's own edge, and the current register
+takes the next register's value from before that edge. Slot 7 lands one edge
+before the earliest next swap. The next register of a tile is free for exactly
+eight cycles between two swaps, and the eight slots of an eight-bit or six-bit
+block fill it with none to spare. The tile keeps the weight format with the
+next register and decodes with it at the swap, so consecutive blocks may use
+different weight formats. The swap strobe travels with token 0 of each block in
+the broadcast.
+
+A read slot reads one word across the four SRAMs of the set and serves tiles in
+two rows (six-bit and eight-bit weights) or in all four rows (four-bit weights).
+The row register builds one byte per element from a low and a high nibble
+plane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight format
+     - Slots per block
+     - Word read in slot s of block j
+     - Channels served
+     - Rows
+   * - E4M3, E3M2, E2M3
+     - 8
+     - 8j + s
+     - s and s+8
+     - s/4 and 2 + s/4
+   * - E2M1
+     - 4
+     - 4j + s
+     - s, s+4, s+8 and s+12
+     - 0 to 3
+
+Row 0 takes its low nibble from SRAM 0 and its high nibble from SRAM 1. Row 1
+takes its low nibble from SRAM 0 for eight-bit and six-bit weights and from
+SRAM 1 for E2M1, and its high nibble from SRAM 1. Rows 2 and 3 do the same with
+SRAMs 2 and 3. The tile ignores the high nibble of an E2M1 element.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - W0 to W3
+     - ``fakeram_256x128``
+     - weight set 0, one 128-bit nibble plane per word
+   * - W4 to W7
+     - ``fakeram_256x128``
+     - weight set 1
+   * - S
+     - ``fakeram_256x64``
+     - weight scales, words 0 to 127 for set 0 and 128 to 255 for set 1, eight
+       scales per word
+
+A set holds 1,024 planes. An eight-bit or six-bit block takes two planes (low
+nibble, then high nibble) and a four-bit block one. All SRAMs are single-ported.
+Read data is valid only in the cycle after a read with ``ce_in`` high, and
+``ce_in`` is low in every cycle without an access.
+
+Loads and reads never share a weight SRAM, because a load writes only an empty
+set and reads touch only a full set or the set in use. The scale SRAM is shared
+by both, and its port use is as follows.
+
+- An eight-bit or six-bit block needs four scale reads in its eight slots (one
+  word covers two slots). A four-bit block needs two in its four slots.
+- The loader packs the scales of eight beats into one word and writes it once,
+  so a load at one beat per cycle needs one write in eight cycles.
+- At most 5 of every 8 cycles are therefore used. Reads take priority, and a
+  two-word staging buffer holds the writes that wait.
+
+Sequencing
+==========
+
+Token groups
+------------
+
+A token group is eight interleaved tokens over nb blocks. The stager sends block
+0 of tokens 0 to 7, then block 1 of tokens 0 to 7, and so on, so each
+accumulator is updated every eighth issue. The configuration in force (formats,
+nb and weight set) is taken at the group's first block and holds for the whole
+group.
+
+Weight sets
+-----------
+
+Each set is empty, loading, full or in use, as kept by one arbiter in the
+sequencer. Loads alternate between the sets, starting with set 0 after reset. A
+set becomes empty in the cycle after its last read is launched, once the
+sequencer has switched away from it, and its next load may write from that
+cycle. The loader raises ``wgt_tready`` ahead of that point and queues a few
+beats, so its first write lands there. A load is complete with its last write,
+and a group whose set is full may read it from the next cycle. A group waits
+until its set is full or in use, so stale or unwritten weights are never read.
+
+Results and the shadow copy
+---------------------------
+
+A group's eight accumulators are copied into the tile's shadows in the edge at
+which the next group's first write lands. When no group follows, the sequencer
+issues a copy command instead. The 16 shadows form four row chains that shift
+east into the collector, and the result port sends one beat per channel.
+
+The copy is committed when the next group's first token is issued, about 15
+edges before it happens, and ``res_tready`` may fall in between. Before issuing
+that token or the copy command, the sequencer therefore waits until the
+previous group's beats have left the shadows or fit into the collector's free
+entries. No result is lost whatever ``res_tready`` does.
+
+Throughput
+----------
+
+Full rate is one block per cycle. Three limits apply below it.
+
+Weight stream
+   A full eight-bit set is 1,024 beats (16 channels, 32 blocks, two planes).
+   Serving four groups of nb = 32 takes 4 x 8 x 32 = 1,024 issue cycles, so at
+   four groups per set the weight stream must be valid on every load cycle and
+   carries nothing but planes and scales. A four-bit set holds 64 blocks per
+   channel and needs only two groups. Fewer groups per set make the weight
+   stream the limit.
+
+Configuration beats
+   A set switch needs a configuration packet, and its beat takes one issue
+   slot. At four groups of nb = 32 per set this is 1 cycle in 1,025 (99.90%).
+   The sustained workload counts these beats as lost slots.
+
+Result path
+   Let a be the edges from a group's first issue to its copy (a = 15 at L = 16),
+   u the edges from a copy to the first beat of that group in the collector,
+   and K the collector depth in beats. The condition for issuing group g+1
+   concerns group g-1, which was copied a edges after group g began. With
+   ``res_tready`` high, T - a - u of its 16 beats have left the shadows after a
+   group period of T cycles, and the remainder must fit the free entries. The
+   shortest group period is therefore T = a + u + 16 - K, and the result port
+   alone needs T of at least 16.
+
+We size K so that T is at most 32, which gives full rate from nb = 4 (eight
+issues per block). The planned collector of K = 4 beats allows u up to 5 edges.
+At the planned T = 32 the rate below nb = 4 is 8nb / T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nb
+     - Issue cycles per group
+     - Group period T
+     - Rate
+   * - 1
+     - 8
+     - 32
+     - 25%
+   * - 2
+     - 16
+     - 32
+     - 50%
+   * - 3
+     - 24
+     - 32
+     - 75%
+   * - 4 or more
+     - 8nb
+     - 8nb
+     - 100%
+
+The result port alone would allow 50% at nb = 1. Full rate at nb = 2 or 3
+would need a collector of 12 to 19 beats or a second shadow copy. The
+requirements give each tile one shadow copy, so we keep the four-beat collector
+and state these rates.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered at the port and
+reaches the tiles through one register per tile row. One cycle is the shortest
+pulse. Reset empties the activation queue, both weight sets, the loader, the
+collector and all results in flight, and restores the default configuration.
+Results of groups not fully unloaded are lost. The ports stay closed until
+reset has left every register, and the counts are given in *Galloon-MXU
+interface*.
+
+The tile clock gates stay enabled from the first edge at which reset is sampled
+until reset has left every tile register. The sequencer leaves reset two edges
+before the tiles, so without this a one-cycle pulse would stop the tile clocks
+before any tile register was reset.
+
+Clocking
+========
+
+There is one clock, ``clk``, at 1.2 GHz (833.3 ps), an eighth of the 9.6 Gb/s
+HBM3E pin rate. The tile's clock pin is at the middle of its south edge, and the
+top's tree reaches the 16 tile pins through the top's per-tile gates.
+
+Clock gating
+------------
+
+- The top gates each tile's clock with its own gate. The sequencer enables it
+  while that tile has blocks in flight, a weight load, a shadow copy or a shift,
+  and during reset.
+- Inside the tile each pipeline stage, the weight registers, each accumulator
+  and the shadows have their own gate and enable.
+- Every gate takes ``scan_en`` as its test enable.
+
+At idle (clock running, no valid input) every tile clock is stopped at the top,
+so the remaining power is the top's own tree and registers and the leakage.
+Idle standard-cell power must be at most 15% of full load at SS.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock period
+     - Condition
+   * - ``func``
+     - 833.3 ps
+     - ``scan_en`` low
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` high
+
+The design has full scan. A tile has four chains (``scan_in[3:0]`` on its west
+edge, ``scan_out[3:0]`` on its east edge). The top has 16 chains from
+``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. Top
+chain k runs through a share of the top's own registers and then through tile
+chain k mod 4 of each tile in row k/4, from the westernmost tile to the
+easternmost. With about 3,500 scan flops per tile and 6,500 at the top
+(planned), a top chain is about 3,900 flops long.
+
+Floorplan
+=========
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (planned)
+     - Contents
+   * - west
+     - 86 um wide
+     - port registers at the west edge, nine SRAMs in three columns of three,
+       the feeder logic (queue, decoder, sequencer, loader, reader, broadcast
+       root) between the SRAMs and the array
+   * - array
+     - 4 x 4 tiles with 10 um channels
+     - tiles placed R0, the broadcast mid and row registers and the weight row
+       registers in the channel between tile columns 1 and 2
+   * - east
+     - 14 um wide
+     - result collector and result port registers
+
+- Tile N (output channel N) sits in row N/4. Within a row the lowest channel is
+  easternmost, because the row's shadow chain unloads east first.
+- Activation and weight pins are on the west edge, result pins on the east edge,
+  each grouped beside the logic it feeds.
+- The SRAMs have their signal pins on one edge (M4) and are mirrored where their
+  routing channel is to the east. The scale SRAM takes the centre of the west
+  region, because its read data must reach all 16 tiles. The north-half SRAMs
+  of both sets take the northern positions and the south-half SRAMs the
+  southern.
+- The activation broadcast and the row weight buses run over the tiles on M6
+  and M7 and drop to the tile pins. Shadow chains cross each vertical channel as
+  straight M4 wires, because every tile has ``res_in`` and ``res_out`` at the
+  same heights.
+- Tiles route on M1 to M5. The top routes to M7. M8 and M9 carry power.
+
+Tile outline
+------------
+
+We plan about 24,000 cells per tile at P = 32: about 3,500 scan flops, 32 lanes
+of about 330 cells, a tree of about 1,300 adders and an accumulator of about
+2,000 cells. With the scan flop at 0.36 um2 this is about 3,100 to 3,500 um2 of
+cells. At the required starting utilization of 58% the outline is 5,350 to
+6,000 um2, and we plan 84 x 64 um (5,376 um2). The outline is set from the first
+synthesis's cell area over 0.58, keeping the width to height ratio that fits the
+die, and is frozen with the die.
+
+Die outline
+-----------
+
+The width is the west region, four tiles, three channels and the east strip,
+86 + 4 x 84 + 3 x 10 + 14 = 466 um, plus a 12 um margin on each side. The
+height is four tiles and three channels, 4 x 64 + 3 x 10 = 286 um, plus a 7 um
+margin on each side. The planned die is therefore 490 x 300 um, a ratio of
+1.63. A column of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um
+high and fits the 286 um array height. The die is fixed at RTL freeze from the
+first placed tile.
+
+The channel between tile columns 1 and 2 (10 x 286 um, about 2,900 um2) holds
+the row registers of both buses, about 2,160 flops or 790 um2 (planned).
+
+Port budgets
+============
+
+Top
+---
+
+The budgets are stated at the mean clock arrival, as the external share of the
+cycle. Each interface's handshake signal that flows the other way takes the same
+budget. Minimum delays are 0, every input is driven by ``BUFx2_ASAP7_75t_L`` and
+every output is loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``act_*``
+     - 330 ps
+     - 330 ps
+     - ``func``
+   * - ``wgt_*``
+     - 420 ps
+     - 420 ps
+     - ``func``
+   * - ``res_*``
+     - 375 ps
+     - 375 ps
+     - ``func``
+   * - ``rst_n`` and scan ports
+     - 420 ps
+     - 420 ps
+     - ``func``
+   * - all
+     - 2.0 ns
+     - 2.0 ns
+     - ``shift``
+
+Every port path is one register to or from the pin.
+
+Tile
+----
+
+The tile's budgets follow from where its ports are driven and received in the
+top floorplan. Every tile input goes straight into a register and every output
+comes straight from one.
+
+- The north and south inputs come from the row registers in the channel between
+  tile columns 1 and 2. The longest route is from that channel to the far
+  corner of a tile in column 0 or 3, about 5 + 84 + 84 um across and up to
+  about 32 um along, so about 205 um on M6 and M7. With the kit's M6 figures
+  (11.9 ohm and 0.18 fF per um) the wire is 2.4 kohm and 36 fF. Split by one
+  repeater, each half has an Elmore delay of about 11 ps. A register's
+  clock-to-output (about 75 ps at SS) and two buffers of about 50 ps give about
+  210 ps with the 5% derate. We give the top half the cycle.
+- The west inputs come from the eastern edge of the western neighbour across a
+  10 um channel, or from the top's own chain registers. The sending tile gets
+  40% of the cycle and the channel 5%, so the input delay is 45% of the cycle.
+- The east outputs must leave the tile within 40% of the cycle. The output
+  delay is the remaining 60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``act_*``, ``res_shift``, ``rst_n``, ``scan_en``
+     - north
+     - 417 ps
+     -
+     - ``func``
+   * - ``wgt_*``
+     - south
+     - 417 ps
+     -
+     - ``func``
+   * - ``res_in``, ``scan_in``
+     - west
+     - 375 ps
+     -
+     - ``func``
+   * - ``res_out``, ``scan_out``
+     - east
+     -
+     - 500 ps
+     - ``func``
+   * - all
+     -
+     - 2.0 ns
+     - 2.0 ns
+     - ``shift``
+
+The tile keeps 391 ps (after the 25 ps setup uncertainty) for a north or south
+input to reach its register, which covers the reset and scan enable trees. Flat
+timing of the whole unit checks that the two sides add up.
+
+Power grid
+==========
+
+- Tiles have M1 and M2 rails and M5 straps, and their supply pins are on M5.
+- The top has rails and M5 straps in its own regions and over the SRAMs, whose
+  supply pins are M4 stripes. A mesh on M8 and M9 covers the die, with via
+  stacks from M8 to the M5 straps of the tiles and SRAMs.
+
+The static IR drop of 2% per rail at SS (12.6 mV of 0.63 V) is shared as 0.5%
+(3.15 mV) in the tile and 1.5% (9.45 mV) at the top. The SRAMs count 5 mW per
+``fakeram_256x128`` and 3 mW per ``fakeram_256x64``. The tile is judged with its
+sources at the points where the top's M8 straps land on its M5 straps, so the
+strap between two landings counts in the tile's share and the via stacks count
+in the top's.
+
+M8 pitch over the tiles
+-----------------------
+
+We plan about 10 mW per tile at full load, which is 15.9 mA at 0.63 V over
+5,376 um2, or 2.95 uA per um2. With the tile's M5 straps 0.12 um wide at a
+5.4 um pitch per net, each strap feeds a 5.4 um wide column and draws 15.9 uA
+per um, and its resistance is 3.9 ohm per um (the kit's M5 figure scaled to the
+strap width). A strap fed from landings p apart drops i r p^2 / 8 at the
+midpoint between them, which is 7.7 uV x p^2 with p in um. The rest of the
+tile's drop is about 0.16 mV along the rails between straps and about 0.40 mV in
+the single-cut vias from the rails to the straps.
+
+- The tile's share leaves 2.6 mV for the strap, so p must be below about 18 um.
+- The M8 straps must repeat with the tile row pitch (64 + 10 = 74 um), so that
+  every tile sees its landings at the same heights and is signed off once.
+- Each net's strap must land within p/2 of the tile's upper and lower edges. A
+  strap end beyond its last landing drops i r x^2 / 2 over a length x, which is
+  four times the midpoint drop at x = p/2.
+
+We therefore place the M8 straps in VDD and VSS pairs at 74 / 5 = 14.8 um,
+starting 2.4 um above each tile's lower edge. The strap drop is then 1.7 mV and
+the tile's total about 2.2 mV, 71% of its share. Each pair costs the M6 tracks
+under it where it lands, about 19 tracks for a pair of 0.5 um straps, so about
+80 of the 1,000 M6 tracks over a tile row. With the two buses (273 and 267
+tracks), M6 over the tiles is about 62% used.
+
+Verification
+============
+
+The reference model (``model/``) is bit-exact and comes before the RTL, as
+*Design for Verification in System-level Models and RTL*, section 3.1, advises
+for arithmetic whose widths and floating-point corner cases differ between a
+model and the RTL. Its tests are split into normal, subnormal, minimum-normal
+and NaN cases for the elements and for the FP32 result, following the case
+split of *End-to-End Framework for Novel Datatype Arithmetic Verification*,
+section V.B.
+
+The self-checking testbench compares the result stream with the model's beat by
+beat, in order, and with its own gaps and stalls on every stream. Only the
+latency runs count cycles, because stalls make the stream timing differ from the
+model's (section 3.2 of the first reference). The findings of the design review
+and the runs that cover them are listed in *Galloon-MXU design review*.
