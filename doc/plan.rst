@@ -521,9 +521,12 @@ We plan about 24,000 cells per tile at P = 32: about 3,500 scan flops, 32 lanes
 of about 330 cells, a tree of about 1,300 adders and an accumulator of about
 2,000 cells. With the scan flop at 0.36 um2 this is about 3,100 to 3,500 um2 of
 cells. At the required starting utilization of 58% the outline is 5,350 to
-6,000 um2, and we plan 84 x 64 um (5,376 um2). The outline is set from the first
-synthesis's cell area over 0.58, keeping the width to height ratio that fits the
-die, and is frozen with the die.
+6,000 um2, and we plan 84 x 64 um (5,376 um2).
+
+The floorplan script sets the core from the synthesized cell area, with every
+flop counted at the area of its scan twin, divided by 0.58 at a width to height
+ratio of 84 to 64. A 1.08 um margin surrounds the core. The outline is frozen
+with the die.
 
 Die outline
 -----------
@@ -588,56 +591,50 @@ top floorplan. Every tile input goes straight into a register and every output
 comes straight from one.
 
 - The north and south inputs come from the row registers in the channel between
-  tile columns 1 and 2. The longest route is from that channel to the far
+  tile columns 1 and 2. The longest route runs from that channel to the far
   corner of a tile in column 0 or 3, about 5 + 84 + 84 um across and up to
   about 32 um along, so about 205 um on M6 and M7. With the kit's M6 figures
   (11.9 ohm and 0.18 fF per um) the wire is 2.4 kohm and 36 fF. Split by one
   repeater, each half has an Elmore delay of about 11 ps. A register's
   clock-to-output (about 75 ps at SS) and two buffers of about 50 ps give about
-  210 ps with the 5% derate. We give the top half the cycle.
-- The west inputs come from the eastern edge of the western neighbour across a
-  10 um channel, or from the top's own chain registers. The sending tile gets
-  40% of the cycle and the channel 5%, so the input delay is 45% of the cycle.
-- The east outputs must leave the tile within 40% of the cycle. The output
-  delay is the remaining 60%.
+  210 ps with the 5% derate. We give the top 300 ps, and the tile keeps 508 ps
+  after the setup uncertainty for the pin to reach its register.
+- The east outputs must leave the tile within 403 ps, and the 10 um channel to
+  the neighbour's west inputs adds at most 27 ps with skew. The west inputs
+  therefore arrive by 430 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Tile ports
-     - Edge
+     - Edge and layer
      - Input delay
      - Output delay
-     - Mode
    * - ``act_*``, ``res_shift``, ``rst_n``, ``scan_en``
-     - north
-     - 417 ps
+     - north, M3
+     - 300 ps
      -
-     - ``func``
    * - ``wgt_*``
-     - south
-     - 417 ps
+     - south, M3
+     - 300 ps
      -
-     - ``func``
    * - ``res_in``, ``scan_in``
-     - west
-     - 375 ps
+     - west, M4
+     - 430 ps
      -
-     - ``func``
    * - ``res_out``, ``scan_out``
-     - east
+     - east, M4
      -
-     - 500 ps
-     - ``func``
-   * - all
-     -
-     - 2.0 ns
-     - 2.0 ns
-     - ``shift``
+     - 430 ps
 
-The tile keeps 391 ps (after the 25 ps setup uncertainty) for a north or south
-input to reach its register, which covers the reset and scan enable trees. Flat
-timing of the whole unit checks that the two sides add up.
+These budgets apply in ``func``, where ``scan_en`` is held low and not timed.
+In ``shift`` every tile port takes the top's 2.0 ns. Flat timing of the whole
+unit checks that the two sides add up.
+
+Within a tile, lane i has its ``act_data`` and ``wgt_data`` bits at the same x
+on the north and south edges, and the controls sit between lanes 15 and 16, with
+``clk`` at the middle of the south edge. The ``res_in`` and ``res_out`` bits and
+the scan pins stand at the same heights on the west and east edges.
 
 Power grid
 ==========
@@ -658,27 +655,30 @@ M8 pitch over the tiles
 -----------------------
 
 We plan about 10 mW per tile at full load, which is 15.9 mA at 0.63 V over
-5,376 um2, or 2.95 uA per um2. With the tile's M5 straps 0.12 um wide at a
-5.4 um pitch per net, each strap feeds a 5.4 um wide column and draws 15.9 uA
-per um, and its resistance is 3.9 ohm per um (the kit's M5 figure scaled to the
+5,376 um2, or 2.95 uA per um2. The tile's M5 straps are 0.216 um wide at a
+5.4 um pitch per net. Each strap feeds a 5.4 um wide column and draws 15.9 uA
+per um, and its resistance is 2.1 ohm per um (the kit's M5 figure scaled to the
 strap width). A strap fed from landings p apart drops i r p^2 / 8 at the
-midpoint between them, which is 7.7 uV x p^2 with p in um. The rest of the
+midpoint between them, which is 4.3 uV x p^2 with p in um. The rest of the
 tile's drop is about 0.16 mV along the rails between straps and about 0.40 mV in
 the single-cut vias from the rails to the straps.
 
-- The tile's share leaves 2.6 mV for the strap, so p must be below about 18 um.
+- The tile's share leaves 2.6 mV for the strap.
 - The M8 straps must repeat with the tile row pitch (64 + 10 = 74 um), so that
   every tile sees its landings at the same heights and is signed off once.
 - Each net's strap must land within p/2 of the tile's upper and lower edges. A
   strap end beyond its last landing drops i r x^2 / 2 over a length x, which is
   four times the midpoint drop at x = p/2.
 
-We therefore place the M8 straps in VDD and VSS pairs at 74 / 5 = 14.8 um,
-starting 2.4 um above each tile's lower edge. The strap drop is then 1.7 mV and
-the tile's total about 2.2 mV, 71% of its share. Each pair costs the M6 tracks
-under it where it lands, about 19 tracks for a pair of 0.5 um straps, so about
-80 of the 1,000 M6 tracks over a tile row. With the two buses (273 and 267
-tracks), M6 over the tiles is about 62% used.
+Three pairs per row pitch (24.7 um) would use the whole share. We therefore
+place the M8 straps in VDD and VSS pairs, four per row pitch, at 74 / 4 =
+18.5 um, starting 4.25 um above each tile's lower edge. The strap drop is then
+1.5 mV and the tile's total about 2.0 mV, 64% of its share. Each pair costs the
+M6 tracks under it where it lands, about 19 tracks for a pair of 0.5 um straps,
+so about 66 of the 1,000 M6 tracks over a tile row. With the two buses (273 and
+267 tracks), M6 over the tiles is about 61% used. When the tile outline
+changes, the pitch is the tile row pitch over four and the offset centres the
+pairs on the tile.
 
 Verification
 ============
