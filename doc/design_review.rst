@@ -61,9 +61,9 @@ where a reason is given. The specification states the corrected design.
      - serious
      - The sequencer commits a copy only when the previous group's beats have
        left the shadows or fit into the collector, which has four beats. Full
-       rate at nb = 2 and 3 would need 12 to 19 beats of buffer or a second
-       shadow copy. This is declined, because the requirements give each tile
-       one shadow copy, and the specification states the lower rates.
+       rate at nb = 2 and 3 would need a much larger buffer or a second shadow
+       copy. This is declined, because the requirements give each tile one
+       shadow copy, and the specification states the lower rates.
      - sustained runs at nb = 3, 4 and 5 against the derived rates, and a run
        that drops ``res_tready`` in each of the 16 unload cycles and just after
        the hold decision
@@ -115,18 +115,18 @@ where a reason is given. The specification states the corrected design.
        include read by the tile, the sequencer and the testbench.
      - this vector in the model's tests and in the testbench at P = 32
    * - 10
-     - Every set switch needs a configuration packet, whose beat carries no
-       block (1 in 1,025 cycles at nb = 32).
+     - Every set switch needs a configuration packet, and its beat carries no
+       block, so no workload reaches exactly full rate.
      - moderate
      - None. Configuration is in-band and per packet by requirement, and the
-       loss is 0.1% at full sets. The rate figure counts these beats as lost
+       loss is one slot per set. The rate figure counts these beats as lost
        slots.
      - the sustained workload's rate figure
    * - 11
      - A tile fed along all of its M5 pins sees no drop along its straps, and
        the top's analysis ends at the via landings, so the strap between two
-       landings counted in neither level (4.4 mV at a 32 um M8 pitch against
-       the tile's 3.15 mV).
+       landings counted in neither level. At a 32 um M8 pitch it alone exceeds
+       the tile's share.
      - moderate
      - The specification fixes the M8 pitch over the tiles, and the tile's IR
        check places its sources at the landing points.
