@@ -329,6 +329,42 @@ def run_groups(act_beats, weight_beats):
     return groups
 
 
+def run_sets(group_sets):
+    return [weight_set for index, weight_set in enumerate(group_sets)
+            if index == 0 or weight_set != group_sets[index - 1]]
+
+
+def schedule_completes(group_sets, load_count):
+    # A load waits while its set is full or in use, so loads and runs taken in stream order can hang.
+    runs = run_sets(group_sets)
+    loads_done = 0
+    runs_started = 0
+
+    def run_position(weight_set, number):
+        return [index for index, run_set in enumerate(runs) if run_set == weight_set][number]
+
+    progress = True
+    while progress:
+        progress = False
+
+        if loads_done < load_count:
+            weight_set, number = loads_done % 2, loads_done // 2
+            previous_used = number == 0 or (
+                runs.count(weight_set) >= number and runs_started >= run_position(weight_set, number - 1) + 2)
+            if previous_used:
+                loads_done += 1
+                progress = True
+
+        if runs_started < len(runs):
+            weight_set = runs[runs_started]
+            number = runs[:runs_started].count(weight_set)
+            if (loads_done + 1 - weight_set) // 2 > number:
+                runs_started += 1
+                progress = True
+
+    return loads_done == load_count and runs_started == len(runs)
+
+
 def run_streams(act_beats, weight_beats):
     results = []
     for group in run_groups(act_beats, weight_beats):
