@@ -487,9 +487,9 @@ def random_mix(case):
 
 def sustained(weight_format, blocks, groups_per_set):
     def build(case):
-        for _ in range(2):
+        for _ in range(3):
             case.load(weight_format, blocks)
-        for run_set in (0, 1):
+        for run_set in (0, 1, 0):
             for index in range(groups_per_set):
                 if index == 0:
                     case.configure(E4M3, weight_format, blocks, run_set)

@@ -45,6 +45,9 @@ def codes(element_format):
     return range(1 << ELEMENT_BITS[element_format])
 
 
+# CASES BY OPERAND CLASS
+# Classes follow the case split of "End-to-End Framework for Novel Datatype Arithmetic Verification",
+# section V.B, with the minimum normal kept as a class of its own.
 class TestElementNormal:
     @pytest.mark.parametrize("element_format", FORMATS)
     def test_every_normal_code(self, element_format):

@@ -52,6 +52,9 @@ def single(value, act_format=E4M3, weight_format=E4M3):
     return lanes([(0, value, 1)], act_format, weight_format)
 
 
+# CASES BY OPERAND CLASS
+# Classes follow the case split of "End-to-End Framework for Novel Datatype Arithmetic Verification",
+# section V.B, with the minimum normal kept as a class of its own.
 class TestResultNormal:
     def test_one(self):
         assert step(0, single(1)) == ONE
