@@ -1,0 +1,27 @@
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the summary line counts them.
+
+CI_STEPS := ci-model ci-bench-top ci-bench-tile ci-flow ci-eqcheck ci-floorplan-check ci-early-tile ci-early-top
+CI_LOG := build/ci
+
+.PHONY: ci ci-model ci-bench-top ci-bench-tile
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest model/tests -q
+
+ci-bench-top:
+	signoff run signoff/galloon_mxu.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_top
+
+ci-bench-tile:
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_tile

@@ -1,0 +1,37 @@
+include = "signoff/galloon_mxu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/galloon_mxu/synth.v"
+def = "build/galloon_mxu/final.def"
+gds = "build/galloon_mxu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/galloon_mxu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/galloon_mxu_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mxu_tile"
+lef = "build/mxu_tile/mxu_tile.lef"
+gds = "build/mxu_tile/final.gds"
+lib = { slow = "build/mxu_tile/mxu_tile_SS.lib", typical = "build/mxu_tile/mxu_tile_TT.lib", fast = "build/mxu_tile/mxu_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_en is low in functional mode"
+
+[power]
+workload = "test=workload"
