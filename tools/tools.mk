@@ -10,3 +10,38 @@ run_stage = LEVEL=$(1) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks laypnr -exit fl
 
 # $(1) is the level, $(2) a script of the project's own, run in the router's session.
 run_script = LEVEL=$(1) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks laypnr -exit $(2)
+
+# EQUIVALENCE
+# $(1) is the level, $(2) its placed database, $(3) more words for the reference (black boxes).
+# The checker refuses a path through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below. Only its exit code 0 passes.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+ss_libs = $(shell echo 'source flow/common/kit.tcl; puts [dict get $$corner_libs SS]' | tclsh)
+define prove_equivalence
+	@rm -rf build/$(1)/eqcheck
+	@mkdir -p build/$(1)/eqcheck/in build/$(1)/logs
+	NETLIST_DB=$(2) NETLIST_OUT=build/$(1)/eqcheck/in/net.v $(call run_script,$(1),flow/common/eq_netlist.tcl) \
+		> build/$(1)/logs/eq_netlist.log 2>&1 || { tail -n 20 build/$(1)/logs/eq_netlist.log; exit 1; }
+	gatesyn ref --top $(1) $(addprefix --lib ,$(ss_libs)) --remove-port scan_out -I rtl -y rtl $(3) \
+		-o build/$(1)/eqcheck/in/ref.v --findings build/$(1)/eqcheck/findings.txt rtl/$(1).v \
+		> build/$(1)/logs/eq_reference.log 2>&1 || { tail -n 20 build/$(1)/logs/eq_reference.log; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(ss_libs),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: 'report.json'"; } > build/$(1)/eqcheck/job.yaml
+	cd $$(realpath build/$(1)/eqcheck) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -n 20 eqcheck.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]* (exit 0)' build/$(1)/eqcheck/eqcheck.log
+endef
