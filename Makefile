@@ -64,3 +64,61 @@ endef
 $(eval $(call level_flow,mxu_tile))
 
 -include flow/galloon_mxu.mk
+
+# CONTINUOUS INTEGRATION
+# The tile's flow through global placement and scan stitching, its constraints in every mode, its
+# equivalence with the RTL, its floorplan and scan targets, and sign-off's early checks. Each of the
+# project's own checks is also run on a deliberately bad input and must fail there.
+TILE := build/mxu_tile
+CHECK_MODES := func shift flow
+
+$(TILE)/bad/floorplan.odb: $(TILE)/floorplan.odb checks/bad_inputs.tcl
+	BAD_STAGE=floorplan $(call run_script,mxu_tile,checks/bad_inputs.tcl) > $(TILE)/logs/bad_floorplan.log 2>&1
+
+$(TILE)/bad/placed.odb: $(TILE)/scan_stitch.odb checks/bad_inputs.tcl
+	BAD_STAGE=placed $(call run_script,mxu_tile,checks/bad_inputs.tcl) > $(TILE)/logs/bad_placed.log 2>&1
+
+ci-flow: $(TILE)/scan_stitch.odb $(TILE)/bad/placed.odb
+	@for mode in $(CHECK_MODES); do \
+	  CHECK_MODE=$$mode CHECK_DB=$(TILE)/scan_stitch.odb $(call run_script,mxu_tile,checks/flow_check.tcl) \
+	    > $(TILE)/logs/flow_check_$$mode.log 2>&1 || { grep -E '^(FAIL|Error)' $(TILE)/logs/flow_check_$$mode.log; exit 1; }; \
+	  tail -n 1 $(TILE)/logs/flow_check_$$mode.log; \
+	done
+	@if CHECK_MODE=func CHECK_SDC=$(TILE)/bad/func.sdc CHECK_DB=$(TILE)/bad/placed.odb \
+	    $(call run_script,mxu_tile,checks/flow_check.tcl) > $(TILE)/logs/flow_check_bad.log 2>&1; then \
+	  echo "flow check passed a bad input"; exit 1; fi
+	@for kind in 'constraint matches nothing' 'unconstrained in' 'macro bad_sram' 'supply pin'; do \
+	  grep -q "^FAIL.*$$kind" $(TILE)/logs/flow_check_bad.log || { echo "flow check missed: $$kind"; exit 1; }; \
+	done
+	@echo "flow check fails its bad input on every kind of fault"
+
+ci-eqcheck: $(TILE)/scan_stitch.odb
+	$(call prove_equivalence,mxu_tile,$(TILE)/scan_stitch.odb)
+
+ci-floorplan-check: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/floorplan.odb $(TILE)/bad/placed.odb
+	@CHECK_STAGE=floorplan CHECK_DB=$(TILE)/floorplan.odb $(call run_script,mxu_tile,checks/floorplan_check.tcl) \
+	  > $(TILE)/logs/floorplan_check.log 2>&1 || { grep -E '^(FAIL|Error)' $(TILE)/logs/floorplan_check.log; exit 1; }
+	@tail -n 1 $(TILE)/logs/floorplan_check.log
+	@CHECK_STAGE=placed CHECK_DB=$(TILE)/scan_stitch.odb $(call run_script,mxu_tile,checks/floorplan_check.tcl) \
+	  > $(TILE)/logs/placed_check.log 2>&1 || { grep -E '^(FAIL|Error)' $(TILE)/logs/placed_check.log; exit 1; }
+	@grep '^scan chains' $(TILE)/logs/placed_check.log
+	@tail -n 1 $(TILE)/logs/placed_check.log
+	@if CHECK_STAGE=floorplan CHECK_DB=$(TILE)/bad/floorplan.odb \
+	    $(call run_script,mxu_tile,checks/floorplan_check.tcl) > $(TILE)/logs/floorplan_check_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -q '^FAIL utilization' $(TILE)/logs/floorplan_check_bad.log || { echo "floorplan check missed: utilization"; exit 1; }
+	@if CHECK_STAGE=placed CHECK_DB=$(TILE)/bad/placed.odb \
+	    $(call run_script,mxu_tile,checks/floorplan_check.tcl) > $(TILE)/logs/placed_check_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad placement"; exit 1; fi
+	@for kind in 'macro bad_sram' 'port act_data\[0\] is on south' 'res_in\[5\] and res_out\[5\]' 'chain 1 ' \
+	    'scan flops are on no chain' 'the database routes'; do \
+	  grep -q "^FAIL.*$$kind" $(TILE)/logs/placed_check_bad.log || { echo "floorplan check missed: $$kind"; exit 1; }; \
+	done
+	@echo "floorplan check fails its bad inputs on every kind of fault"
+
+ci-early-tile: $(TILE)/scan_stitch.odb
+	signoff run signoff/mxu_tile.toml --early $(TILE)/scan_stitch.def
+
+.PHONY: ci-flow ci-eqcheck ci-floorplan-check ci-early-tile
+
+-include ci.mk

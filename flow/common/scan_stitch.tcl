@@ -75,3 +75,4 @@ while {$found} {
 puts "scan stitch: $count flops in $scan_chains chains, $removed constant drivers removed"
 
 write_db $build/scan_stitch.odb
+write_def $build/scan_stitch.def

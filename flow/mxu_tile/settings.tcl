@@ -19,3 +19,16 @@ set max_routing_layer M5
 
 # PLACEMENT
 set place_density 0.70
+
+# MACROS BY MASTER
+set macro_orientations {}
+
+# PINS
+set pin_sides {
+  north {act_* res_shift rst_n scan_en}
+  south {wgt_* clk}
+  west {res_in* scan_in*}
+  east {res_out* scan_out*}
+}
+set matched_heights {{res_in res_out} {scan_in scan_out}}
+set supply_pin_layer M5
