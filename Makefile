@@ -122,3 +122,16 @@ ci-early-tile: $(TILE)/scan_stitch.odb
 .PHONY: ci-flow ci-eqcheck ci-floorplan-check ci-early-tile
 
 -include ci.mk
+
+# ABSTRACT
+# A LEF and a Liberty view a corner from the placed database, so that the top can start early.
+# Each corner is written in a session of its own, because a view written with several loaded takes
+# the slow corner's clock-to-output.
+MODEL_CORNERS := SS TT FF
+
+build/mxu_tile/mxu_tile.lef: build/mxu_tile/mxu_tile_SS.lib
+build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/detail_place.odb flow/common/abstract.tcl constraints/mxu_tile_func.sdc
+	CORNER=$* $(call run_stage,mxu_tile,abstract)
+
+mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)
+.PHONY: mxu_tile-abstract

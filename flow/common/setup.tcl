@@ -14,7 +14,12 @@ proc hook {name} {
 }
 
 # LIBRARIES
-foreach lib [dict get $corner_libs SS] {
+# One corner a session, SS unless the stage is given another.
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 foreach macro $macros {
