@@ -110,7 +110,7 @@ ci-floorplan-check: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/fl
 	@if CHECK_STAGE=placed CHECK_DB=$(TILE)/bad/placed.odb \
 	    $(call run_script,mxu_tile,checks/floorplan_check.tcl) > $(TILE)/logs/placed_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad placement"; exit 1; fi
-	@for kind in 'macro bad_sram' 'port act_data\[0\] is on south' 'res_in\[5\] and res_out\[5\]' 'chain 1 ' \
+	@for kind in 'macro bad_sram' 'port act_data\[0\] is on south' 'res_in\[5\] and res_out\[5\]' 'from scan_in' \
 	    'scan flops are on no chain' 'the database routes'; do \
 	  grep -q "^FAIL.*$$kind" $(TILE)/logs/placed_check_bad.log || { echo "floorplan check missed: $$kind"; exit 1; }; \
 	done
