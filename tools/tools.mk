@@ -45,3 +45,16 @@ define prove_equivalence
 		|| { tail -n 20 eqcheck.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]* (exit 0)' build/$(1)/eqcheck/eqcheck.log
 endef
+
+# $(1) is the level. The first INVx1 of the proved netlist becomes a buffer, and the same job must then
+# end with exit code 1, a difference found.
+define refute_mutant
+	@rm -rf build/$(1)/eqcheck_bad
+	@mkdir -p build/$(1)/eqcheck_bad/in
+	@cp build/$(1)/eqcheck/job.yaml build/$(1)/eqcheck_bad/
+	@cp build/$(1)/eqcheck/in/ref.v build/$(1)/eqcheck/in/ref.v.boxes build/$(1)/eqcheck_bad/in/
+	@sed '0,/INVx1_ASAP7_75t_[LRS]*/s//BUFx2_ASAP7_75t_L/' build/$(1)/eqcheck/in/net.v > build/$(1)/eqcheck_bad/in/net.v
+	@cd $$(realpath build/$(1)/eqcheck_bad) && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; }; \
+	  if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on a netlist with one gate changed"; exit 1; fi
+	@echo "equivalence check finds the changed gate (exit 1)"
+endef
