@@ -94,6 +94,7 @@ ci-flow: $(TILE)/scan_stitch.odb $(TILE)/bad/placed.odb
 
 ci-eqcheck: $(TILE)/scan_stitch.odb
 	$(call prove_equivalence,mxu_tile,$(TILE)/scan_stitch.odb)
+	$(call refute_mutant,mxu_tile)
 
 ci-floorplan-check: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/floorplan.odb $(TILE)/bad/placed.odb
 	@CHECK_STAGE=floorplan CHECK_DB=$(TILE)/floorplan.odb $(call run_script,mxu_tile,checks/floorplan_check.tcl) \
