@@ -13,14 +13,12 @@ foreach lef $block_lefs {
 read_verilog $build/synth.v
 link_design $level
 read_sdc constraints/${level}_flow.sdc
-hook read
 
 # OUTLINE AND MACROS
 source flow/$level/floorplan.tcl
 
 # TRACKS AND TAPS
 source $platform/openRoad/make_tracks.tcl
-hook tracks
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 report_design_area
