@@ -1,0 +1,80 @@
+# TOP LEVEL
+# The top runs the shared stages, except scan stitching: its chains pass the top's own flops first and
+# then end in the tiles' chains, which the netlist already joins. Until the tile has routed views,
+# the top reads an abstract of the tile's placed database.
+TOP_STAGES := floorplan scan_swap pins pdn global_place detail_place
+TILE_ABSTRACT := build/galloon_mxu/tile/mxu_tile.lef build/galloon_mxu/tile/mxu_tile_SS.lib
+TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl
+
+# TILE ABSTRACT
+build/galloon_mxu/stamps/tile_abstract: build/mxu_tile/detail_place.odb flow/galloon_mxu/tile_abstract.tcl \
+		constraints/mxu_tile_func.sdc $(FLOW_COMMON) flow/mxu_tile/settings.tcl
+	$(hash_inputs)
+
+$(TILE_ABSTRACT) &: build/galloon_mxu/stamps/tile_abstract
+	@mkdir -p build/galloon_mxu/logs
+	$(call run_script,mxu_tile,flow/galloon_mxu/tile_abstract.tcl) > build/galloon_mxu/logs/tile_abstract.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/tile_abstract.log; exit 1; }
+
+# SYNTHESIS
+build/galloon_mxu/stamps/synth: $(RTL) tools/synth.tcl flow/common/kit.tcl flow/galloon_mxu/settings.tcl \
+		constraints/galloon_mxu_func.sdc build/galloon_mxu/tile/mxu_tile_SS.lib
+	$(hash_inputs)
+
+build/galloon_mxu/synth.v: build/galloon_mxu/stamps/synth
+	@mkdir -p build/galloon_mxu/logs
+	$(call synthesize,galloon_mxu)
+	@cat build/galloon_mxu/synth_counts.txt
+
+# SHARED STAGES
+build/galloon_mxu/stamps/floorplan: build/galloon_mxu/synth.v $(TILE_ABSTRACT) $(TOP_SCRIPTS)
+build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb
+build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS)
+build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS)
+build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb
+build/galloon_mxu/stamps/detail_place: build/galloon_mxu/scan_stitch.odb
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,galloon_mxu,$(stage))))
+
+# SCAN STITCHING
+build/galloon_mxu/stamps/scan_stitch: build/galloon_mxu/global_place.odb flow/galloon_mxu/scan_stitch.tcl \
+		$(TOP_SCRIPTS) $(FLOW_COMMON) flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc \
+		constraints/galloon_mxu_flow.sdc
+	$(hash_inputs)
+
+build/galloon_mxu/scan_stitch.odb: build/galloon_mxu/stamps/scan_stitch
+	@mkdir -p build/galloon_mxu/logs
+	$(call run_script,galloon_mxu,flow/galloon_mxu/scan_stitch.tcl) > build/galloon_mxu/logs/scan_stitch.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/scan_stitch.log; exit 1; }
+
+# PICTURE
+build/galloon_mxu/placed.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl $(TILE_ABSTRACT)
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl > build/galloon_mxu/logs/picture.log 2>&1 \
+		|| { tail -n 20 build/galloon_mxu/logs/picture.log; exit 1; }
+
+# FLOORPLAN CHECK
+# The check runs on the placed database, and once on a copy spoiled on purpose, which it must fail.
+build/galloon_mxu/reports/top_floorplan_check.txt: build/galloon_mxu/detail_place.odb checks/top_floorplan_check.tcl \
+		flow/galloon_mxu/settings.tcl signoff/galloon_mxu.limits.toml
+	@mkdir -p build/galloon_mxu/reports
+	CHECK_DB=build/galloon_mxu/detail_place.odb $(call run_script,galloon_mxu,checks/top_floorplan_check.tcl) > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	CHECK_DB=build/galloon_mxu/detail_place.odb CHECK_SPOIL=1 $(call run_script,galloon_mxu,checks/top_floorplan_check.tcl) \
+		> build/galloon_mxu/reports/top_floorplan_check_spoiled.txt 2>&1 \
+		&& { echo "the check passed a spoiled floorplan"; exit 1; } || true
+	@for kind in 'channel west of tile 5' 'u_sram.u_ram faces' 'port act_tdata\[0\] is on the east edge' \
+	    'the flow routes' 'halo of tiles.*0.*u_tile holds'; do \
+	  grep -q "^FAIL.*$$kind" build/galloon_mxu/reports/top_floorplan_check_spoiled.txt \
+	    || { echo "the check missed: $$kind"; exit 1; }; \
+	done
+	@mv $@.new $@
+	@tail -n 1 $@
+
+galloon_mxu-tile-abstract: $(TILE_ABSTRACT)
+galloon_mxu-synth: build/galloon_mxu/synth.v
+galloon_mxu-floorplan: build/galloon_mxu/pdn.odb
+galloon_mxu-global-place: build/galloon_mxu/global_place.odb
+galloon_mxu-place: build/galloon_mxu/detail_place.odb build/galloon_mxu/placed.png
+galloon_mxu-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt
+.PHONY: galloon_mxu-tile-abstract galloon_mxu-synth galloon_mxu-floorplan galloon_mxu-global-place galloon_mxu-place \
+	galloon_mxu-floorplan-check
