@@ -147,6 +147,12 @@ After reset the configuration is activation E4M3, weight E4M3, nb = 1 and set 0.
 - When two or more packets arrive before the next group begins, the last one
   wins.
 - A packet takes one issue slot, whatever its content.
+- The reads of the next group's first block start with token 0 of the current
+  group's last block, or at once between groups. A packet that reaches the
+  queue head after that start and changes the weight set or the weight format
+  restarts those reads. The next group's first block is then issued no earlier
+  than eight cycles after the packet's slot (four with E2M1 weights). A packet
+  placed before the last block of the preceding group costs only its own slot.
 
 Weight stream
 =============
@@ -226,8 +232,9 @@ Orders of loads and group selections
    * - Case
      - Outcome
    * - activations before any weights
-     - The first group waits, with no block issued, until set 0 is full. The
-       queue fills and ``act_tready`` falls.
+     - The first group waits, with no block issued, until set 0 is full and its
+       block 0 reads have been launched. The queue fills and ``act_tready``
+       falls.
    * - first group selects set 1
      - It waits until the second load (set 1) is complete.
    * - a group selects a set that is loading
@@ -236,11 +243,16 @@ Orders of loads and group selections
    * - a group selects an empty set
      - It waits until a load into that set is complete.
    * - a load targets a full set or the set in use
-     - It waits. ``wgt_tready`` may stay high for a few beats, which are queued,
-       and then falls until the set becomes empty.
+     - It waits. After the last beat of the previous load ``wgt_tready`` stays
+       low until the set is about to be released (see the specification, section
+       Weight sets). Up to four beats are then accepted ahead of the set's
+       first free cycle.
    * - a load and a group switch start in the same cycle
      - Each follows its own rule. The load writes only an empty set and the group
        reads only a full one, so they never share an SRAM.
+   * - a second packet switches back to a set that has just been released
+     - The set became empty when the reads for the other set began, so the
+       group waits until a new load into it is complete.
    * - a group selects a set that no pending load can fill
      - The unit waits until reset. For example, set 0 is full and unused, the
        next load targets set 0, and the groups select set 1. The sender must
@@ -267,8 +279,8 @@ Result timing
 We define D with the unit idle, ``res_tready`` high and the result path empty.
 A group whose last data beat is transferred at edge T, followed by no activation
 beats, gives beat c with ``res_tvalid`` high in the cycle after edge T + D + c.
-D - L is the fixed copy and unload delay. D is stated here once the RTL fixes
-it.
+D = 18 as counted from the RTL, so the fixed copy and unload delay D - L is 2
+edges.
 
 Reset
 =====
@@ -295,20 +307,23 @@ Where requests meet
      - They never meet. A load writes only an empty set and reads touch only a
        full set or the set in use, and the two sets are separate SRAMs.
    * - scale SRAM reads and scale writes
-     - Reads take the port first. Up to two words wait in the loader's staging
-       buffer, and at most 5 of 8 cycles are used, so the buffer never
-       overflows. A read and a write never address the same set.
+     - Reads take the port first, on every other slot at most. Up to two words
+       wait in the loader's staging buffer, and at most 5 of 8 cycles are used,
+       so the buffer never overflows. A staged word belongs to a set that is
+       loading or has just become full, and it is written before any read of
+       that set reaches its address.
    * - a set selected while it is loading
      - The group waits for the load's last write (see the table above).
    * - a second packet in one group
      - The later packet wins. If the reads of the next group's first block have
-       already begun with the earlier settings, they are redone with the later
-       ones, and the next group starts after them.
+       already begun with other settings, they are restarted as stated under
+       Configuration packets.
    * - the shadow copy and the unload
-     - The sequencer commits a copy only when the previous group's beats have
-       left the shadows or fit into the collector's free entries, so a copy
-       never overwrites an unsent beat. A copy and a shift never happen in one
-       edge.
+     - The sequencer issues a copy strobe only when the previous group's beats
+       that have not yet been sent towards the collector fit into its free
+       entries, so a copy never overwrites an unsent beat. The next group's
+       first block waits for that strobe. A copy and a shift never happen in
+       one edge.
    * - reset and traffic
      - A transfer at the first reset edge E completes on the port, but an
        accepted input beat is discarded. Every block, load and result in flight

@@ -50,8 +50,8 @@ Units
      - reads the active set and drives the row weight buses
    * - top
      - ``mxu_result_collector``
-     - takes the row shadow chains, holds the result buffer, drives the result
-       port
+     - takes the row shadow chains into a four-beat buffer and the result port
+       register
    * - tile
      - ``mxu_tile``
      - input registers, stage enables, clock gates
@@ -219,6 +219,12 @@ the edge at which token 0 of block b is issued, never earlier, because a stream
 gap or a hold can delay that issue. One read is launched per cycle after that,
 eight for E4M3, E3M2 and E2M3 weights and four for E2M1.
 
+The reads of the next group's block 0 start with token 0 of the current group's
+last block, or at once when no group is running and the selected set is full.
+The sequencer tags them with the set and weight format they used. A group starts
+only when its set and weight format match the tag and all of its block 0 reads
+have been launched. A later packet that changes either one restarts the reads.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -330,27 +336,43 @@ Weight sets
 -----------
 
 Each set is empty, loading, full or in use, as kept by one arbiter in the
-sequencer. Loads alternate between the sets, starting with set 0 after reset. A
-set becomes empty in the cycle after its last read is launched, once the
-sequencer has switched away from it, and its next load may write from that
-cycle. The loader raises ``wgt_tready`` ahead of that point and queues a few
-beats, so its first write lands there. A load is complete with its last write,
-and a group whose set is full may read it from the next cycle. A group waits
-until its set is full or in use, so stale or unwritten weights are never read.
+sequencer. Loads alternate between the sets, starting with set 0 after reset.
+
+- A set in use becomes empty when the first read of the next group's block 0 on
+  the other set is launched. This launch always follows the set's own last
+  read, and the next load may write the set from the following cycle.
+- The loader raises ``wgt_tready`` for a load only when its set is empty or
+  loading, or is in use and about to be released. A set is about to be
+  released when the running group is in its last block (or in the last four
+  tokens of the block before), the pending configuration selects the other
+  set, and the other set is full. Its four-beat queue then lets the first write
+  land in the first cycle of the empty set.
+- A load is complete with its last write, and a group whose set is full may
+  read it from the next cycle.
+- A group waits until its set is full or in use, so stale or unwritten weights
+  are never read.
 
 Results and the shadow copy
 ---------------------------
 
-A group's eight accumulators are copied into the tile's shadows in the edge at
-which the next group's first write lands. When no group follows, the sequencer
-issues a copy command instead. The 16 shadows form four row chains that shift
-east into the collector, and the result port sends one beat per channel.
+The sequencer issues a copy strobe in the slot after a group's last token. The
+strobe rides on the next group's first token or on an empty slot. It reaches
+the accumulators one edge after the group's last write, and every shadow takes
+its accumulator from before that edge's write, so a first token in the same
+slot is harmless. The 16 shadows form four row chains that shift east into the
+collector, and the result port sends one beat per channel.
 
-The copy is committed when the next group's first token is issued, about 15
-edges before it happens, and ``res_tready`` may fall in between. Before issuing
-that token or the copy command, the sequencer therefore waits until the
-previous group's beats have left the shadows or fit into the collector's free
-entries. No result is lost whatever ``res_tready`` does.
+The copy is committed at the issue register, 15 edges before it happens, and
+``res_tready`` may fall in between. The sequencer therefore issues the strobe
+only when the previous group's beats that have not yet been sent towards the
+collector fit into its free entries. The collector has a four-beat buffer and
+the port register, and the sequencer counts them as five credits. The next
+group's first token waits for the strobe. No result is lost whatever
+``res_tready`` does.
+
+The unload of a group starts 14 cycles after its strobe is issued. The sequencer
+then moves one beat per cycle while a credit is free, and each beat holds its
+credit for three cycles until the port sends it.
 
 Throughput
 ----------
@@ -371,46 +393,41 @@ Configuration beats
    The sustained workload counts these beats as lost slots.
 
 Result path
-   Let a be the edges from a group's first issue to its copy (a = 15 at L = 16),
-   u the edges from a copy to the first beat of that group in the collector,
-   and K the collector depth in beats. The condition for issuing group g+1
-   concerns group g-1, which was copied a edges after group g began. With
-   ``res_tready`` high, T - a - u of its 16 beats have left the shadows after a
-   group period of T cycles, and the remainder must fit the free entries. The
-   shortest group period is therefore T = a + u + 16 - K, and the result port
-   alone needs T of at least 16.
+   With ``res_tready`` high, three credits are in flight and two are free while
+   a group unloads. The next strobe may issue when at most two beats of the
+   previous group remain, which is 14 + 14 = 28 cycles after its own strobe.
+   Consecutive groups therefore start at least 28 cycles apart.
 
-We size K so that T is at most 32, which gives full rate from nb = 4 (eight
-issues per block). The planned collector of K = 4 beats allows u up to 5 edges.
-At the planned T = 32 the rate below nb = 4 is 8nb / T.
+The group period is the larger of 8nb and 28 cycles, so full rate holds from
+nb = 4 (32 cycles). Below that the rate is 8nb / 28.
 
 .. list-table::
    :header-rows: 1
 
    * - nb
      - Issue cycles per group
-     - Group period T
+     - Group period
      - Rate
    * - 1
      - 8
-     - 32
-     - 25%
+     - 28
+     - 28.6%
    * - 2
      - 16
-     - 32
-     - 50%
+     - 28
+     - 57.1%
    * - 3
      - 24
-     - 32
-     - 75%
+     - 28
+     - 85.7%
    * - 4 or more
      - 8nb
      - 8nb
      - 100%
 
-The result port alone would allow 50% at nb = 1. Full rate at nb = 2 or 3
-would need a collector of 12 to 19 beats or a second shadow copy. The
-requirements give each tile one shadow copy, so we keep the four-beat collector
+The result port alone would allow 50% at nb = 1. Full rate at nb = 3 would need
+four more collector entries and at nb = 2 twelve more, or a second shadow copy.
+The requirements give each tile one shadow copy, so we keep the small collector
 and state these rates.
 
 Reset
@@ -424,10 +441,11 @@ Results of groups not fully unloaded are lost. The ports stay closed until
 reset has left every register, and the counts are given in *Galloon-MXU
 interface*.
 
-The tile clock gates stay enabled from the first edge at which reset is sampled
-until reset has left every tile register. The sequencer leaves reset two edges
-before the tiles, so without this a one-cycle pulse would stop the tile clocks
-before any tile register was reset.
+The top's registers are reset by the port register of ``rst_n`` and the tiles by
+the row registers, so the tiles leave reset one edge after the sequencer. The
+tile clock gates are therefore held enabled from the edge after reset is first
+sampled until the row registers are released. Without this a one-cycle pulse
+could stop a tile clock before any tile register was reset.
 
 Clocking
 ========
