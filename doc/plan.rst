@@ -502,35 +502,65 @@ Regions
    :header-rows: 1
 
    * - Region
-     - Size (planned)
+     - Width
      - Contents
    * - west
-     - 86 um wide
-     - port registers at the west edge, nine SRAMs in three columns of three,
-       the feeder logic (queue, decoder, sequencer, loader, reader, broadcast
-       root) between the SRAMs and the array
+     - 86 um
+     - an 8 um strip of port registers at the west edge, nine SRAMs in three
+       columns of three, and the feeder logic (queue, decoder, sequencer,
+       loader, reader, broadcast root) between the SRAMs and the array
    * - array
-     - 4 x 4 tiles with 10 um channels
-     - tiles placed R0, the broadcast mid and row registers and the weight row
-       registers in the channel between tile columns 1 and 2
+     - 4 tiles and 3 channels of 10 um
+     - tiles placed R0, and the row registers of both buses in the channel
+       between tile columns 1 and 2
    * - east
-     - 14 um wide
+     - 14 um
      - result collector and result port registers
 
-- Tile N (output channel N) sits in row N/4. Within a row the lowest channel is
-  easternmost, because the row's shadow chain unloads east first.
-- Activation and weight pins are on the west edge, result pins on the east edge,
-  each grouped beside the logic it feeds.
-- The SRAMs have their signal pins on one edge (M4) and are mirrored where their
-  routing channel is to the east. The scale SRAM takes the centre of the west
-  region, because its read data must reach all 16 tiles. The north-half SRAMs
-  of both sets take the northern positions and the south-half SRAMs the
-  southern.
+The array keeps a full channel from the west and east regions and half a
+channel from the north and south core edges, for the pins of the outer tiles.
+
+- Tile N (output channel N) sits in row N/4, with row 0 in the north. Within a
+  row the lowest channel is easternmost, because the row's shadow chain unloads
+  east first.
+- Activations and weights enter the west edge in the middle of its height,
+  activations above weights. Results leave the middle of the east edge. Scan
+  chain 4r+q enters beside tile row r and leaves at the height of tile chain q
+  of the row's easternmost tile.
+- The SRAMs have their signal pins on one edge (M4). Columns A (mirrored) and B
+  face each other across a 14 um channel, and column C abuts B back to back and
+  is mirrored to face the feeder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Column A
+     - Column B
+     - Column C
+   * - north
+     - W0
+     - W4
+     - S (scale)
+   * - middle
+     - W1
+     - W5
+     - W3
+   * - south
+     - W2
+     - W6
+     - W7
+
+- Each weight SRAM of set 0 faces its twin of set 1 across the channel, because
+  the twins share a capture register. SRAMs 0 and 1 of a set feed tile rows 0
+  and 1 and sit to the north, SRAMs 2 and 3 feed rows 2 and 3 and sit to the
+  south.
 - The activation broadcast and the row weight buses run over the tiles on M6
   and M7 and drop to the tile pins. Shadow chains cross each vertical channel as
   straight M4 wires, because every tile has ``res_in`` and ``res_out`` at the
   same heights.
-- Tiles route on M1 to M5. The top routes to M7. M8 and M9 carry power.
+- Tiles route on M2 to M5 above their M1 rails. The top routes to M7. M8 and M9
+  carry power.
 
 Tile outline
 ------------
@@ -549,13 +579,12 @@ with the die.
 Die outline
 -----------
 
-The width is the west region, four tiles, three channels and the east strip,
-86 + 4 x 84 + 3 x 10 + 14 = 466 um, plus a 12 um margin on each side. The
-height is four tiles and three channels, 4 x 64 + 3 x 10 = 286 um, plus a 7 um
-margin on each side. The planned die is therefore 490 x 300 um, a ratio of
-1.63. A column of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um
-high and fits the 286 um array height. The die is fixed at RTL freeze from the
-first placed tile.
+The width is the west region, a channel, four tiles and three channels, a
+channel and the east strip, 86 + 10 + (4 x 84 + 3 x 10) + 10 + 14 = 486 um. The
+height is the array and one channel, 4 x 64 + 4 x 10 = 296 um. With the 1.08 um
+margin on every side the planned die is 488 x 298 um, a ratio of 1.64. A column
+of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the
+286 um array height. The die is fixed at RTL freeze from the first placed tile.
 
 The channel between tile columns 1 and 2 (10 x 286 um, about 2,900 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
@@ -690,13 +719,17 @@ the single-cut vias from the rails to the straps.
 
 Three pairs per row pitch (24.7 um) would use the whole share. We therefore
 place the M8 straps in VDD and VSS pairs, four per row pitch, at 74 / 4 =
-18.5 um, starting 4.25 um above each tile's lower edge. The strap drop is then
-1.5 mV and the tile's total about 2.0 mV, 64% of its share. Each pair costs the
-M6 tracks under it where it lands, about 19 tracks for a pair of 0.5 um straps,
-so about 66 of the 1,000 M6 tracks over a tile row. With the two buses (273 and
-267 tracks), M6 over the tiles is about 61% used. When the tile outline
-changes, the pitch is the tile row pitch over four and the offset centres the
-pairs on the tile.
+18.5 um, centred on the tile rows, so the first pair is 4.25 um above each
+tile's lower edge. The strap drop is then 1.5 mV and the tile's total about
+2.0 mV, 64% of its share. The straps are 0.48 um wide and 0.08 um apart, so a
+pair costs about 17 of the M6 tracks under it where it lands, or about 60 of
+the 1,000 M6 tracks over a tile row. With the two buses (273 and 267 tracks),
+M6 over the tiles is about 60% used. The pitch is always the tile row pitch
+over four, so it follows the tile outline.
+
+The M9 straps (1.6 um wide) repeat at a sixth of the tile column pitch, which
+keeps the drop along M8 between two M9 feeds near 1 mV over a tile. They are
+the top's supply pins.
 
 Verification
 ============
