@@ -189,7 +189,7 @@ before freeze only where placed timing shows a need.
      - decode register, and the current weight register at a swap
      - tile
    * - 7
-     - significand product and exponent sum
+     - significand product, and the block exponent from Xa + Xw
      - tile
    * - 8
      - product aligned to the 2^-18 grid, with its sign
@@ -198,10 +198,22 @@ before freeze only where placed timing shows a need.
      - carry-save tree, then the 42-bit carry-propagate add
      - tile
    * - 11
-     - leading-one position and scale exponent Xa + Xw
+     - magnitude of S and its leading-one position
      - tile
-   * - 12 to 16
-     - accumulator read, align and add, normalize, round, accumulator write
+   * - 12
+     - normalized block value, and the accumulator read
+     - tile
+   * - 13
+     - operand swap and alignment
+     - tile
+   * - 14
+     - exact add
+     - tile
+   * - 15
+     - normalize
+     - tile
+   * - 16
+     - round, flush and accumulator write
      - tile
 
 Each accumulator is updated every eighth issue, so its read, add, round and
