@@ -208,8 +208,9 @@ Weight sets
    * - State
      - Meaning and exit
    * - empty
-     - After reset, and from the cycle after the last read of a set is launched
-       once a group on the other set has started. A load may write it.
+     - After reset, and from the launch of the first read for a following group
+       on the other set, which always comes after the set's own last read. A
+       load may write it from the next cycle.
    * - loading
      - From the first write of a load to its last write (the ``wgt_tlast`` beat).
    * - full
@@ -238,8 +239,9 @@ Orders of loads and group selections
    * - first group selects set 1
      - It waits until the second load (set 1) is complete.
    * - a group selects a set that is loading
-     - It waits until the load's last write. Its first block may be issued from
-       the next cycle.
+     - It waits until the load's last write. Its block 0 reads start in the
+       cycle after that write, and its first block is issued once they have all
+       been launched.
    * - a group selects an empty set
      - It waits until a load into that set is complete.
    * - a load targets a full set or the set in use
