@@ -470,8 +470,9 @@ Clock gating
 ------------
 
 - The top gates each tile's clock with its own gate. The sequencer enables it
-  while that tile has blocks in flight, a weight load, a shadow copy or a shift,
-  and during reset.
+  while slots or a copy strobe are in flight (17 edges after the issue), while
+  weight slots are landing (6 edges after a read launch), while its row's chain
+  shifts, and during reset.
 - Inside the tile each pipeline stage, the weight registers, each accumulator
   and the shadows have their own gate and enable.
 - Every gate takes ``scan_en`` as its test enable.
