@@ -8,6 +8,8 @@ THREADS ?= 8
 include tools/tools.mk
 -include tb/tb.mk
 
+.DEFAULT_GOAL := mxu_tile-place
+
 # CONTENT STAMPS
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
 # is redone when the content of its inputs changes, not their dates.

@@ -9,18 +9,6 @@ set block_lefs {}
 set utilization 0.58
 set aspect [expr {84.0 / 64.0}]
 set core_margin 1.08
-
-# SCAN
-set scan_chains 4
-
-# ROUTING
-set min_routing_layer M2
-set max_routing_layer M5
-
-# PLACEMENT
-set place_density 0.70
-
-# MACROS BY MASTER
 set macro_orientations {}
 
 # PINS
@@ -32,3 +20,11 @@ set pin_sides {
 }
 set matched_heights {{res_in res_out} {scan_in scan_out}}
 set supply_pin_layer M5
+
+# SCAN
+set scan_chains 4
+
+# PLACEMENT AND ROUTING
+set place_density 0.70
+set min_routing_layer M2
+set max_routing_layer M5
