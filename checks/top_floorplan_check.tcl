@@ -14,7 +14,7 @@ proc microns {value} {
 # SPOILED COPY
 # With CHECK_SPOIL set, the check first breaks each target once in memory: tile 5 moves 3 um east,
 # the first weight SRAM turns in place to face away from its channel, act_tdata[0] moves to the east edge,
-# the flow routes up to M8 and one flop moves into the halo of tile 0.
+# the flow routes up to M8, and one flop leaves its chain and moves into the halo of tile 0.
 if {[info exists ::env(CHECK_SPOIL)]} {
   set inst [tile 5]
   lassign [$inst getLocation] x y
@@ -48,6 +48,8 @@ if {[info exists ::env(CHECK_SPOIL)]} {
 
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
       set tile_box [[tile 0] getBBox]
       $inst setLocation [expr {[$tile_box xMin] - $units / 2}] [$tile_box yMin]
       break
@@ -222,6 +224,100 @@ if {$region eq "NULL"} {
   if {$members == 0} {
     lappend failures "the row register region is empty"
   }
+}
+
+# SCAN CHAINS
+# Chain 4r+q runs from scan_in[4r+q] through SI pins, with buffers and inverters allowed between
+# flops, to chain q of tile 4r+3, and scan_out[4r+q] comes from chain q of tile 4r. Every top flop is
+# on exactly one chain, and the top's parts of the chains differ by one flop at most.
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {$master eq "mxu_tile" && [string match scan_in* [[$pin getMTerm] getName]]} {
+        lappend sinks [list tile "[$inst getName]/[[$pin getMTerm] getName]"]
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The cell pin behind a net, through buffers and inverters.
+proc scan_source {net} {
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "mxu_tile"} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    set net [[lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
+  }
+}
+
+set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set row [expr {$chain / 4}]
+  set position [expr {$chain % 4}]
+  set wanted_end "[[tile [expr {4 * $row + 3}]] getName]/scan_in\[$position\]"
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended ""
+  while {$ended eq ""} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      set ended "[llength $sinks] scan inputs"
+      break
+    }
+    lassign [lindex $sinks 0] kind sink
+    if {$kind eq "tile"} {
+      set ended $sink
+      break
+    }
+    if {[dict exists $on_chain [$sink getName]]} {
+      set ended "a loop at [$sink getName]"
+      break
+    }
+    dict set on_chain [$sink getName] $chain
+    incr length
+    set net [[$sink findITerm QN] getNet]
+  }
+  if {$ended ne $wanted_end} {
+    lappend failures "chain $chain ends at $ended after $length top flops, not at $wanted_end"
+  }
+  lappend lengths $length
+  set wanted_source "[[tile [expr {4 * $row}]] getName]/scan_out\[$position\]"
+  set source [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$source ne $wanted_source} {
+    lappend failures "scan_out\[$chain\] comes from $source, not $wanted_source"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+puts "scan chains: top flops per chain $lengths, $scan_flops scan flops"
+if {[dict size $on_chain] != $scan_flops} {
+  lappend failures "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend failures "the top's chain lengths $lengths differ by more than one"
 }
 
 # UTILIZATION

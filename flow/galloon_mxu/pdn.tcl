@@ -40,7 +40,8 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The default via arrays in the stacks from M5 to M8 stand 34 nm apart, where the deck wants 45.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 # The default cut pitch between M8 and M9 breaks the deck's via spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -52,4 +53,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # TILES
 # Via stacks from every M8 strap down to the tile's M5 supply pins.
 define_pdn_grid -name tile -macro -cells mxu_tile -voltage_domains CORE
-add_pdn_connect -grid tile -layers {M5 M8}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
