@@ -58,3 +58,7 @@ define refute_mutant
 	  if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on a netlist with one gate changed"; exit 1; fi
 	@echo "equivalence check finds the changed gate (exit 1)"
 endef
+
+# The continuous integration calls the equivalence step by the checker's name.
+ci-eqcheck: ci-equivalence
+.PHONY: ci-eqcheck
