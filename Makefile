@@ -94,7 +94,7 @@ ci-flow: $(TILE)/scan_stitch.odb $(TILE)/bad/placed.odb
 	done
 	@echo "flow check fails its bad input on every kind of fault"
 
-ci-eqcheck: $(TILE)/scan_stitch.odb
+ci-equivalence: $(TILE)/scan_stitch.odb
 	$(call prove_equivalence,mxu_tile,$(TILE)/scan_stitch.odb)
 	$(call refute_mutant,mxu_tile)
 
@@ -122,7 +122,7 @@ ci-floorplan-check: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/fl
 ci-early-tile: $(TILE)/scan_stitch.odb
 	signoff run signoff/mxu_tile.toml --early $(TILE)/scan_stitch.def
 
-.PHONY: ci-flow ci-eqcheck ci-floorplan-check ci-early-tile
+.PHONY: ci-flow ci-equivalence ci-floorplan-check ci-early-tile
 
 -include ci.mk
 
