@@ -123,7 +123,7 @@ module galloon_mxu (
   wire         load_last;
   wire         load_set;
   wire [1:0]   set_writable;
-  wire [1:0]   set_opening;
+  wire [1:0]   set_releasing;
   wire         result_sent;
   wire [3:0]   res_shift;
   wire         capture_valid;
@@ -162,7 +162,7 @@ module galloon_mxu (
     .load_last             (load_last),
     .load_set              (load_set),
     .set_writable          (set_writable),
-    .set_opening           (set_opening),
+    .set_releasing         (set_releasing),
     .result_sent           (result_sent),
     .res_shift             (res_shift),
     .capture_valid         (capture_valid),
@@ -223,7 +223,7 @@ module galloon_mxu (
     .wgt_tlast     (wgt_tlast),
     .wgt_tready    (wgt_tready),
     .set_writable  (set_writable),
-    .set_opening   (set_opening),
+    .set_releasing (set_releasing),
     .load_write    (load_write),
     .load_first    (load_first),
     .load_last     (load_last),

@@ -11,20 +11,45 @@ module mxu_act_queue (
   output wire [264:0] head_beat
 );
 
-  // STORAGE
-  reg [264:0] entries [0:3];
-  reg [1:0]   read_pointer;
-  reg [1:0]   write_pointer;
-  reg [2:0]   count;
+  localparam integer SELECT_COPIES = 11;   // 264 head bits, 24 per copy
 
-  wire queue_empty = (count == 3'd0);
+  // STORAGE
+  reg [264:0]             entries [0:3];
+  reg [1:0]               read_pointer;
+  reg [1:0]               write_pointer;
+  reg [2:0]               count;
+  reg                     queue_empty;
+  reg [SELECT_COPIES-1:0] empty_select;  // copies of queue_empty for the head multiplexer
+  reg [1:0]               read_select [0:SELECT_COPIES-1];  // copies of read_pointer for it
+
   wire push = port_valid && !(queue_empty && pop);
   wire pop_entry = pop && !queue_empty;
+  wire [2:0] count_next = count + {2'b00, push} - {2'b00, pop_entry};
 
   // HEAD
-  // An empty queue passes the port register straight to the issue register.
+  // An empty queue passes the port register straight to the issue register. The head entry's
+  // configuration flag is kept in its own register for the issue decision.
+  wire [1:0] read_pointer_next = read_pointer + {1'b0, pop_entry};
+  wire [264:0] next_head_entry = entries[read_pointer_next];
+  reg entry_config;
+
+  always @(posedge clk)
+    if (push && (write_pointer == read_pointer_next))
+      entry_config <= port_beat[264];
+    else
+      entry_config <= next_head_entry[264];
+
   assign head_valid = !queue_empty || port_valid;
-  assign head_beat = queue_empty ? port_beat : entries[read_pointer];
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < 264; bit_index = bit_index + 1) begin : head_bits
+      assign head_beat[bit_index] = empty_select[bit_index / 24] ? port_beat[bit_index] : entries[read_select[bit_index / 24]][bit_index];
+    end
+  endgenerate
+
+  assign head_beat[264] = queue_empty ? port_beat[264] : entry_config;
 
   always @(posedge clk)
     if (push)
@@ -35,13 +60,29 @@ module mxu_act_queue (
       read_pointer <= 2'd0;
       write_pointer <= 2'd0;
       count <= 3'd0;
+      queue_empty <= 1'b1;
+      empty_select <= {SELECT_COPIES{1'b1}};
     end else begin
       if (push)
         write_pointer <= write_pointer + 2'd1;
       if (pop_entry)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'b00, push} - {2'b00, pop_entry};
+      count <= count_next;
+      queue_empty <= (count_next == 3'd0);
+      empty_select <= {SELECT_COPIES{count_next == 3'd0}};
     end
+
+  genvar copy;
+
+  generate
+    for (copy = 0; copy < SELECT_COPIES; copy = copy + 1) begin : select_copies
+      always @(posedge clk)
+        if (!rst_n)
+          read_select[copy] <= 2'd0;
+        else
+          read_select[copy] <= read_pointer_next;
+    end
+  endgenerate
 
   // READY
   // The estimate counts a beat for every cycle in which act_tready was high, so the queue

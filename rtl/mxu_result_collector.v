@@ -33,8 +33,10 @@ module mxu_result_collector (
 
   assign result_sent = res_tvalid && res_tready;
 
+  // Every capture is written at the write pointer, which moves only when the beat stays in
+  // the buffer. This keeps res_tready away from the entries' load enables.
   always @(posedge clk)
-    if (push)
+    if (capture_valid)
       entries[write_pointer] <= incoming;
 
   always @(posedge clk)
@@ -51,17 +53,20 @@ module mxu_result_collector (
     end
 
   // PORT REGISTER
+  // res_tready reaches the port register only through its load enable. The data source is
+  // chosen from registers alone.
+  wire [256:0] port_next = buffer_empty ? incoming : entries[read_pointer];
+  wire port_next_valid = !buffer_empty || capture_valid;
+
   always @(posedge clk)
-    if (take_buffer)
-      {res_tlast, res_tdata} <= entries[read_pointer];
-    else if (take_incoming)
-      {res_tlast, res_tdata} <= incoming;
+    if (port_free)
+      {res_tlast, res_tdata} <= port_next;
 
   always @(posedge clk)
     if (!rst_n || ready_block)
       res_tvalid <= 1'b0;
     else if (port_free)
-      res_tvalid <= take_buffer || take_incoming;
+      res_tvalid <= port_next_valid;
 
   // CHECKS
   always @(posedge clk)

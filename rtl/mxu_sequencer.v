@@ -42,7 +42,7 @@ module mxu_sequencer (
   input  wire         load_last,
   input  wire         load_set,
   output wire [1:0]   set_writable,
-  output wire [1:0]   set_opening,
+  output wire [1:0]   set_releasing,   // in use, and released within about two slots
 
   // UNLOAD
   input  wire         result_sent,
@@ -73,7 +73,7 @@ module mxu_sequencer (
   localparam [3:0] UNLOAD_DELAY = 4'd13;     // copy issue to first unload decision, less one
   localparam [4:0] ACTIVITY_EDGES = 5'd17;   // issue register to accumulator write, with margin
   localparam [2:0] LANDING_EDGES = 3'd6;     // read launch to tile next register, with margin
-  localparam [2:0] RELEASE_LEAD = 3'd4;      // issue slots by which a release is foreseen
+  localparam [2:0] RELEASE_LEAD = 3'd2;      // issue slots by which a release is foreseen
 
   // GROUP STATE
   reg       in_group;
@@ -107,16 +107,17 @@ module mxu_sequencer (
   wire [255:0] head_data = head_beat[255:0];
 
   // READ BURST
+  // The burst is done when its last slot has been launched before this edge.
+  reg burst_done;
+
   wire [2:0] burst_last_slot = (read_format == 2'd3) ? 3'd3 : 3'd7;
-  wire burst_done = !read_valid || (read_slot == burst_last_slot);
 
   wire pending_set_readable = (set_state[pending_set] == SET_FULL) || (set_state[pending_set] == SET_IN_USE);
 
   // RESULT HOLD
   // A copy is committed only when every beat still in the shadows has a free collector
   // entry waiting, because res_tready may fall after the copy is issued.
-  wire [5:0] undecided = {1'b0, unload_remaining} + (unload_waiting ? 6'd16 : 6'd0);
-  wire hold_ok = (undecided <= {3'b000, credits});
+  reg hold_ok;
 
   // ISSUE DECISION
   wire tag_match = tag_valid && (tag_set == pending_set) && (tag_format == pending_weight_format);
@@ -139,12 +140,21 @@ module mxu_sequencer (
   // READ STARTS
   // Block b+1 is read from the edge at which token 0 of block b issues, never earlier. The
   // next group's block 0 follows token 0 of the last block, or starts at once between groups.
-  wire group_burst = issue && issue_token0 && !issue_block_last;
-  wire prefetch_window = (!in_group && !issue)
-                      || (in_group && (block == group_last_block) && (token != 3'd0))
-                      || (issue && issue_token0 && issue_block_last);
-  wire prefetch_current = tag_match && !group_start;
-  wire prefetch_start = prefetch_window && !prefetch_current && pending_set_readable;
+  // Both starts are formed for either outcome of the issue decision, which then selects one.
+  wire burst_if_issue = issue_token0 && !issue_block_last;
+  wire prefetch_if_issue = in_group ? ((block == group_last_block) && !tag_match) : (pending_last_block == 6'd0);
+  wire prefetch_if_wait = in_group ? ((block == group_last_block) && (token != 3'd0) && !tag_match) : !tag_match;
+
+  wire group_burst = issue && burst_if_issue;
+  wire prefetch_start = pending_set_readable && (issue ? prefetch_if_issue : prefetch_if_wait);
+
+  always @(posedge clk)
+    if (!rst_n)
+      burst_done <= 1'b1;
+    else if (group_burst || prefetch_start)
+      burst_done <= 1'b0;
+    else if (!burst_done)
+      burst_done <= (read_slot + 3'd1 == burst_last_slot);
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -259,12 +269,12 @@ module mxu_sequencer (
 
   generate
     for (set_index = 0; set_index < 2; set_index = set_index + 1) begin : sets
-      wire other_readable = (set_state[1 - set_index] == SET_FULL);
+      // The other set may still be loading, from beats that the loader already holds.
+      wire other_readable = (set_state[1 - set_index] == SET_FULL) || (set_state[1 - set_index] == SET_LOADING);
       wire load_here = load_write && (load_set == set_index);
 
       assign set_writable[set_index] = (set_state[set_index] == SET_EMPTY) || (set_state[set_index] == SET_LOADING);
-      assign set_opening[set_index] = set_writable[set_index]
-                                   || ((set_state[set_index] == SET_IN_USE) && (pending_set != set_index) && other_readable && release_soon);
+      assign set_releasing[set_index] = (set_state[set_index] == SET_IN_USE) && (pending_set != set_index) && other_readable && release_soon;
 
       always @(posedge clk)
         if (!rst_n)
@@ -311,6 +321,12 @@ module mxu_sequencer (
     capture_last <= stage_last;
   end
 
+  wire [4:0] remaining_next = (decide && unload_start) ? 5'd15
+                             : (decide ? (unload_remaining - 5'd1) : unload_remaining);
+  wire waiting_next = copy_issue || (unload_waiting && !(decide && unload_start));
+  wire [2:0] credits_next = credits - {2'b00, decide} + {2'b00, result_sent};
+  wire [5:0] undecided_next = {1'b0, remaining_next} + (waiting_next ? 6'd16 : 6'd0);
+
   always @(posedge clk)
     if (!rst_n) begin
       unload_remaining <= 5'd0;
@@ -318,26 +334,23 @@ module mxu_sequencer (
       unload_waiting <= 1'b0;
       unload_countdown <= 4'd0;
       credits <= CREDITS;
+      hold_ok <= 1'b1;
     end else begin
-      if (decide && unload_start) begin
-        unload_remaining <= 5'd15;
+      unload_remaining <= remaining_next;
+      if (decide && unload_start)
         unload_beat <= 4'd1;
-      end else if (decide) begin
-        unload_remaining <= unload_remaining - 5'd1;
+      else if (decide)
         unload_beat <= unload_beat + 4'd1;
-      end
 
-      if (copy_issue)
-        unload_waiting <= 1'b1;
-      else if (decide && unload_start)
-        unload_waiting <= 1'b0;
+      unload_waiting <= waiting_next;
 
       if (copy_issue)
         unload_countdown <= UNLOAD_DELAY;
       else if (unload_countdown != 4'd0)
         unload_countdown <= unload_countdown - 4'd1;
 
-      credits <= credits - {2'b00, decide} + {2'b00, result_sent};
+      credits <= credits_next;
+      hold_ok <= (undecided_next <= {3'b000, credits_next});
     end
 
   // TILE CLOCK ENABLES

@@ -17,7 +17,7 @@ module mxu_weight_loader (
 
   // WEIGHT SETS
   input  wire [1:0]   set_writable,
-  input  wire [1:0]   set_opening,
+  input  wire [1:0]   set_releasing,
   output wire         load_write,
   output wire         load_first,
   output wire         load_last,
@@ -36,28 +36,37 @@ module mxu_weight_loader (
 );
 
   // QUEUE
+  // Every beat passes through the queue, so the write stage selects its beat by the read
+  // pointer alone.
   reg [136:0] entries [0:3];
   reg [1:0]   read_pointer;
   reg [1:0]   write_pointer;
   reg [2:0]   count;
 
+  reg         head_last;                // last bit of the head entry, kept apart for the control logic
+
   wire [136:0] port_beat = {port_last, port_scale, port_data};
-  wire queue_empty = (count == 3'd0);
-  wire head_valid = !queue_empty || port_valid;
-  wire [136:0] head_beat = queue_empty ? port_beat : entries[read_pointer];
+  wire head_valid = (count != 3'd0);
+  wire [136:0] head_beat = entries[read_pointer];
   wire [127:0] head_data = head_beat[127:0];
   wire [7:0] head_scale = head_beat[135:128];
-  wire head_last = head_beat[136];
 
   reg        write_set;
   reg [10:0] beat;                      // beat index within the load, stops at 1024
 
   wire pop = head_valid && set_writable[write_set];
-  wire push = port_valid && !(queue_empty && pop);
-  wire pop_entry = pop && !queue_empty;
+  wire write_set_next = write_set ^ (pop && head_last);
+  wire [1:0] read_pointer_next = read_pointer + {1'b0, pop};
+  wire [136:0] next_head_entry = entries[read_pointer_next];
 
   always @(posedge clk)
-    if (push)
+    if (port_valid && (write_pointer == read_pointer_next))
+      head_last <= port_last;
+    else
+      head_last <= next_head_entry[136];
+
+  always @(posedge clk)
+    if (port_valid)
       entries[write_pointer] <= port_beat;
 
   always @(posedge clk)
@@ -66,33 +75,49 @@ module mxu_weight_loader (
       write_pointer <= 2'd0;
       count <= 3'd0;
     end else begin
-      if (push)
+      if (port_valid)
         write_pointer <= write_pointer + 2'd1;
-      if (pop_entry)
+      if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'b00, push} - {2'b00, pop_entry};
+      count <= count + {2'b00, port_valid} - {2'b00, pop};
     end
 
   // READY
-  // After a load's last beat the sender's next beats belong to the next load, so wgt_tready
-  // stays low until that load's set is about to be writable. A load then streams without a gap.
-  reg pin_set;
+  // After a load's last beat the sender's next beats belong to the next load. wgt_tready stays
+  // high for them only while their set is writable, or is about to be released and the beats
+  // of the load still being written are nearly gone, so a load streams without a gap.
+  reg       pin_set;
+  reg [2:0] tail_beats;                 // beats held of the load being written, once the pin is past its end
 
-  wire pin_last = wgt_tvalid && wgt_tready && wgt_tlast;
+  wire pin_accept = wgt_tvalid && wgt_tready;
+  wire pin_last = pin_accept && wgt_tlast;
   wire pin_set_next = pin_set ^ pin_last;
+  wire ahead = (pin_set != write_set);
+  wire ahead_next = (pin_set_next != write_set_next);
+  wire [2:0] held_next = count + {2'b00, port_valid} - {2'b00, pop} + {2'b00, pin_accept};
+  wire [2:0] tail_beats_next = (pin_last && !ahead) ? held_next
+                             : ((ahead && pop) ? (tail_beats - 3'd1) : tail_beats);
+  wire tail_short = !ahead_next || (tail_beats_next <= 3'd2);
+  wire pin_open = set_writable[pin_set_next] || (set_releasing[pin_set_next] && tail_short);
+
+  // The estimate counts a beat for every cycle in which wgt_tready was high, so the queue
+  // never overflows although wgt_tready reaches the sender one cycle late.
   wire [3:0] estimate = {1'b0, count} + {3'b000, port_valid} - {3'b000, pop} + {3'b000, wgt_tready};
 
   always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       pin_set <= 1'b0;
-    else
+      tail_beats <= 3'd0;
+    end else begin
       pin_set <= pin_set_next;
+      tail_beats <= tail_beats_next;
+    end
 
   always @(posedge clk)
     if (!rst_n || ready_block)
       wgt_tready <= 1'b0;
     else
-      wgt_tready <= (estimate <= 4'd3) && set_opening[pin_set_next];
+      wgt_tready <= (estimate <= 4'd3) && pin_open;
 
   // PLANE WRITES
   wire in_range = !beat[10];
@@ -108,34 +133,48 @@ module mxu_weight_loader (
       beat <= 11'd0;
       write_enable <= 8'd0;
     end else begin
-      if (pop) begin
-        write_set <= write_set ^ head_last;
-        if (head_last)
-          beat <= 11'd0;
-        else if (in_range)
-          beat <= beat + 11'd1;
-      end
+      write_set <= write_set_next;
+      if (pop && head_last)
+        beat <= 11'd0;
+      else if (pop && in_range)
+        beat <= beat + 11'd1;
       write_enable <= (pop && in_range) ? (8'd1 << {write_set, beat[1:0]}) : 8'd0;
     end
 
-  always @(posedge clk)
-    if (pop) begin
-      write_address <= beat[9:2];
-      write_data <= head_data;
-    end
+  always @(posedge clk) begin
+    write_address <= beat[9:2];
+    write_data <= head_data;
+  end
 
   // SCALE ASSEMBLY
-  // Eight beats fill one scale word. A load that ends inside a word writes it with the
-  // bytes that the word held before.
+  // Eight beats fill one scale word, which moves to the staging buffer one edge later. A load
+  // that ends inside a word writes it with the bytes that the word held before.
   reg [63:0] assembly;
+  reg        word_done;
+  reg [7:0]  word_address;
 
   wire take_scale = pop && in_range;
-  wire [63:0] assembly_next = (assembly & ~(64'hFF << {beat[2:0], 3'b000})) | ({56'd0, head_scale} << {beat[2:0], 3'b000});
-  wire word_done = take_scale && ((beat[2:0] == 3'd7) || head_last);
+
+  genvar byte_index;
+
+  generate
+    for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : assembly_bytes
+      localparam [2:0] BYTE = byte_index;
+
+      always @(posedge clk)
+        if (take_scale && (beat[2:0] == BYTE))
+          assembly[8*byte_index +: 8] <= head_scale;
+    end
+  endgenerate
 
   always @(posedge clk)
-    if (take_scale)
-      assembly <= assembly_next;
+    if (!rst_n)
+      word_done <= 1'b0;
+    else
+      word_done <= take_scale && ((beat[2:0] == 3'd7) || head_last);
+
+  always @(posedge clk)
+    word_address <= {write_set, beat[9:3]};
 
   // SCALE STAGING
   // Reads take the scale SRAM first, so up to two finished words wait here.
@@ -146,7 +185,7 @@ module mxu_weight_loader (
 
   always @(posedge clk)
     if (word_done)
-      staging[staging_write] <= {write_set, beat[9:3], assembly_next};
+      staging[staging_write] <= {word_address, assembly};
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -169,7 +208,7 @@ module mxu_weight_loader (
   always @(posedge clk)
     if (rst_n) begin
       assert (!(word_done && !scale_done && (staging_count == 2'd2)));
-      assert (!(push && !pop_entry && (count == 3'd4)));
+      assert (!(port_valid && !pop && (count == 3'd4)));
     end
 
 endmodule
