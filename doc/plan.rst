@@ -353,12 +353,13 @@ sequencer. Loads alternate between the sets, starting with set 0 after reset.
 - A set in use becomes empty when the first read of the next group's block 0 on
   the other set is launched. This launch always follows the set's own last
   read, and the next load may write the set from the following cycle.
-- The loader raises ``wgt_tready`` for a load only when its set is empty or
-  loading, or is in use and about to be released. A set is about to be
-  released when the running group is in its last block (or in the last four
-  tokens of the block before), the pending configuration selects the other
-  set, and the other set is full. Its four-beat queue then lets the first write
-  land in the first cycle of the empty set.
+- The loader raises ``wgt_tready`` for a load only while its set is empty or
+  loading, or while the set is in use and about to be released. A set is about
+  to be released when the running group is in its last block (or in the last
+  two tokens of the block before), the pending configuration selects the other
+  set, and the other set is full or loading. The loader's four-beat queue then
+  lets the first write land in the set's first empty cycle, so a load streams
+  without a gap.
 - A load is complete with its last write, and a group whose set is full may
   read it from the next cycle.
 - A group waits until its set is full or in use, so stale or unwritten weights
