@@ -59,8 +59,12 @@ sampled are lost.
 Ports
 =====
 
-- Activations, weights, ``rst_n``, ``scan_en`` and ``scan_in`` enter on the west
-  edge. Results and ``scan_out`` leave on the east edge.
+- The activation pins take about 64 um of the west edge above its middle and
+  the weight pins the same below it, with ``clk``, ``rst_n`` and ``scan_en``
+  between them. Results leave the middle of the east edge over about 64 um.
+  These pins are on M4.
+- Each ``scan_in`` pin stands on the west edge and each ``scan_out`` pin on the
+  east edge at the height of its tile row's chain, on M6.
 - Every port is one register from its pin, and the budgets assume an input
   driver of the strength of ``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
 - Full rate needs the weight fabric to keep ``wgt_tvalid`` high on every load
