@@ -90,6 +90,7 @@ module galloon_mxu (
   wire [1:0] pending_act_format;
   wire [1:0] pending_weight_format;
   wire [5:0] pending_last_block;
+  wire       pending_single_block;
   wire       pending_set;
 
   mxu_config_decoder u_config_decoder (
@@ -100,6 +101,7 @@ module galloon_mxu (
     .act_format    (pending_act_format),
     .weight_format (pending_weight_format),
     .last_block    (pending_last_block),
+    .single_block  (pending_single_block),
     .weight_set    (pending_set)
   );
 
@@ -126,9 +128,9 @@ module galloon_mxu (
   wire [1:0]   set_releasing;
   wire         result_sent;
   wire [3:0]   res_shift;
-  wire         capture_valid;
-  wire [1:0]   capture_row;
-  wire         capture_last;
+  wire         unload_valid;
+  wire [1:0]   unload_row;
+  wire         unload_last;
   wire [15:0]  tile_enable;
 
   mxu_sequencer u_sequencer (
@@ -141,6 +143,7 @@ module galloon_mxu (
     .pending_act_format    (pending_act_format),
     .pending_weight_format (pending_weight_format),
     .pending_last_block    (pending_last_block),
+    .pending_single_block  (pending_single_block),
     .pending_set           (pending_set),
     .config_take           (config_take),
     .issue_data            (issue_data),
@@ -165,9 +168,9 @@ module galloon_mxu (
     .set_releasing         (set_releasing),
     .result_sent           (result_sent),
     .res_shift             (res_shift),
-    .capture_valid         (capture_valid),
-    .capture_row           (capture_row),
-    .capture_last          (capture_last),
+    .unload_valid          (unload_valid),
+    .unload_row            (unload_row),
+    .unload_last           (unload_last),
     .tile_enable           (tile_enable)
   );
 
@@ -384,9 +387,9 @@ module galloon_mxu (
     .rst_n         (reset_port),
     .ready_block   (ready_block),
     .chain_out     (chain_out),
-    .capture_valid (capture_valid),
-    .capture_row   (capture_row),
-    .capture_last  (capture_last),
+    .unload_valid  (unload_valid),
+    .unload_row    (unload_row),
+    .unload_last   (unload_last),
     .res_tdata     (res_tdata),
     .res_tvalid    (res_tvalid),
     .res_tlast     (res_tlast),

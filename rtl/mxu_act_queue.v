@@ -22,14 +22,20 @@ module mxu_act_queue (
   reg [SELECT_COPIES-1:0] empty_select;  // copies of queue_empty for the head multiplexer
   reg [1:0]               read_select [0:SELECT_COPIES-1];  // copies of read_pointer for it
 
+  // Both outcomes of the issue decision are formed from registers, and pop picks one.
   wire push = port_valid && !(queue_empty && pop);
   wire pop_entry = pop && !queue_empty;
-  wire [2:0] count_next = count + {2'b00, push} - {2'b00, pop_entry};
+  wire [2:0] count_if_pop = queue_empty ? 3'd0 : (count + {2'b00, port_valid} - 3'd1);
+  wire [2:0] count_if_kept = count + {2'b00, port_valid};
+  wire [2:0] count_next = pop ? count_if_pop : count_if_kept;
+  wire empty_if_pop = queue_empty || ((count == 3'd1) && !port_valid);
+  wire empty_if_kept = queue_empty && !port_valid;
+  wire empty_next = pop ? empty_if_pop : empty_if_kept;
 
   // HEAD
   // An empty queue passes the port register straight to the issue register. The head entry's
   // configuration flag is kept in its own register for the issue decision.
-  wire [1:0] read_pointer_next = read_pointer + {1'b0, pop_entry};
+  wire [1:0] read_pointer_next = pop_entry ? (read_pointer + 2'd1) : read_pointer;
   wire [264:0] next_head_entry = entries[read_pointer_next];
   reg entry_config;
 
@@ -68,8 +74,8 @@ module mxu_act_queue (
       if (pop_entry)
         read_pointer <= read_pointer + 2'd1;
       count <= count_next;
-      queue_empty <= (count_next == 3'd0);
-      empty_select <= {SELECT_COPIES{count_next == 3'd0}};
+      queue_empty <= empty_next;
+      empty_select <= {SELECT_COPIES{empty_next}};
     end
 
   genvar copy;

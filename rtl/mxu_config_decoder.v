@@ -7,6 +7,7 @@ module mxu_config_decoder (
   output reg  [1:0]  act_format,
   output reg  [1:0]  weight_format,
   output reg  [5:0]  last_block,     // nb - 1
+  output reg         single_block,   // nb = 1
   output reg         weight_set
 );
 
@@ -25,11 +26,13 @@ module mxu_config_decoder (
       act_format <= 2'd0;
       weight_format <= 2'd0;
       last_block <= 6'd0;
+      single_block <= 1'b1;
       weight_set <= 1'b0;
     end else if (take) begin
       act_format <= new_act_format;
       weight_format <= new_weight_format;
       last_block <= clamped_last_block;
+      single_block <= (new_last_block == 6'd0);
       weight_set <= new_weight_set;
     end
 

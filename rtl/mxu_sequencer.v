@@ -15,6 +15,7 @@ module mxu_sequencer (
   input  wire [1:0]   pending_act_format,
   input  wire [1:0]   pending_weight_format,
   input  wire [5:0]   pending_last_block,
+  input  wire         pending_single_block,
   input  wire         pending_set,
   output wire         config_take,
 
@@ -47,9 +48,9 @@ module mxu_sequencer (
   // UNLOAD
   input  wire         result_sent,
   output reg  [3:0]   res_shift,
-  output reg          capture_valid,
-  output reg  [1:0]   capture_row,
-  output reg          capture_last,
+  output reg          unload_valid,
+  output reg  [1:0]   unload_row,
+  output reg          unload_last,
 
   // TILE CLOCKS
   output reg  [15:0]  tile_enable
@@ -80,6 +81,8 @@ module mxu_sequencer (
   reg [5:0] block;
   reg [2:0] token;
   reg [5:0] group_last_block;
+  reg       block_is_last;                   // block == group_last_block
+  reg       block_before_last;               // block + 1 == group_last_block
   reg [1:0] group_act_format;
   reg [1:0] group_weight_format;
   reg       group_set;
@@ -132,7 +135,7 @@ module mxu_sequencer (
   assign pop = issue || config_take;
 
   wire issue_token0 = !in_group || (token == 3'd0);
-  wire issue_block_last = in_group ? (block == group_last_block) : (pending_last_block == 6'd0);
+  wire issue_block_last = in_group ? block_is_last : pending_single_block;
   wire [5:0] issue_block = in_group ? block : 6'd0;
   wire issue_set = in_group ? group_set : pending_set;
   wire [1:0] issue_weight_format = in_group ? group_weight_format : pending_weight_format;
@@ -142,8 +145,8 @@ module mxu_sequencer (
   // next group's block 0 follows token 0 of the last block, or starts at once between groups.
   // Both starts are formed for either outcome of the issue decision, which then selects one.
   wire burst_if_issue = issue_token0 && !issue_block_last;
-  wire prefetch_if_issue = in_group ? ((block == group_last_block) && !tag_match) : (pending_last_block == 6'd0);
-  wire prefetch_if_wait = in_group ? ((block == group_last_block) && (token != 3'd0) && !tag_match) : !tag_match;
+  wire prefetch_if_issue = in_group ? (block_is_last && !tag_match) : pending_single_block;
+  wire prefetch_if_wait = in_group ? (block_is_last && (token != 3'd0) && !tag_match) : !tag_match;
 
   wire group_burst = issue && burst_if_issue;
   wire prefetch_start = pending_set_readable && (issue ? prefetch_if_issue : prefetch_if_wait);
@@ -227,23 +230,30 @@ module mxu_sequencer (
       in_group <= 1'b0;
       block <= 6'd0;
       token <= 3'd0;
+      block_is_last <= 1'b0;
+      block_before_last <= 1'b0;
       copy_pending <= 1'b0;
     end else begin
       if (group_start) begin
         in_group <= 1'b1;
         block <= 6'd0;
         token <= 3'd1;
+        block_is_last <= pending_single_block;
+        block_before_last <= (pending_last_block == 6'd1);
       end else if (issue) begin
         token <= token + 3'd1;
         if (token == 3'd7) begin
-          if (block == group_last_block)
+          if (block_is_last) begin
             in_group <= 1'b0;
-          else
+          end else begin
             block <= block + 6'd1;
+            block_is_last <= block_before_last;
+            block_before_last <= (block + 6'd2 == group_last_block);
+          end
         end
       end
 
-      if (issue && in_group && (token == 3'd7) && (block == group_last_block))
+      if (issue && in_group && (token == 3'd7) && block_is_last)
         copy_pending <= 1'b1;
       else if (copy_issue)
         copy_pending <= 1'b0;
@@ -262,8 +272,8 @@ module mxu_sequencer (
   // which follows its own last read, so that a load has the full window of the groups on the
   // other set.
   wire release_soon = !in_group
-                   || (block == group_last_block)
-                   || ((block + 6'd1 == group_last_block) && ({1'b0, token} >= 4'd8 - {1'b0, RELEASE_LEAD}));
+                   || block_is_last
+                   || (block_before_last && ({1'b0, token} >= 4'd8 - {1'b0, RELEASE_LEAD}));
 
   genvar set_index;
 
@@ -292,33 +302,26 @@ module mxu_sequencer (
 
   // UNLOAD
   // Beat c of a group is taken from row c/4. The shift lands two edges after its register
-  // is set (one register inside the tile), in the same edge as the collector's capture.
+  // is set (one register inside the tile), in the same edge as the collector's capture, which
+  // follows unload_valid by one more register.
   wire unload_start = (unload_remaining == 5'd0) && unload_waiting && (unload_countdown == 4'd0);
   wire decide = (credits != 3'd0) && ((unload_remaining != 5'd0) || unload_start);
   wire [3:0] decide_beat = unload_start ? 4'd0 : unload_beat;
   wire [1:0] decide_row = decide_beat[3:2];
   wire decide_shift = decide && (decide_beat[1:0] != 2'd3);
 
-  reg       stage_valid;
-  reg [1:0] stage_row;
-  reg       stage_last;
-
   always @(posedge clk)
     if (!rst_n) begin
       res_shift <= 4'b0000;
-      stage_valid <= 1'b0;
-      capture_valid <= 1'b0;
+      unload_valid <= 1'b0;
     end else begin
       res_shift <= decide_shift ? (4'b0001 << decide_row) : 4'b0000;
-      stage_valid <= decide;
-      capture_valid <= stage_valid;
+      unload_valid <= decide;
     end
 
   always @(posedge clk) begin
-    stage_row <= decide_row;
-    stage_last <= (decide_beat == 4'd15);
-    capture_row <= stage_row;
-    capture_last <= stage_last;
+    unload_row <= decide_row;
+    unload_last <= (decide_beat == 4'd15);
   end
 
   wire [4:0] remaining_next = (decide && unload_start) ? 5'd15

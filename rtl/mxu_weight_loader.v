@@ -89,35 +89,51 @@ module mxu_weight_loader (
   reg       pin_set;
   reg [2:0] tail_beats;                 // beats held of the load being written, once the pin is past its end
 
-  wire pin_accept = wgt_tvalid && wgt_tready;
-  wire pin_last = pin_accept && wgt_tlast;
-  wire pin_set_next = pin_set ^ pin_last;
+  // Every outcome of pop and of an accepted last beat is formed from registers. pop, and then
+  // the pins, enter only at the last multiplexers.
+  wire pin_last = wgt_tvalid && wgt_tready && wgt_tlast;
   wire ahead = (pin_set != write_set);
-  wire ahead_next = (pin_set_next != write_set_next);
-  wire [2:0] held_next = count + {2'b00, port_valid} - {2'b00, pop} + {2'b00, pin_accept};
-  wire [2:0] tail_beats_next = (pin_last && !ahead) ? held_next
-                             : ((ahead && pop) ? (tail_beats - 3'd1) : tail_beats);
-  wire tail_short = !ahead_next || (tail_beats_next <= 3'd2);
-  wire pin_open = set_writable[pin_set_next] || (set_releasing[pin_set_next] && tail_short);
+  wire next_set_if_pop = write_set ^ head_last;
+  wire [2:0] held = count + {2'b00, port_valid};
+
+  wire [2:0] tail_kept_if_pop = ahead ? (tail_beats - 3'd1) : tail_beats;
+  wire [2:0] tail_last_if_pop = ahead ? (tail_beats - 3'd1) : held;
+  wire [2:0] tail_last_if_wait = ahead ? tail_beats : (held + 3'd1);
+
+  wire short_kept_if_pop = (pin_set == next_set_if_pop) || (tail_kept_if_pop <= 3'd2);
+  wire short_kept_if_wait = (pin_set == write_set) || (tail_beats <= 3'd2);
+  wire short_last_if_pop = (pin_set != next_set_if_pop) || (tail_last_if_pop <= 3'd2);
+  wire short_last_if_wait = (pin_set != write_set) || (tail_last_if_wait <= 3'd2);
 
   // The estimate counts a beat for every cycle in which wgt_tready was high, so the queue
   // never overflows although wgt_tready reaches the sender one cycle late.
-  wire [3:0] estimate = {1'b0, count} + {3'b000, port_valid} - {3'b000, pop} + {3'b000, wgt_tready};
+  wire room_if_pop = ({1'b0, held} + {3'b000, wgt_tready} <= 4'd4);
+  wire room_if_wait = ({1'b0, held} + {3'b000, wgt_tready} <= 4'd3);
+
+  wire open_kept_if_pop = room_if_pop && (set_writable[pin_set] || (set_releasing[pin_set] && short_kept_if_pop));
+  wire open_kept_if_wait = room_if_wait && (set_writable[pin_set] || (set_releasing[pin_set] && short_kept_if_wait));
+  wire open_last_if_pop = room_if_pop && (set_writable[!pin_set] || (set_releasing[!pin_set] && short_last_if_pop));
+  wire open_last_if_wait = room_if_wait && (set_writable[!pin_set] || (set_releasing[!pin_set] && short_last_if_wait));
+
+  wire open_kept = pop ? open_kept_if_pop : open_kept_if_wait;
+  wire open_last = pop ? open_last_if_pop : open_last_if_wait;
+  wire [2:0] tail_beats_kept = pop ? tail_kept_if_pop : tail_beats;
+  wire [2:0] tail_beats_on_last = pop ? tail_last_if_pop : tail_last_if_wait;
 
   always @(posedge clk)
     if (!rst_n) begin
       pin_set <= 1'b0;
       tail_beats <= 3'd0;
     end else begin
-      pin_set <= pin_set_next;
-      tail_beats <= tail_beats_next;
+      pin_set <= pin_set ^ pin_last;
+      tail_beats <= pin_last ? tail_beats_on_last : tail_beats_kept;
     end
 
   always @(posedge clk)
     if (!rst_n || ready_block)
       wgt_tready <= 1'b0;
     else
-      wgt_tready <= (estimate <= 4'd3) && pin_open;
+      wgt_tready <= pin_last ? open_last : open_kept;
 
   // PLANE WRITES
   wire in_range = !beat[10];
