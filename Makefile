@@ -65,6 +65,36 @@ endef
 
 $(eval $(call level_flow,mxu_tile))
 
+# TILE CLOCK TREE AND ROUTING
+# The tile goes on from its placed database through the tree, global and detailed routing and an ECO
+# pass to the final database, DEF, netlist and GDS.
+ROUTE_STAGES := cts global_route detail_route eco
+TILE_FINAL := $(addprefix build/mxu_tile/final.,odb def v gds spef)
+
+build/mxu_tile/stamps/cts: build/mxu_tile/detail_place.odb
+build/mxu_tile/stamps/global_route: build/mxu_tile/cts.odb
+build/mxu_tile/stamps/detail_route: build/mxu_tile/global_route.odb
+build/mxu_tile/stamps/eco: build/mxu_tile/detail_route.odb
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,mxu_tile,$(stage))))
+
+build/mxu_tile/stamps/finish: build/mxu_tile/eco.odb flow/common/finish.tcl flow/common/stream_gds.py $(FLOW_COMMON) \
+		flow/mxu_tile/settings.tcl constraints/mxu_tile_func.sdc constraints/mxu_tile_flow.sdc
+	$(hash_inputs)
+
+$(TILE_FINAL) &: build/mxu_tile/stamps/finish
+	$(call run_stage,mxu_tile,finish)
+
+build/mxu_tile/routed.png: build/mxu_tile/final.def flow/mxu_tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/mxu_tile/picture.tcl > build/mxu_tile/logs/picture.log 2>&1 \
+		|| { tail -n 20 build/mxu_tile/logs/picture.log; exit 1; }
+
+mxu_tile-cts: build/mxu_tile/cts.odb
+mxu_tile-global-route: build/mxu_tile/global_route.odb
+mxu_tile-route: build/mxu_tile/detail_route.odb
+mxu_tile-final: $(TILE_FINAL) build/mxu_tile/routed.png
+.PHONY: mxu_tile-cts mxu_tile-global-route mxu_tile-route mxu_tile-final
+
 -include flow/galloon_mxu.mk
 
 # CONTINUOUS INTEGRATION
@@ -127,13 +157,13 @@ ci-early-tile: $(TILE)/scan_stitch.odb
 -include ci.mk
 
 # ABSTRACT
-# A LEF and a Liberty view a corner from the placed database, so that the top can start early.
+# A LEF and a Liberty view a corner from the routed database, on extracted wires.
 # Each corner is written in a session of its own, because a view written with several loaded takes
 # the slow corner's clock-to-output.
 MODEL_CORNERS := SS TT FF
 
 build/mxu_tile/mxu_tile.lef: build/mxu_tile/mxu_tile_SS.lib
-build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/detail_place.odb flow/common/abstract.tcl constraints/mxu_tile_func.sdc
+build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/final.odb flow/common/abstract.tcl constraints/mxu_tile_func.sdc
 	CORNER=$* $(call run_stage,mxu_tile,abstract)
 
 mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)

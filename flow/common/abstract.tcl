@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db $build/detail_place.odb
+read_db $build/final.odb
 file mkdir $build/abstract
 
 # MODEL CONSTRAINTS
@@ -10,9 +10,11 @@ set target [open $model_sdc w]
 puts $target [regsub -all -line {^set_driving_cell.*$} [read $source] {}]
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $model_sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

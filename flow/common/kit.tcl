@@ -22,6 +22,12 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+# LAYOUT
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layout_tech $platform/KLayout/asap7.lyt
+
 # CELL CHOICE
 # Flops are plain DFFHQN in LVT, because each has an SDFH twin of the same pins that the scan swap takes.
 # DFFHQx4 has no twin. The small xp cells stay barred as in the platform, to ease routing.
@@ -30,7 +36,13 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each flavour has its own fillers, since a gap takes the implant of the cells beside it.
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
 
 # MACROS
 set macro_lefs [dict create fakeram_256x128 $platform/lef/fakeram_256x128.lef fakeram_256x64 $platform/lef/fakeram_256x64.lef]

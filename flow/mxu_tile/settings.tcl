@@ -28,3 +28,19 @@ set scan_chains 4
 set place_density 0.70
 set min_routing_layer M2
 set max_routing_layer M5
+
+# CLOCK TREE
+# Port registers must sit within 30 ps of the mean clock arrival, so the skew bound is that figure.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# REPAIR AFTER THE TREE
+# Hold inside a block reads a few ps worse in flat timing of the top than alone, so the tile keeps 6 ps.
+set hold_margin 6
+
+# GLOBAL ROUTE
+# The via stacks from the M2 rails to each M5 strap already take M2 to M4 tracks in the strap columns.
+# The platform's 25% cut on top of them left 12 gcell edges over capacity beside two straps in the
+# middle of the tile, where the accumulator is placed, and 10% leaves none.
+set route_adjustment 0.10

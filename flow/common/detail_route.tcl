@@ -1,0 +1,28 @@
+set corners {SS FF}
+source flow/common/setup.tcl
+read_db $build/global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+hook place
+
+# ROUTE
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/detail_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -check_only -output_drc $build/reports/detail_route_check.rpt
+set report [open $build/reports/detail_route_check.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+set faults [check_wiring]
+puts "detail_route: $violations router violations, $faults wiring faults"
+
+write_db $build/detail_route.odb
+
+# TIMING ON EXTRACTED WIRES
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/common/report_timing.tcl
+report_stage_timing detail_route

@@ -1,0 +1,37 @@
+set corners {SS FF}
+source flow/common/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+hook place
+
+# LAYERS
+# Signals and the clock route on M2 to M5. M1 carries the rails and the cells' own pins.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# ROUTE
+# The router writes a congestion report only where there is congestion, so old ones go first.
+file mkdir $build/reports
+file delete $build/reports/global_route_congestion.rpt $build/reports/global_route_congestion_repaired.rpt
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repaired.rpt
+check_placement
+
+# TIMING
+estimate_parasitics -global_routing
+source flow/common/report_timing.tcl
+report_stage_timing global_route
+
+write_db $build/global_route.odb
