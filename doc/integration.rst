@@ -89,3 +89,7 @@ Test
 The macro has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 shifted at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of
 every clock gate. It must be low in functional operation.
+
+The kit's scan flop has only an inverted output, so every flop passes its data
+on inverted. A chain of n flops delivers its input inverted when n is odd, and
+the chain lists written by the flow give each n.
