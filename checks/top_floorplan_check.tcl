@@ -2,7 +2,6 @@ source flow/common/setup.tcl
 source flow/galloon_mxu/tiles.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set failures {}

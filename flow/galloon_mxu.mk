@@ -1,8 +1,9 @@
 # TOP LEVEL
-# The top runs the shared stages, except scan stitching: its chains pass the top's own flops first and
-# then end in the tiles' chains, which the netlist already joins. Until the tile has routed views,
-# the top reads an abstract of the tile's placed database.
-TOP_STAGES := floorplan scan_swap pins pdn global_place detail_place
+# The top runs the shared stages, except two of its own. Its scan chains pass the top's own flops
+# first and then end in the tiles' chains, which the netlist already joins. Its detailed placement
+# repairs timing once more after legalizing, because buffers over the tiles move far. Until the tile
+# has routed views, the top reads an abstract of the tile's placed database.
+TOP_STAGES := floorplan scan_swap pins pdn global_place
 TILE_ABSTRACT := build/galloon_mxu/tile/mxu_tile.lef build/galloon_mxu/tile/mxu_tile_SS.lib
 TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl
 
@@ -32,7 +33,6 @@ build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb
 build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS)
 build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS)
 build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb
-build/galloon_mxu/stamps/detail_place: build/galloon_mxu/scan_stitch.odb
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,galloon_mxu,$(stage))))
 
@@ -46,6 +46,19 @@ build/galloon_mxu/scan_stitch.odb: build/galloon_mxu/stamps/scan_stitch
 	@mkdir -p build/galloon_mxu/logs
 	$(call run_script,galloon_mxu,flow/galloon_mxu/scan_stitch.tcl) > build/galloon_mxu/logs/scan_stitch.log 2>&1 \
 		|| { tail -n 40 build/galloon_mxu/logs/scan_stitch.log; exit 1; }
+
+# DETAILED PLACEMENT
+build/galloon_mxu/stamps/detail_place: build/galloon_mxu/scan_stitch.odb flow/galloon_mxu/detail_place.tcl \
+		$(FLOW_COMMON) flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc constraints/galloon_mxu_flow.sdc
+	$(hash_inputs)
+
+build/galloon_mxu/detail_place.odb: build/galloon_mxu/stamps/detail_place
+	@mkdir -p build/galloon_mxu/logs
+	$(call run_script,galloon_mxu,flow/galloon_mxu/detail_place.tcl) > build/galloon_mxu/logs/detail_place.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/detail_place.log; exit 1; }
+	$(call run_script,galloon_mxu,flow/galloon_mxu/report_placed.tcl) > build/galloon_mxu/logs/report_placed.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/report_placed.log; exit 1; }
+	@tail -n 1 build/galloon_mxu/logs/report_placed.log
 
 # PICTURE
 build/galloon_mxu/placed.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl $(TILE_ABSTRACT)

@@ -35,7 +35,9 @@ puts [format "M8 pairs every %.3f um, the first centred %.3f um above each tile'
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.35
+# M5 repeats every 2.7 um, twice as dense as in the tile, because the row registers crowd the channel
+# between tile columns 1 and 2 and its rails drop the most.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}

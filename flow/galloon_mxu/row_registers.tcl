@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source flow/galloon_mxu/tiles.tcl
 
-# The row registers of the activation broadcast and of the row weight buses each drive the four tiles
-# of their row, so they stay in the channel between tile columns 1 and 2, over the whole array height.
+# The row registers of the activation broadcast, of the row weight buses and of the reset each drive
+# the four tiles of their row, so they stay in the channel between tile columns 1 and 2, over the
+# whole array height.
 set region [$block findRegion row_registers]
 if {$region eq "NULL"} {
   set west_tile [[tile 2] getBBox]

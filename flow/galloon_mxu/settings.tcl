@@ -14,7 +14,7 @@ set east_width 14.0   ;# collector and result port
 set macro_halo 1.08
 set tile_index_pattern {^tiles\\?\[([0-9]+)\\?\]\.u_tile$}
 set sram_index_pattern {^planes\\?\[([0-7])\\?\]\.}
-set row_register_patterns {u_broadcast.row_* u_weight_reader.row_*}
+set row_register_patterns {u_broadcast.row_* u_weight_reader.row_* reset_row*}
 
 # SCAN
 set scan_chains 16
