@@ -160,6 +160,7 @@ module mxu_accumulator (
   reg         sign_11;
   reg  [40:0] magnitude_11;
   reg  [5:0]  zeros_11;
+  reg  [5:0]  zeros_shift_11; // copy for the shifter
   reg  [9:0]  exponent_11;
   reg         nan_11;
   reg  [2:0]  read_token_11 [0:7]; // one copy per 4 accumulator bits
@@ -172,6 +173,7 @@ module mxu_accumulator (
     sign_11 <= sum_value[41];
     magnitude_11 <= magnitude[40:0];
     zeros_11 <= magnitude_zeros[5:0];
+    zeros_shift_11 <= magnitude_zeros[5:0];
     exponent_11 <= sum_exponent;
     nan_11 <= sum_nan;
     for (copy = 0; copy < 8; copy = copy + 1) begin
@@ -204,7 +206,7 @@ module mxu_accumulator (
 
   always @(posedge clk_12) begin
     sign_12 <= sign_11;
-    mantissa_12 <= magnitude_11 << zeros_11;
+    mantissa_12 <= magnitude_11 << zeros_shift_11;
     exponent_12 <= exponent_11 - {4'd0, zeros_11};
     nan_12 <= nan_11;
     token_12 <= read_token_11[0];
@@ -274,8 +276,9 @@ module mxu_accumulator (
 
   reg  [43:0] sum_14;
   reg  [5:0]  zeros_14;
+  reg  [5:0]  zeros_shift_14; // copy for the shifter
   reg         sign_14;
-  reg  [9:0]  exponent_14;
+  reg  [9:0]  exponent_14; // of the top bit of the sum
   reg         nan_14;
   reg         infinite_14;
   reg  [2:0]  token_14;
@@ -283,8 +286,9 @@ module mxu_accumulator (
   always @(posedge clk_14) begin
     sum_14 <= exact_sum;
     zeros_14 <= sum_zeros[5:0];
+    zeros_shift_14 <= sum_zeros[5:0];
     sign_14 <= sign_13;
-    exponent_14 <= exponent_13;
+    exponent_14 <= exponent_13 + 10'd1;
     nan_14 <= nan_13;
     infinite_14 <= infinite_13;
     token_14 <= token_13;
@@ -301,7 +305,7 @@ module mxu_accumulator (
         copy_select_15[copy] <= last_14;
     end
 
-  wire [43:0] normalized = sum_14 << zeros_14;
+  wire [43:0] normalized = sum_14 << zeros_shift_14;
   wire        round_bit = normalized[19];
   wire        sticky_bits = (normalized[18:0] != 19'd0);
 
@@ -316,7 +320,7 @@ module mxu_accumulator (
   always @(posedge clk_15) begin
     significand_15 <= normalized[43:20];
     round_up_15 <= round_bit && (sticky_bits || normalized[20]);
-    exponent_15 <= exponent_14 + 10'd1 - {4'd0, zeros_14};
+    exponent_15 <= exponent_14 - {4'd0, zeros_14};
     sign_15 <= sign_14;
     zero_15 <= (zeros_14 == 6'd44);
     nan_15 <= nan_14;

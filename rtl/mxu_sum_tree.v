@@ -8,7 +8,8 @@ module mxu_sum_tree (
   output reg  [41:0]                   sum
 );
 
-  localparam integer LEVELS = 8;
+  // The last 3:2 level sits after the register, which balances the tree stage against the add.
+  localparam integer LEVELS = 7;
 
   // Rows left after a number of 3:2 levels, starting from one row per product.
   function integer rows_after;
@@ -62,16 +63,49 @@ module mxu_sum_tree (
   endgenerate
 
   // CARRY-SAVE REGISTER
-  reg [41:0] partial_sum;
-  reg [41:0] partial_carry;
+  reg [41:0] partial_first;
+  reg [41:0] partial_second;
+  reg [41:0] partial_third;
 
   always @(posedge clk_tree) begin
-    partial_sum <= row[LEVELS][0];
-    partial_carry <= row[LEVELS][1];
+    partial_first <= row[LEVELS][0];
+    partial_second <= row[LEVELS][1];
+    partial_third <= row[LEVELS][2];
   end
 
+  // LAST LEVEL
+  // Bit 41 of the sum row is flipped here instead of after the add, with the same result.
+  wire [41:0] final_sum = partial_first ^ partial_second ^ partial_third ^ {1'b1, 41'd0};
+  wire [41:0] final_majority = (partial_first & partial_second) | (partial_first & partial_third) | (partial_second & partial_third);
+  wire [41:0] final_carry = {final_majority[40:0], 1'b0};
+
   // CARRY-PROPAGATE ADD
+  // The adder is written as a prefix tree because synthesis built a ripple adder behind the 3:2 level.
+  wire [41:0] group_generate [0:6];
+  wire [41:0] group_propagate [0:6];
+
+  assign group_generate[0] = final_sum & final_carry;
+  assign group_propagate[0] = final_sum ^ final_carry;
+
+  genvar stage;
+  genvar position;
+
+  generate
+    for (stage = 0; stage < 6; stage = stage + 1) begin : prefix
+      for (position = 0; position < 42; position = position + 1) begin : node
+        if (position >= (1 << stage)) begin : combine
+          assign group_generate[stage+1][position] = group_generate[stage][position] |
+                                                     (group_propagate[stage][position] & group_generate[stage][position-(1<<stage)]);
+          assign group_propagate[stage+1][position] = group_propagate[stage][position] & group_propagate[stage][position-(1<<stage)];
+        end else begin : keep
+          assign group_generate[stage+1][position] = group_generate[stage][position];
+          assign group_propagate[stage+1][position] = group_propagate[stage][position];
+        end
+      end
+    end
+  endgenerate
+
   always @(posedge clk_add)
-    sum <= (partial_sum + partial_carry) ^ {1'b1, 41'd0};
+    sum <= group_propagate[0] ^ {group_generate[6][40:0], 1'b0};
 
 endmodule
