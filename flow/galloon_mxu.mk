@@ -1,25 +1,15 @@
 # TOP LEVEL
 # The top runs the shared stages, except two of its own. Its scan chains pass the top's own flops
 # first and then end in the tiles' chains, which the netlist already joins. Its detailed placement
-# repairs timing once more after legalizing, because buffers over the tiles move far. Until the tile
-# has routed views, the top reads an abstract of the tile's placed database.
+# repairs timing once more after legalizing, because buffers over the tiles move far. The tile enters
+# by the views of its routed database.
 TOP_STAGES := floorplan scan_swap pins pdn global_place
-TILE_ABSTRACT := build/galloon_mxu/tile/mxu_tile.lef build/galloon_mxu/tile/mxu_tile_SS.lib
+TILE_VIEWS := build/mxu_tile/mxu_tile.lef build/mxu_tile/mxu_tile_SS.lib
 TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl
-
-# TILE ABSTRACT
-build/galloon_mxu/stamps/tile_abstract: build/mxu_tile/detail_place.odb flow/galloon_mxu/tile_abstract.tcl \
-		constraints/mxu_tile_func.sdc $(FLOW_COMMON) flow/mxu_tile/settings.tcl
-	$(hash_inputs)
-
-$(TILE_ABSTRACT) &: build/galloon_mxu/stamps/tile_abstract
-	@mkdir -p build/galloon_mxu/logs
-	$(call run_script,mxu_tile,flow/galloon_mxu/tile_abstract.tcl) > build/galloon_mxu/logs/tile_abstract.log 2>&1 \
-		|| { tail -n 40 build/galloon_mxu/logs/tile_abstract.log; exit 1; }
 
 # SYNTHESIS
 build/galloon_mxu/stamps/synth: $(RTL) tools/synth.tcl flow/common/kit.tcl flow/galloon_mxu/settings.tcl \
-		constraints/galloon_mxu_func.sdc build/galloon_mxu/tile/mxu_tile_SS.lib
+		constraints/galloon_mxu_func.sdc build/mxu_tile/mxu_tile_SS.lib
 	$(hash_inputs)
 
 build/galloon_mxu/synth.v: build/galloon_mxu/stamps/synth
@@ -28,7 +18,7 @@ build/galloon_mxu/synth.v: build/galloon_mxu/stamps/synth
 	@cat build/galloon_mxu/synth_counts.txt
 
 # SHARED STAGES
-build/galloon_mxu/stamps/floorplan: build/galloon_mxu/synth.v $(TILE_ABSTRACT) $(TOP_SCRIPTS)
+build/galloon_mxu/stamps/floorplan: build/galloon_mxu/synth.v $(TILE_VIEWS) $(TOP_SCRIPTS)
 build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb
 build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS)
 build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS)
@@ -61,7 +51,7 @@ build/galloon_mxu/detail_place.odb: build/galloon_mxu/stamps/detail_place
 	@tail -n 1 build/galloon_mxu/logs/report_placed.log
 
 # PICTURE
-build/galloon_mxu/placed.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl $(TILE_ABSTRACT)
+build/galloon_mxu/placed.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl $(TILE_VIEWS)
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl > build/galloon_mxu/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/galloon_mxu/logs/picture.log; exit 1; }
 
@@ -84,11 +74,10 @@ build/galloon_mxu/reports/top_floorplan_check.txt: build/galloon_mxu/detail_plac
 	@mv $@.new $@
 	@tail -n 1 $@
 
-galloon_mxu-tile-abstract: $(TILE_ABSTRACT)
 galloon_mxu-synth: build/galloon_mxu/synth.v
 galloon_mxu-floorplan: build/galloon_mxu/pdn.odb
 galloon_mxu-global-place: build/galloon_mxu/global_place.odb
 galloon_mxu-place: build/galloon_mxu/detail_place.odb build/galloon_mxu/placed.png
 galloon_mxu-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt
-.PHONY: galloon_mxu-tile-abstract galloon_mxu-synth galloon_mxu-floorplan galloon_mxu-global-place galloon_mxu-place \
+.PHONY: galloon_mxu-synth galloon_mxu-floorplan galloon_mxu-global-place galloon_mxu-place \
 	galloon_mxu-floorplan-check

@@ -2,9 +2,8 @@
 set level galloon_mxu
 set blackboxes {mxu_tile}
 set macros {fakeram_256x128 fakeram_256x64}
-# The tile's abstract from its placed database stands in until its routed views exist.
-set block_libs {build/galloon_mxu/tile/mxu_tile_SS.lib}
-set block_lefs {build/galloon_mxu/tile/mxu_tile.lef}
+set block_libs {build/mxu_tile/mxu_tile_SS.lib}
+set block_lefs {build/mxu_tile/mxu_tile.lef}
 
 # FLOORPLAN
 set core_margin 1.08
