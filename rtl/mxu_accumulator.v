@@ -53,15 +53,43 @@ module mxu_accumulator (
     end
   endfunction
 
-  // CLOCK GATES
+  // CONTROL
   reg        valid_11;
   reg        valid_12;
   reg        valid_13;
   reg        valid_14;
+  reg        last_11;
+  reg        last_12;
+  reg        last_13;
+  reg        last_14;
   reg  [7:0] write_token_15;
-  reg  [15:0] copy_select_15; // one copy per 16 shadow bits
+  reg [15:0] copy_select_15; // one copy per 16 shadow bits
   reg        shift_16;
 
+  always @(posedge clk)
+    if (!rst_n) begin
+      valid_11 <= 1'b0;
+      valid_12 <= 1'b0;
+      valid_13 <= 1'b0;
+      valid_14 <= 1'b0;
+      last_11 <= 1'b0;
+      last_12 <= 1'b0;
+      last_13 <= 1'b0;
+      last_14 <= 1'b0;
+      shift_16 <= 1'b0;
+    end else begin
+      valid_11 <= sum_valid;
+      valid_12 <= valid_11;
+      valid_13 <= valid_12;
+      valid_14 <= valid_13;
+      last_11 <= sum_last;
+      last_12 <= last_11;
+      last_13 <= last_12;
+      last_14 <= last_13;
+      shift_16 <= res_shift;
+    end
+
+  // CLOCK GATES
   wire clk_11;
   wire clk_12;
   wire clk_13;
@@ -125,37 +153,6 @@ module mxu_accumulator (
     end
   endgenerate
 
-  // CONTROL
-  reg last_11;
-  reg last_12;
-  reg last_13;
-  reg last_14;
-
-  integer copy;
-
-  always @(posedge clk)
-    if (!rst_n) begin
-      valid_11 <= 1'b0;
-      valid_12 <= 1'b0;
-      valid_13 <= 1'b0;
-      valid_14 <= 1'b0;
-      last_11 <= 1'b0;
-      last_12 <= 1'b0;
-      last_13 <= 1'b0;
-      last_14 <= 1'b0;
-      shift_16 <= 1'b0;
-    end else begin
-      valid_11 <= sum_valid;
-      valid_12 <= valid_11;
-      valid_13 <= valid_12;
-      valid_14 <= valid_13;
-      last_11 <= sum_last;
-      last_12 <= last_11;
-      last_13 <= last_12;
-      last_14 <= last_13;
-      shift_16 <= res_shift;
-    end
-
   // EDGE 11: MAGNITUDE AND LEADING ONE
   reg         sign_11;
   reg  [40:0] magnitude_11;
@@ -169,6 +166,8 @@ module mxu_accumulator (
   wire [41:0] magnitude = sum_value[41] ? (42'd0 - sum_value) : sum_value;
   wire [6:0]  magnitude_zeros = leading_zeros({magnitude[40:0], 1'b1, 22'd0});
 
+  integer read_copy;
+
   always @(posedge clk_11) begin
     sign_11 <= sum_value[41];
     magnitude_11 <= magnitude[40:0];
@@ -176,16 +175,16 @@ module mxu_accumulator (
     zeros_shift_11 <= magnitude_zeros[5:0];
     exponent_11 <= sum_exponent;
     nan_11 <= sum_nan;
-    for (copy = 0; copy < 8; copy = copy + 1) begin
-      read_token_11[copy] <= sum_token;
-      read_first_11[copy] <= sum_first;
+    for (read_copy = 0; read_copy < 8; read_copy = read_copy + 1) begin
+      read_token_11[read_copy] <= sum_token;
+      read_first_11[read_copy] <= sum_first;
     end
   end
 
   // EDGE 12: NORMALIZED BLOCK VALUE AND ACCUMULATOR READ
   wire [255:0] accumulator_all;
   reg  [31:0]  accumulator_read;
-  reg  [2:0]  group_token;
+  reg  [2:0]   group_token;
 
   reg         sign_12;
   reg  [40:0] mantissa_12;
@@ -295,14 +294,16 @@ module mxu_accumulator (
   end
 
   // EDGE 15: NORMALIZE
+  integer select_copy;
+
   always @(posedge clk)
     if (!rst_n) begin
       write_token_15 <= 8'd0;
       copy_select_15 <= 16'd0;
     end else begin
       write_token_15 <= {7'd0, valid_14} << token_14;
-      for (copy = 0; copy < 16; copy = copy + 1)
-        copy_select_15[copy] <= last_14;
+      for (select_copy = 0; select_copy < 16; select_copy = select_copy + 1)
+        copy_select_15[select_copy] <= last_14;
     end
 
   wire [43:0] normalized = sum_14 << zeros_shift_14;
@@ -366,9 +367,11 @@ module mxu_accumulator (
   // SHADOWS
   reg  [255:0] shadow;
 
+  integer part;
+
   always @(posedge clk_shadow)
-    for (copy = 0; copy < 16; copy = copy + 1)
-      shadow[16*copy +: 16] <= copy_select_15[copy] ? accumulator_all[16*copy +: 16] : res_in[16*copy +: 16];
+    for (part = 0; part < 16; part = part + 1)
+      shadow[16*part +: 16] <= copy_select_15[part] ? accumulator_all[16*part +: 16] : res_in[16*part +: 16];
 
   assign res_out = shadow;
 
