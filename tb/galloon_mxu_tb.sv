@@ -1,0 +1,1402 @@
+`timescale 1ns/1ps
+
+`include "mxu_params.vh"
+
+// The reference and the stream drivers sit in a class, because the simulator inlines module tasks
+// and functions at every call and the reference would grow past what a compiler takes.
+package galloon_mxu_bench;
+
+  localparam int STYLE_RANDOM = 0;
+  localparam int STYLE_EDGE = 1;
+  localparam int STYLE_ZERO = 2;
+
+  localparam int STORE_BEATS = 32768;
+  localparam int MAX_LOADS = 64;
+  localparam int WATCHDOG_CYCLES = 3000;
+  localparam int MAX_ERRORS = 5;
+
+  localparam logic [31:0] FP32_NAN = 32'h7FC00000;
+
+  // The exact sum lives on a grid of 2^-280, wide enough for every operand (2^-272 to 2^557).
+  localparam int GRID = 280;
+  typedef logic signed [575:0] wide_t;
+  typedef logic [575:0] magnitude_t;
+
+  typedef struct packed {
+    logic last;
+    logic [255:0] data;
+    int stall;
+    int group;
+    int channel;
+  } result_t;
+
+  typedef struct packed {
+    logic [8:0] user;
+    logic [255:0] data;
+    int gap;
+    int tag;
+    int mark;
+    int drop_offset;
+    int drop_length;
+  } act_item_t;
+
+  typedef struct packed {
+    logic last;
+    logic [7:0] user;
+    logic [127:0] data;
+    int gap;
+    int wait_tag;
+  } wgt_item_t;
+
+  class bench;
+
+    string test_name;
+    int error_count;
+    int cycle;                     // edges so far; cycle n follows edge n
+
+    // RANDOM NUMBERS
+
+    // Own generator, so that a seed gives the same stimulus in every simulator.
+    logic [63:0] random_state;
+
+    function logic [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[63:32];
+    endfunction
+
+    function int random_below(int limit);
+      return int'(random32() % limit);
+    endfunction
+
+    function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    function logic [255:0] random256();
+      logic [255:0] value;
+      for (int word = 0; word < 8; word++)
+        value[32*word +: 32] = random32();
+      return value;
+    endfunction
+
+    // ERRORS
+
+    function void fail(string message);
+      error_count++;
+      $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, message);
+      if (error_count >= MAX_ERRORS) begin
+        $display("BENCH FAIL [%s] stopped after %0d errors", test_name, error_count);
+        $finish;
+      end
+    endfunction
+
+    // ELEMENT DECODE
+
+    // Every element is sign x significand x 2^(shift - 9), with shift 0..14.
+    int element_significand [4][256];
+    int element_shift [4][256];
+    bit element_nan [4][256];
+    bit element_subnormal [4][256];
+
+    function int exponent_bits(int format);
+      case (format)
+        0: return 4;
+        1: return 3;
+        default: return 2;
+      endcase
+    endfunction
+
+    function int mantissa_bits(int format);
+      case (format)
+        0: return 3;
+        1: return 2;
+        2: return 3;
+        default: return 1;
+      endcase
+    endfunction
+
+    function void build_decode_tables();
+      int exponent_width;
+      int mantissa_width;
+      int width;
+      int sign;
+      int exponent;
+      int mantissa;
+      int bias;
+      int significand;
+      int power;
+
+      for (int format = 0; format < 4; format++) begin
+        exponent_width = exponent_bits(format);
+        mantissa_width = mantissa_bits(format);
+        width = 1 + exponent_width + mantissa_width;
+        bias = (1 << (exponent_width - 1)) - 1;
+        for (int code = 0; code < 256; code++) begin
+          sign = (code >> (width - 1)) & 1;
+          exponent = (code >> mantissa_width) & ((1 << exponent_width) - 1);
+          mantissa = code & ((1 << mantissa_width) - 1);
+          if (exponent == 0) begin
+            significand = mantissa;
+            power = 1 - bias - mantissa_width;
+          end else begin
+            significand = (1 << mantissa_width) + mantissa;
+            power = exponent - bias - mantissa_width;
+          end
+          element_significand[format][code] = sign != 0 ? -significand : significand;
+          element_shift[format][code] = power + 9;
+          element_nan[format][code] = (format == 0) && ((code & 127) == 127);
+          element_subnormal[format][code] = (exponent == 0) && (mantissa != 0);
+        end
+      end
+    endfunction
+
+    // FP32 ACCUMULATION
+
+    int count_flushed;
+    int count_infinite;
+    int count_min_normal;
+
+    function int leading_one(magnitude_t value);
+      for (int word = 8; word >= 0; word--)
+        if (value[64*word +: 64] != 0)
+          for (int position = 63; position >= 0; position--)
+            if (value[64*word + position])
+              return 64*word + position;
+      return -1;
+    endfunction
+
+    // acc_new = RNE(acc + sum x 2^(scale_sum - 272)), tininess after rounding, flush to a signed zero
+    function logic [31:0] add_block(logic [31:0] accumulator, longint sum, int scale_sum);
+      wide_t total;
+      wide_t term;
+      magnitude_t magnitude;
+      magnitude_t rounded;
+      magnitude_t remainder;
+      magnitude_t half;
+      bit negative;
+      int top;
+      int shift;
+      int exponent;
+
+      if (accumulator[30:23] == 8'hFF)
+        return accumulator;
+
+      total = '0;
+      if (accumulator[30:23] != 0) begin
+        term = wide_t'({1'b1, accumulator[22:0]});
+        term = term <<< (int'(accumulator[30:23]) + GRID - 150);
+        total = accumulator[31] ? -term : term;
+      end
+      term = wide_t'(sum);
+      term = term <<< (scale_sum - 272 + GRID);
+      total = total + term;
+
+      if (total == 0)
+        return 32'h00000000;
+
+      negative = total < 0;
+      magnitude = negative ? magnitude_t'(-total) : magnitude_t'(total);
+      top = leading_one(magnitude);
+
+      if (top > 23) begin
+        shift = top - 23;
+        rounded = magnitude >> shift;
+        remainder = magnitude - (rounded << shift);
+        half = magnitude_t'(1) << (shift - 1);
+        if (remainder > half || (remainder == half && rounded[0]))
+          rounded = rounded + 1;
+        if (rounded[24]) begin
+          rounded = rounded >> 1;
+          shift++;
+        end
+        exponent = shift + 23 - GRID;
+      end else begin
+        rounded = magnitude;
+        exponent = top - GRID;
+      end
+
+      if (exponent < -126) begin
+        count_flushed++;
+        return {negative, 31'b0};
+      end
+      if (exponent > 127) begin
+        count_infinite++;
+        return {negative, 8'hFF, 23'b0};
+      end
+      if (exponent == -126)
+        count_min_normal++;
+      return {negative, 8'(exponent + 127), rounded[22:0]};
+    endfunction
+
+    function void check_reference_value(string name, logic [31:0] accumulator, longint sum, int scale_sum,
+                                        logic [31:0] expected_value);
+      logic [31:0] result;
+      result = add_block(accumulator, sum, scale_sum);
+      if (result !== expected_value)
+        fail($sformatf("reference gives %h for %s, expected %h", result, name, expected_value));
+    endfunction
+
+    // Hand-worked values, so that a fault in the reference shows before any comparison.
+    function void check_reference();
+      check_reference_value("1 + 1", 32'h3F800000, 64'd262144, 254, 32'h40000000);
+      check_reference_value("-1 + 1", 32'hBF800000, 64'd262144, 254, 32'h00000000);
+      check_reference_value("2^-126 - 2^-150", 32'h00000000, 64'd16777215, 122, 32'h00000000);
+      check_reference_value("-(2^-126 - 2^-150)", 32'h00000000, -64'd16777215, 122, 32'h80000000);
+      check_reference_value("2^-126", 32'h00000000, 64'd16777216, 122, 32'h00800000);
+      check_reference_value("64 + 2^-17", 32'h42800000, 64'd2, 254, 32'h42800001);
+      check_reference_value("64 + 2^-18", 32'h42800000, 64'd1, 254, 32'h42800000);
+      check_reference_value("max + half ulp", 32'h7F7FFFFF, 64'd1, 375, 32'h7F800000);
+      check_reference_value("max + quarter ulp", 32'h7F7FFFFF, 64'd1, 374, 32'h7F7FFFFF);
+      check_reference_value("-inf + 1", 32'hFF800000, 64'd262144, 254, 32'hFF800000);
+      check_reference_value("-0 + 0", 32'h80000000, 64'd0, 254, 32'h00000000);
+      count_flushed = 0;
+      count_infinite = 0;
+      count_min_normal = 0;
+    endfunction
+
+    // REFERENCE MODEL STATE
+
+    // Loads in stream order since reset, {wgt_tuser, wgt_tdata} per beat.
+    logic [135:0] weight_store [0:STORE_BEATS-1];
+    int store_top;
+    int load_base [0:MAX_LOADS-1];
+    int load_length [0:MAX_LOADS-1];
+    int load_count;
+    int load_beats_open;
+    int set_load_count [2];
+    int set_loads [2][0:MAX_LOADS-1];
+    int set_run_count [2];
+    int previous_set;
+
+    int pending_act_format;
+    int pending_wgt_format;
+    int pending_blocks;
+    int pending_set;
+
+    bit group_active;
+    int group_beat;
+    int group_blocks;
+    int group_act_format;
+    int group_wgt_format;
+    int group_set;
+    int group_load;
+    int group_number;
+
+    logic [31:0] accumulator [16][8];
+    bit accumulator_nan [16][8];
+    int weight_value [16][64][32];
+    int weight_shift [16][64][32];
+    bit weight_nan [16][64];
+    logic [7:0] weight_scale [16][64];
+
+    int count_nan_elements;
+    int count_subnormal_elements;
+    int count_scale_nan;
+    int count_scale_zero;
+    int count_nan_results;
+
+    result_t expected [$];
+
+    function void reset_model();
+      store_top = 0;
+      load_count = 0;
+      load_beats_open = 0;
+      set_load_count = '{0, 0};
+      set_run_count = '{0, 0};
+      previous_set = -1;
+      pending_act_format = 0;
+      pending_wgt_format = 0;
+      pending_blocks = 1;
+      pending_set = 0;
+      group_active = 0;
+      group_beat = 0;
+      expected.delete();
+    endfunction
+
+    // LOAD ASSEMBLY
+
+    function void model_weight_beat(logic last, logic [7:0] user, logic [127:0] data);
+      int set;
+
+      if (load_beats_open == 0) begin
+        if (load_count >= MAX_LOADS)
+          $fatal(1, "bench: more than %0d loads", MAX_LOADS);
+        load_base[load_count] = store_top;
+        load_length[load_count] = 0;
+      end
+      if (load_length[load_count] < 1024) begin
+        if (store_top >= STORE_BEATS)
+          $fatal(1, "bench: weight store full");
+        weight_store[store_top] = {user, data};
+        store_top++;
+        load_length[load_count]++;
+      end
+      load_beats_open++;
+      if (last) begin
+        set = load_count % 2;
+        set_loads[set][set_load_count[set]] = load_count;
+        set_load_count[set]++;
+        load_count++;
+        load_beats_open = 0;
+      end
+    endfunction
+
+    function logic [135:0] load_beat(int load, int beat);
+      if (beat >= load_length[load])
+        $fatal(1, "bench: group reads beat %0d of load %0d, which has %0d", beat, load, load_length[load]);
+      return weight_store[load_base[load] + beat];
+    endfunction
+
+    // GROUP START
+
+    function void fetch_weights();
+      logic [135:0] low;
+      logic [135:0] high;
+      logic [7:0] code;
+      int word;
+      int beat;
+
+      for (int channel = 0; channel < 16; channel++) begin
+        for (int block = 0; block < group_blocks; block++) begin
+          if (group_wgt_format == 3) begin
+            word = 4 * block + channel % 4;
+            low = load_beat(group_load, 4 * word + channel / 4);
+            high = '0;
+          end else begin
+            word = 8 * block + channel % 8;
+            beat = 4 * word + 2 * (channel / 8);
+            low = load_beat(group_load, beat);
+            high = load_beat(group_load, beat + 1);
+          end
+          weight_scale[channel][block] = low[135:128];
+          weight_nan[channel][block] = low[135:128] == 8'hFF;
+          if (low[135:128] == 8'hFF)
+            count_scale_nan++;
+          if (low[135:128] == 8'h00)
+            count_scale_zero++;
+          for (int lane = 0; lane < 32; lane++) begin
+            code = {high[4*lane +: 4], low[4*lane +: 4]};
+            weight_value[channel][block][lane] = element_significand[group_wgt_format][code];
+            weight_shift[channel][block][lane] = element_shift[group_wgt_format][code];
+            if (element_nan[group_wgt_format][code]) begin
+              weight_nan[channel][block] = 1;
+              count_nan_elements++;
+            end
+            if (element_subnormal[group_wgt_format][code])
+              count_subnormal_elements++;
+          end
+        end
+      end
+    endfunction
+
+    function void start_group();
+      group_act_format = pending_act_format;
+      group_wgt_format = pending_wgt_format;
+      group_blocks = pending_blocks;
+      if (group_wgt_format != 3 && group_blocks > 32)
+        group_blocks = 32;
+      group_set = pending_set;
+
+      // A run of groups on one set reads one load, the n-th run the n-th load into that set.
+      if (group_set != previous_set) begin
+        if (set_run_count[group_set] >= set_load_count[group_set])
+          $fatal(1, "bench: group %0d selects set %0d, which has no load left for it", group_number,
+                 group_set);
+        group_load = set_loads[group_set][set_run_count[group_set]];
+        set_run_count[group_set]++;
+        previous_set = group_set;
+      end
+
+      fetch_weights();
+      for (int channel = 0; channel < 16; channel++)
+        for (int token = 0; token < 8; token++) begin
+          accumulator[channel][token] = 32'h00000000;
+          accumulator_nan[channel][token] = 0;
+        end
+      group_beat = 0;
+      group_active = 1;
+    endfunction
+
+    // DATA BEAT
+
+    function void model_data_beat(logic [7:0] scale, logic [255:0] data);
+      int token;
+      int block;
+      int act_value [32];
+      int act_shift [32];
+      bit act_nan;
+      longint sum;
+      logic [7:0] code;
+
+      if (!group_active)
+        start_group();
+      token = group_beat % 8;
+      block = group_beat / 8;
+
+      act_nan = scale == 8'hFF;
+      if (scale == 8'hFF)
+        count_scale_nan++;
+      if (scale == 8'h00)
+        count_scale_zero++;
+      for (int lane = 0; lane < 32; lane++) begin
+        code = data[8*lane +: 8];
+        act_value[lane] = element_significand[group_act_format][code];
+        act_shift[lane] = element_shift[group_act_format][code];
+        if (element_nan[group_act_format][code]) begin
+          act_nan = 1;
+          count_nan_elements++;
+        end
+        if (element_subnormal[group_act_format][code])
+          count_subnormal_elements++;
+      end
+
+      for (int channel = 0; channel < 16; channel++) begin
+        if (act_nan || weight_nan[channel][block])
+          accumulator_nan[channel][token] = 1;
+        if (!accumulator_nan[channel][token]) begin
+          sum = 0;
+          for (int lane = 0; lane < 32; lane++)
+            sum += longint'(act_value[lane] * weight_value[channel][block][lane])
+                   <<< (act_shift[lane] + weight_shift[channel][block][lane]);
+          accumulator[channel][token] = add_block(accumulator[channel][token], sum,
+                                                  int'(scale) + int'(weight_scale[channel][block]));
+        end
+      end
+
+      group_beat++;
+      if (group_beat == 8 * group_blocks)
+        finish_group();
+    endfunction
+
+    // GROUP END
+
+    function void finish_group();
+      result_t beat;
+      logic [31:0] value;
+
+      for (int channel = 0; channel < 16; channel++) begin
+        beat = '0;
+        for (int token = 0; token < 8; token++) begin
+          value = accumulator_nan[channel][token] ? FP32_NAN : accumulator[channel][token];
+          if (accumulator_nan[channel][token])
+            count_nan_results++;
+          beat.data[32*token +: 32] = value;
+        end
+        beat.last = channel == 15;
+        beat.group = group_number;
+        beat.channel = channel;
+        expected.push_back(beat);
+      end
+      group_active = 0;
+      group_number++;
+    endfunction
+
+    function void model_activation_beat(logic [8:0] user, logic [255:0] data);
+      if (user[8]) begin
+        pending_act_format = int'(data[1:0]);
+        pending_wgt_format = int'(data[3:2]);
+        pending_blocks = int'(data[13:8]) + 1;
+        pending_set = int'(data[16]);
+      end else begin
+        model_data_beat(user[7:0], data);
+      end
+    endfunction
+
+    // STIMULUS QUEUES
+
+    act_item_t act_queue [$];
+    wgt_item_t wgt_queue [$];
+
+    function void push_act(logic [8:0] user, logic [255:0] data, int gap);
+      act_item_t item;
+      item = '0;
+      item.user = user;
+      item.data = data;
+      item.gap = gap;
+      act_queue.push_back(item);
+      model_activation_beat(user, data);
+    endfunction
+
+    function void push_wgt(logic last, logic [7:0] user, logic [127:0] data, int gap);
+      wgt_item_t item;
+      item = '0;
+      item.last = last;
+      item.user = user;
+      item.data = data;
+      item.gap = gap;
+      wgt_queue.push_back(item);
+      model_weight_beat(last, user, data);
+    endfunction
+
+    function void set_mark(int mark);
+      act_queue[act_queue.size() - 1].mark = mark;
+    endfunction
+
+    function void set_tag(int tag);
+      act_queue[act_queue.size() - 1].tag = tag;
+    endfunction
+
+    function void set_drop(int offset, int length);
+      act_queue[act_queue.size() - 1].drop_offset = offset;
+      act_queue[act_queue.size() - 1].drop_length = length;
+    endfunction
+
+    // STIMULUS GENERATORS
+
+    int act_gap_percent;
+    int act_gap_max;
+    int wgt_gap_percent;
+    int wgt_gap_max;
+
+    function int act_gap();
+      return (act_gap_percent > 0 && chance(act_gap_percent)) ? 1 + random_below(act_gap_max) : 0;
+    endfunction
+
+    function int wgt_gap();
+      return (wgt_gap_percent > 0 && chance(wgt_gap_percent)) ? 1 + random_below(wgt_gap_max) : 0;
+    endfunction
+
+    // kind: 0 random, 1 zero, 2 subnormal, 3 largest, 4 smallest normal, 5 NaN
+    function logic [7:0] make_element(int format, int kind);
+      int exponent_width;
+      int mantissa_width;
+      int width;
+      logic [7:0] code;
+      int sign;
+      int exponent;
+      int mantissa;
+
+      exponent_width = exponent_bits(format);
+      mantissa_width = mantissa_bits(format);
+      width = 1 + exponent_width + mantissa_width;
+      code = 8'(random32());
+      sign = random_below(2);
+      mantissa = random_below(1 << mantissa_width);
+      exponent = random_below(1 << exponent_width);
+      case (kind)
+        1: begin
+          exponent = 0;
+          mantissa = 0;
+        end
+        2: begin
+          exponent = 0;
+          mantissa = 1 + random_below((1 << mantissa_width) - 1);
+        end
+        3: begin
+          exponent = (1 << exponent_width) - 1;
+          mantissa = (1 << mantissa_width) - 1;
+        end
+        4: begin
+          exponent = 1;
+          mantissa = 0;
+        end
+        5: begin
+          exponent = (1 << exponent_width) - 1;
+          mantissa = (1 << mantissa_width) - 1;
+        end
+        default: ;
+      endcase
+      if (format == 0 && kind != 5 && exponent == 15 && mantissa == 7)
+        mantissa = 6;
+      code = code & ~8'((1 << width) - 1);
+      code = code | 8'((sign << (width - 1)) | (exponent << mantissa_width) | mantissa);
+      return code;
+    endfunction
+
+    function logic [7:0] random_scale(int style);
+      if (style == STYLE_EDGE)
+        case (random_below(16))
+          0: return 8'h00;
+          1: return 8'hFF;
+          2: return 8'hFE;
+          3: return 8'h01;
+          4, 5: return 8'(random32());
+          default: ;
+        endcase
+      return 8'(118 + random_below(19));
+    endfunction
+
+    function logic [255:0] random_block(int format, int style);
+      logic [255:0] data;
+      int kind;
+
+      for (int lane = 0; lane < 32; lane++) begin
+        kind = 0;
+        if (style == STYLE_ZERO)
+          kind = 1;
+        else if (style == STYLE_EDGE)
+          case (random_below(8))
+            0, 1: kind = 1;
+            2, 3: kind = 2;
+            4: kind = 3;
+            5: kind = 4;
+            default: kind = 0;
+          endcase
+        data[8*lane +: 8] = make_element(format, kind);
+      end
+      if (style == STYLE_EDGE && format == 0 && chance(8))
+        data[8*random_below(32) +: 8] = make_element(0, 5);
+      return data;
+    endfunction
+
+    function void push_config(int act_format, int wgt_format, int blocks, int set);
+      logic [255:0] data;
+      data = random256();
+      data[1:0] = 2'(act_format);
+      data[3:2] = 2'(wgt_format);
+      data[13:8] = 6'(blocks - 1);
+      data[16] = 1'(set);
+      push_act({1'b1, 8'(random32())}, data, act_gap());
+    endfunction
+
+    function void push_data(int beats, int format, int style);
+      for (int beat = 0; beat < beats; beat++)
+        push_act({1'b0, random_scale(style)}, random_block(format, style), act_gap());
+    endfunction
+
+    // A load in the beat order of a weight format, from a table of element codes and scales.
+    logic [255:0] load_codes [16][64];
+    logic [7:0] load_scales [16][64];
+
+    function void fill_load(int format, int blocks);
+      for (int channel = 0; channel < 16; channel++)
+        for (int block = 0; block < blocks; block++) begin
+          load_codes[channel][block] = random_block(format, STYLE_RANDOM);
+          load_scales[channel][block] = random_scale(STYLE_RANDOM);
+        end
+    endfunction
+
+    function void push_load(int format, int blocks, int first_gap, int extra_beats = 0);
+      int beats;
+      int word;
+      int channel;
+      int block;
+      int plane;
+      logic [255:0] random_data;
+      logic [127:0] data;
+      logic [7:0] user;
+
+      beats = (format == 3 ? 16 : 32) * blocks + extra_beats;
+      for (int beat = 0; beat < beats; beat++) begin
+        word = beat / 4;
+        random_data = random256();
+        data = random_data[127:0];
+        user = 8'(random32());
+        if (format == 3 && beat < 16 * blocks) begin
+          block = word / 4;
+          channel = word % 4 + 4 * (beat % 4);
+          for (int lane = 0; lane < 32; lane++)
+            data[4*lane +: 4] = load_codes[channel][block][8*lane +: 4];
+          user = load_scales[channel][block];
+        end else if (format != 3 && beat < 32 * blocks) begin
+          block = word / 8;
+          channel = word % 8 + 8 * ((beat % 4) / 2);
+          plane = beat % 2;
+          for (int lane = 0; lane < 32; lane++)
+            data[4*lane +: 4] = load_codes[channel][block][8*lane + 4*plane +: 4];
+          if (plane == 0)
+            user = load_scales[channel][block];
+        end
+        push_wgt(beat == beats - 1, user, data, beat == 0 ? first_gap : wgt_gap());
+      end
+    endfunction
+
+    function void push_random_load(int format, int blocks, int first_gap, int extra_beats = 0);
+      fill_load(format, blocks);
+      push_load(format, blocks, first_gap, extra_beats);
+    endfunction
+
+    // PORTS
+
+    // Values seen at the falling edge, and values driven from it for the next rising edge.
+    logic act_tready;
+    logic wgt_tready;
+    logic res_tvalid;
+    logic res_tlast;
+    logic [255:0] res_tdata;
+
+    logic rst_n;
+    logic act_tvalid;
+    logic [8:0] act_tuser;
+    logic [255:0] act_tdata;
+    logic wgt_tvalid;
+    logic wgt_tlast;
+    logic [7:0] wgt_tuser;
+    logic [127:0] wgt_tdata;
+    logic res_tready;
+
+    // DRIVER STATE
+
+    int last_low_edge;             // latest edge that sampled rst_n low
+    int reset_cycles_left;
+    int last_progress;
+
+    bit act_pause;
+    int act_gap_left;
+    bit act_ready_seen;
+    int act_data_count;
+    int act_config_count;
+    int first_act_edge;
+
+    bit wgt_pause;
+    int wgt_gap_left;
+    bit wgt_ready_seen;
+    int wgt_beat_count;
+    int first_wgt_edge;
+    int wgt_load_beat;             // beats of the current load accepted so far
+    int wgt_low_stretches;         // stretches of wgt_tready low within the current load
+    int wgt_extra_stretches;       // loads with more than one such stretch
+    bit wgt_ready_was_low;
+
+    int act_tag_edge;
+    int wgt_tag_edge;
+
+    int mark_edge [int];
+    int mark_data [int];
+    int mark_config [int];
+
+    int ready_percent;
+    int drop_from [$];
+    int drop_to [$];
+    int result_count;
+    int head_first_valid;
+    int result_valid_cycle [$];
+    int result_accept_edge [$];
+    bit result_stalled;
+    logic [256:0] stalled_beat;
+
+    function new(string name, int seed);
+      test_name = name;
+      error_count = 0;
+      cycle = 0;
+      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+      act_gap_percent = 0;
+      act_gap_max = 2;
+      wgt_gap_percent = 0;
+      wgt_gap_max = 2;
+      count_nan_elements = 0;
+      count_subnormal_elements = 0;
+      count_scale_nan = 0;
+      count_scale_zero = 0;
+      count_nan_results = 0;
+      group_number = 0;
+
+      rst_n = 1'b0;
+      act_tvalid = 1'b0;
+      act_tuser = '0;
+      act_tdata = '0;
+      wgt_tvalid = 1'b0;
+      wgt_tlast = 1'b0;
+      wgt_tuser = '0;
+      wgt_tdata = '0;
+      res_tready = 1'b0;
+
+      last_low_edge = 1;           // rst_n is low from time 0, so edge 1 resets
+      reset_cycles_left = 0;
+      last_progress = 0;
+      act_pause = 0;
+      act_gap_left = 0;
+      act_ready_seen = 0;
+      act_data_count = 0;
+      act_config_count = 0;
+      first_act_edge = 0;
+      wgt_pause = 0;
+      wgt_gap_left = 0;
+      wgt_ready_seen = 0;
+      wgt_beat_count = 0;
+      first_wgt_edge = 0;
+      wgt_load_beat = 0;
+      wgt_low_stretches = 0;
+      wgt_extra_stretches = 0;
+      wgt_ready_was_low = 0;
+      act_tag_edge = 0;
+      wgt_tag_edge = 0;
+      ready_percent = 100;
+      result_count = 0;
+      head_first_valid = -1;
+      result_stalled = 0;
+
+      build_decode_tables();
+      reset_model();
+      check_reference();
+    endfunction
+
+    // CHECKS AT EVERY CYCLE
+
+    // Outputs against the reset timing: low after edges E..E+N+1, treadies high after E+N+2.
+    function void check_reset_outputs();
+      if (cycle <= last_low_edge + 2) begin
+        if (act_tready !== 1'b0 || wgt_tready !== 1'b0 || res_tvalid !== 1'b0)
+          fail($sformatf("outputs not low %0d edges after reset edge %0d (act_tready %b wgt_tready %b res_tvalid %b)",
+                         cycle - last_low_edge, last_low_edge, act_tready, wgt_tready, res_tvalid));
+      end else if (cycle == last_low_edge + 3) begin
+        if (act_tready !== 1'b1 || wgt_tready !== 1'b1)
+          fail($sformatf("tready not high 3 edges after the last reset edge (act_tready %b wgt_tready %b)",
+                         act_tready, wgt_tready));
+      end
+    endfunction
+
+    function void check_result_stable();
+      if (result_stalled && last_low_edge != cycle)
+        if (res_tvalid !== 1'b1 || {res_tlast, res_tdata} !== stalled_beat)
+          fail("result beat changed or withdrawn while res_tready was low");
+    endfunction
+
+    // TRANSFERS
+
+    // Activation and weight transfers at edge `cycle`, from what was driven and seen in the cycle before.
+    function void retire_inputs();
+      if (act_tvalid && act_ready_seen) begin
+        if (act_tuser[8])
+          act_config_count++;
+        else
+          act_data_count++;
+        if (first_act_edge == 0)
+          first_act_edge = cycle;
+        if (act_queue[0].mark != 0) begin
+          mark_edge[act_queue[0].mark] = cycle;
+          mark_data[act_queue[0].mark] = act_data_count;
+          mark_config[act_queue[0].mark] = act_config_count;
+        end
+        if (act_queue[0].tag != 0)
+          act_tag_edge = cycle;
+        if (act_queue[0].drop_length != 0) begin
+          drop_from.push_back(cycle + act_queue[0].drop_offset);
+          drop_to.push_back(cycle + act_queue[0].drop_offset + act_queue[0].drop_length);
+        end
+        void'(act_queue.pop_front());
+        act_tvalid = 1'b0;
+        act_gap_left = act_queue.size() > 0 ? act_queue[0].gap : 0;
+        last_progress = cycle;
+      end
+
+      if (wgt_tvalid && wgt_ready_seen) begin
+        wgt_beat_count++;
+        if (first_wgt_edge == 0)
+          first_wgt_edge = cycle;
+        if (wgt_queue[0].wait_tag != 0)
+          wgt_tag_edge = cycle;
+        wgt_load_beat++;
+        if (wgt_tlast) begin
+          if (wgt_low_stretches > 1)
+            wgt_extra_stretches++;
+          wgt_load_beat = 0;
+          wgt_low_stretches = 0;
+        end
+        void'(wgt_queue.pop_front());
+        wgt_tvalid = 1'b0;
+        wgt_gap_left = wgt_queue.size() > 0 ? wgt_queue[0].gap : 0;
+        last_progress = cycle;
+      end
+    endfunction
+
+    // res_tready for this cycle, and the transfer that it makes at the next edge
+    function void drive_results();
+      bit ready;
+      result_t beat;
+
+      ready = ready_percent >= 100 || chance(ready_percent);
+      while (drop_to.size() > 0 && drop_to[0] <= cycle) begin
+        void'(drop_from.pop_front());
+        void'(drop_to.pop_front());
+      end
+      foreach (drop_from[index])
+        if (cycle >= drop_from[index] && cycle < drop_to[index])
+          ready = 0;
+      if (res_tvalid === 1'b1 && head_first_valid < 0)
+        head_first_valid = cycle;
+      if (res_tvalid === 1'b1 && expected.size() > 0 && expected[0].stall > 0) begin
+        ready = 0;
+        expected[0].stall = expected[0].stall - 1;
+      end
+      res_tready = ready;
+
+      result_stalled = res_tvalid === 1'b1 && !ready;
+      stalled_beat = {res_tlast, res_tdata};
+
+      if (res_tvalid === 1'b1 && ready) begin
+        result_valid_cycle.push_back(head_first_valid);
+        result_accept_edge.push_back(cycle + 1);
+        head_first_valid = -1;
+        result_count++;
+        last_progress = cycle;
+        if (expected.size() == 0) begin
+          fail($sformatf("result beat with none expected: last %b data %h", res_tlast, res_tdata));
+        end else begin
+          beat = expected.pop_front();
+          if (res_tdata !== beat.data || res_tlast !== beat.last)
+            report_mismatch(beat);
+        end
+      end
+    endfunction
+
+    function void report_mismatch(result_t beat);
+      string text;
+      text = $sformatf("group %0d channel %0d: tlast %b expected %b;", beat.group, beat.channel, res_tlast,
+                       beat.last);
+      for (int token = 0; token < 8; token++)
+        if (res_tdata[32*token +: 32] !== beat.data[32*token +: 32])
+          text = {text, $sformatf(" token %0d got %h expected %h;", token, res_tdata[32*token +: 32],
+                                  beat.data[32*token +: 32])};
+      fail(text);
+    endfunction
+
+    // RESET
+
+    function void flush_streams();
+      act_queue.delete();
+      wgt_queue.delete();
+      act_tvalid = 1'b0;
+      wgt_tvalid = 1'b0;
+      wgt_tlast = 1'b0;
+      act_gap_left = 0;
+      wgt_gap_left = 0;
+      wgt_load_beat = 0;
+      wgt_low_stretches = 0;
+      head_first_valid = -1;
+      drop_from.delete();
+      drop_to.delete();
+      reset_model();
+    endfunction
+
+    function void drive_reset();
+      if (reset_cycles_left > 0) begin
+        if (rst_n)
+          flush_streams();
+        rst_n = 1'b0;
+        last_low_edge = cycle + 1;
+        reset_cycles_left--;
+        first_act_edge = 0;
+        first_wgt_edge = 0;
+      end else begin
+        rst_n = 1'b1;
+      end
+    endfunction
+
+    // PRESENTATION
+
+    function void present_inputs();
+      if (!act_tvalid && act_queue.size() > 0 && !act_pause && rst_n) begin
+        if (act_gap_left > 0) begin
+          act_gap_left--;
+        end else begin
+          act_tvalid = 1'b1;
+          act_tuser = act_queue[0].user;
+          act_tdata = act_queue[0].data;
+        end
+      end
+
+      if (!wgt_tvalid && wgt_queue.size() > 0 && !wgt_pause && rst_n) begin
+        if (wgt_queue[0].wait_tag != 0) begin
+          if (act_tvalid && act_queue[0].tag == wgt_queue[0].wait_tag)
+            wgt_tvalid = 1'b1;
+        end else if (wgt_gap_left > 0) begin
+          wgt_gap_left--;
+        end else begin
+          wgt_tvalid = 1'b1;
+        end
+        if (wgt_tvalid) begin
+          wgt_tuser = wgt_queue[0].user;
+          wgt_tdata = wgt_queue[0].data;
+          wgt_tlast = wgt_queue[0].last;
+        end
+      end
+    endfunction
+
+    function void watch_weight_ready();
+      if (wgt_load_beat > 0 && wgt_tvalid && wgt_tready !== 1'b1 && !wgt_ready_was_low)
+        wgt_low_stretches++;
+      wgt_ready_was_low = wgt_tready !== 1'b1;
+    endfunction
+
+    function bit traffic_pending();
+      return act_queue.size() > 0 || wgt_queue.size() > 0 || expected.size() > 0 || act_tvalid || wgt_tvalid;
+    endfunction
+
+    // ONE CYCLE
+
+    function void falling_edge();
+      cycle++;
+      check_reset_outputs();
+      check_result_stable();
+      retire_inputs();
+      drive_results();
+      drive_reset();
+      present_inputs();
+      watch_weight_ready();
+      act_ready_seen = act_tready === 1'b1;
+      wgt_ready_seen = wgt_tready === 1'b1;
+      if (traffic_pending() && !act_pause && cycle - last_progress > WATCHDOG_CYCLES) begin
+        fail($sformatf("no transfer for %0d cycles with %0d activation beats, %0d weight beats and %0d results pending",
+                       WATCHDOG_CYCLES, act_queue.size(), wgt_queue.size(), expected.size()));
+        $display("BENCH FAIL [%s] deadlock", test_name);
+        $finish;
+      end
+    endfunction
+
+    function real window_rate(int first_mark, int last_mark, output int lost);
+      int edges;
+      int data;
+      int configs;
+      edges = mark_edge[last_mark] - mark_edge[first_mark] + 1;
+      data = mark_data[last_mark] - mark_data[first_mark] + 1;
+      configs = mark_config[last_mark] - mark_config[first_mark];
+      lost = edges - data - configs;
+      return 100.0 * data / edges;
+    endfunction
+
+    // FORMATS
+
+    // Every format pair on its own load, then the review vectors.
+    function void build_formats();
+      int act_format;
+      int wgt_format;
+
+      act_gap_percent = 10;
+      wgt_gap_percent = 10;
+      ready_percent = 90;
+      for (int pair = 0; pair < 16; pair++) begin
+        act_format = pair / 4;
+        wgt_format = pair % 4;
+        fill_load(wgt_format, 2);
+        load_codes[2][0] = random_block(wgt_format, STYLE_EDGE);
+        load_codes[3][1] = random_block(wgt_format, STYLE_EDGE);
+        load_scales[9][0] = 8'hFF;
+        load_scales[12][1] = 8'h00;
+        load_scales[13][0] = 8'hFE;
+        load_scales[14][1] = 8'h3D;
+        if (wgt_format == 0)
+          load_codes[5][1][8*random_below(32) +: 8] = make_element(0, 5);
+        push_load(wgt_format, 2, 0);
+        push_config(act_format, wgt_format, 2, pair % 2);
+        push_data(16, act_format, STYLE_RANDOM);
+        push_data(16, act_format, STYLE_EDGE);
+      end
+      push_review_vectors(0);
+    endfunction
+
+    function void check_formats_coverage();
+      if (count_nan_elements == 0 || count_subnormal_elements == 0 || count_scale_nan == 0
+          || count_scale_zero == 0 || count_nan_results == 0 || count_flushed == 0 || count_infinite == 0
+          || count_min_normal == 0)
+        fail($sformatf("edge values not all reached: NaN elements %0d, subnormal elements %0d, scale 0xFF %0d, scale 0 %0d, NaN results %0d, flushed %0d, infinite %0d, min-normal %0d",
+                       count_nan_elements, count_subnormal_elements, count_scale_nan, count_scale_zero,
+                       count_nan_results, count_flushed, count_infinite, count_min_normal));
+    endfunction
+
+    function logic [7:0] e4m3_power(int power);
+      return power < -6 ? 8'(1 << (power + 9)) : 8'((power + 7) << 3);
+    endfunction
+
+    // Channels 0..7 hold a block whose lane k gives 2^k units of 2^-18 (k = 0..23), channels 8..15
+    // the blocks of the single-rounding vector. Each token of the group takes its own case.
+    function void push_review_vectors(int set);
+      logic [255:0] minimum_act;
+      logic [255:0] data;
+      logic [7:0] scale;
+      int first_group;
+
+      for (int channel = 0; channel < 16; channel++)
+        for (int block = 0; block < 2; block++) begin
+          load_codes[channel][block] = '0;
+          load_scales[channel][block] = 8'd127;
+        end
+      for (int channel = 0; channel < 8; channel++)
+        for (int block = 0; block < 2; block++) begin
+          load_scales[channel][block] = 8'd61;
+          for (int lane = 0; lane < 24; lane++)
+            load_codes[channel][block][8*lane +: 8] = lane < 18 ? e4m3_power(-9) : e4m3_power(0);
+        end
+      for (int channel = 8; channel < 16; channel++) begin
+        load_codes[channel][0][7:0] = 8'h50;
+        load_codes[channel][1][8*3 +: 8] = 8'h01;
+        load_codes[channel][1][8*20 +: 8] = 8'h01;
+      end
+      push_load(0, 2, 0);
+      push_config(0, 0, 2, set);
+
+      minimum_act = '0;
+      for (int lane = 0; lane < 24; lane++)
+        minimum_act[8*lane +: 8] = lane < 18 ? e4m3_power(lane - 9) : e4m3_power(lane - 18);
+
+      first_group = group_number;
+      for (int block = 0; block < 2; block++)
+        for (int token = 0; token < 8; token++) begin
+          data = '0;
+          scale = 8'd61;
+          case (token)
+            0: if (block == 0) data = minimum_act;
+            1: begin
+              scale = 8'd127;
+              if (block == 0) begin
+                data[7:0] = 8'h50;
+              end else begin
+                data[8*3 +: 8] = 8'h01;
+                data[8*20 +: 8] = 8'h01;
+              end
+            end
+            2: if (block == 0) data[8*18 +: 8] = e4m3_power(6);
+            3: begin
+              scale = 8'd62;
+              if (block == 0) data = minimum_act;
+            end
+            4: if (block == 0) data = minimum_act ^ {32{8'h80}};
+            5: if (block == 1) data = minimum_act ^ {32{8'h80}};
+            6: begin
+              scale = 8'd254;
+              if (block == 0) data[7:0] = 8'h50;
+            end
+            default: if (block == 1) data[8*31 +: 8] = 8'h7F;
+          endcase
+          push_act({1'b0, scale}, data, 0);
+        end
+
+      // expected values worked by hand
+      check_vector(first_group, 0, 0, 32'h00000000, "2^-126 - 2^-150 flushes to +0");
+      check_vector(first_group, 8, 1, 32'h42800001, "64 + two products of 2^-18");
+      check_vector(first_group, 0, 2, 32'h00800000, "2^-126");
+      check_vector(first_group, 0, 3, 32'h00FFFFFF, "2^-125 - 2^-149");
+      check_vector(first_group, 0, 4, 32'h00000000, "flushed -0 plus a zero block");
+      check_vector(first_group, 0, 5, 32'h80000000, "flush to -0");
+      check_vector(first_group, 8, 6, 32'h7F800000, "overflow");
+      check_vector(first_group, 0, 7, FP32_NAN, "NaN element");
+    endfunction
+
+    function void check_vector(int group, int channel, int token, logic [31:0] value, string name);
+      bit found;
+      found = 0;
+      foreach (expected[index])
+        if (expected[index].group == group && expected[index].channel == channel) begin
+          found = 1;
+          if (expected[index].data[32*token +: 32] !== value)
+            fail($sformatf("reference gives %h for %s, expected %h", expected[index].data[32*token +: 32],
+                           name, value));
+        end
+      if (!found)
+        fail($sformatf("reference has no result for %s", name));
+    endfunction
+
+    // WORKLOAD
+
+    // FP8 sets serve four groups of nb = 32, FP4 sets two of nb = 64. Each set switch's packet sits
+    // ahead of the last block of the group before, so it costs its own slot and nothing more.
+    function void build_workload();
+      int formats [4];
+      int blocks;
+      int groups;
+      int act_format;
+
+      formats = '{0, 3, 2, 3};
+      for (int run = 0; run < 4; run++)
+        push_random_load(formats[run], formats[run] == 3 ? 64 : 32, 0);
+
+      push_config(0, formats[0], 32, 0);
+      for (int run = 0; run < 4; run++) begin
+        blocks = formats[run] == 3 ? 64 : 32;
+        groups = formats[run] == 3 ? 2 : 4;
+        act_format = run;
+        for (int group = 0; group < groups; group++) begin
+          push_data(1, act_format, STYLE_RANDOM);
+          if (run == 0 && group == 1)
+            set_mark(1);
+          if (group == groups - 1 && run < 3) begin
+            push_data(8 * blocks - 13, act_format, STYLE_RANDOM);
+            push_config(run + 1, formats[run + 1], formats[run + 1] == 3 ? 64 : 32, (run + 1) % 2);
+            push_data(12, act_format, STYLE_RANDOM);
+          end else begin
+            push_data(8 * blocks - 1, act_format, STYLE_RANDOM);
+          end
+        end
+      end
+      set_mark(2);
+    endfunction
+
+    function void report_workload();
+      int lost;
+      real rate;
+
+      rate = window_rate(1, 2, lost);
+      $display("FIGURE rate_pct %.2f", rate);
+      $display("FIGURE rate_lost_slots %0d", lost);
+      $display("FIGURE wgt_ready_extra_stalls %0d", wgt_extra_stretches);
+      if (lost != 0)
+        fail($sformatf("%0d issue slots lost beyond the configuration beats", lost));
+      if (wgt_extra_stretches != 0)
+        fail($sformatf("wgt_tready fell during %0d loads after they had begun writing", wgt_extra_stretches));
+    endfunction
+
+  endclass
+
+endpackage
+
+module galloon_mxu_tb;
+
+  import galloon_mxu_bench::*;
+
+  // CLOCK, RESET AND PORTS
+
+  real period_ns = 0.8333;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic [255:0] act_tdata = '0;
+  logic [8:0] act_tuser = '0;
+  logic act_tvalid = 1'b0;
+  wire act_tready;
+
+  logic [127:0] wgt_tdata = '0;
+  logic [7:0] wgt_tuser = '0;
+  logic wgt_tvalid = 1'b0;
+  logic wgt_tlast = 1'b0;
+  wire wgt_tready;
+
+  wire [255:0] res_tdata;
+  wire res_tvalid;
+  wire res_tlast;
+  logic res_tready = 1'b0;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  galloon_mxu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .act_tdata  (act_tdata),
+    .act_tuser  (act_tuser),
+    .act_tvalid (act_tvalid),
+    .act_tready (act_tready),
+    .wgt_tdata  (wgt_tdata),
+    .wgt_tuser  (wgt_tuser),
+    .wgt_tvalid (wgt_tvalid),
+    .wgt_tlast  (wgt_tlast),
+    .wgt_tready (wgt_tready),
+    .res_tdata  (res_tdata),
+    .res_tvalid (res_tvalid),
+    .res_tlast  (res_tlast),
+    .res_tready (res_tready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  localparam int PRODUCTS = `MXU_PRODUCTS;
+  localparam int LATENCY = `MXU_LATENCY;
+
+  bench state;
+
+  // CYCLE
+
+  // Inputs change only at the falling edge, so no edge of a gated clock in the unit can race them.
+  task automatic step();
+    @(negedge clk);
+    state.act_tready = act_tready;
+    state.wgt_tready = wgt_tready;
+    state.res_tvalid = res_tvalid;
+    state.res_tlast = res_tlast;
+    state.res_tdata = res_tdata;
+    state.falling_edge();
+    rst_n = state.rst_n;
+    act_tvalid = state.act_tvalid;
+    act_tuser = state.act_tuser;
+    act_tdata = state.act_tdata;
+    wgt_tvalid = state.wgt_tvalid;
+    wgt_tlast = state.wgt_tlast;
+    wgt_tuser = state.wgt_tuser;
+    wgt_tdata = state.wgt_tdata;
+    res_tready = state.res_tready;
+  endtask
+
+  // RUN CONTROL
+
+  task automatic apply_reset(int edges);
+    state.reset_cycles_left = edges;
+    while (state.reset_cycles_left > 0)
+      step();
+  endtask
+
+  task automatic run_traffic(int limit);
+    int start;
+    start = state.cycle;
+    while (state.traffic_pending()) begin
+      step();
+      if (state.cycle - start > limit) begin
+        state.fail($sformatf("traffic not finished after %0d cycles (%0d activation beats, %0d weight beats, %0d results left)",
+                             limit, state.act_queue.size(), state.wgt_queue.size(), state.expected.size()));
+        $display("BENCH FAIL [%s] timed out", state.test_name);
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  task automatic finish_run();
+    state.ready_percent = 100;
+    repeat (40) step();
+    if (state.expected.size() > 0)
+      state.fail($sformatf("%0d result beats never arrived", state.expected.size()));
+    $display("FIGURE cycles %0d", state.cycle);
+    if (state.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL [%s] %0d errors", state.test_name, state.error_count);
+    $finish;
+  endtask
+
+  // RUNS
+
+  task automatic test_formats();
+    state.build_formats();
+    run_traffic(6000);
+    state.check_formats_coverage();
+  endtask
+
+  task automatic test_workload();
+    state.build_workload();
+    run_traffic(9000);
+    state.report_workload();
+  endtask
+
+  // MAIN
+
+  initial begin
+    string name;
+    int seed;
+
+    name = "formats";
+    seed = 1;
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("seed=%d", seed));
+    state = new(name, seed);
+    if (PRODUCTS != 32)
+      $display("BENCH note: PRODUCTS = %0d, rates scale with it", PRODUCTS);
+
+    apply_reset(4);
+    case (name)
+      "formats": test_formats();
+      "workload": test_workload();
+      default: state.fail($sformatf("unknown test %s", name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+
+  initial begin
+    #(2_000_000.0 * period_ns);
+    $display("BENCH FAIL watchdog: run still going after 2,000,000 cycles");
+    $finish;
+  end
+
+endmodule
