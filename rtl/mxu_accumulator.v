@@ -294,6 +294,7 @@ module mxu_accumulator (
   end
 
   // EDGE 15: NORMALIZE
+  integer write_index;
   integer select_copy;
 
   always @(posedge clk)
@@ -301,7 +302,8 @@ module mxu_accumulator (
       write_token_15 <= 8'd0;
       copy_select_15 <= 16'd0;
     end else begin
-      write_token_15 <= {7'd0, valid_14} << token_14;
+      for (write_index = 0; write_index < 8; write_index = write_index + 1)
+        write_token_15[write_index] <= valid_14 && (token_14 == write_index);
       for (select_copy = 0; select_copy < 16; select_copy = select_copy + 1)
         copy_select_15[select_copy] <= last_14;
     end
