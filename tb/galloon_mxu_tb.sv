@@ -1227,6 +1227,252 @@ package galloon_mxu_bench;
         fail($sformatf("wgt_tready fell during %0d loads after they had begun writing", wgt_extra_stretches));
     endfunction
 
+    // CONFIGURATION
+
+    // Changes between and inside groups, two packets in one group, format changes with no bubble,
+    // and every field value. Loads: L0 and L2 on set 0, L1 and L3 on set 1.
+    function void build_config();
+      push_random_load(0, 9, 0);
+      push_random_load(0, 32, 0);
+      push_random_load(0, 2, 0);
+      push_random_load(3, 1, 0);
+
+      // group 1 on the defaults after reset
+      push_data(8, 0, STYLE_RANDOM);
+      push_config(1, 1, 3, 0);
+
+      // group 2, with a packet inside
+      push_data(5, 1, STYLE_RANDOM);
+      push_config(2, 2, 9, 0);
+      push_data(19, 1, STYLE_RANDOM);
+
+      // group 3, packet just before token 0 of block 1
+      push_data(8, 2, STYLE_RANDOM);
+      push_config(3, 0, 5, 0);
+      push_data(64, 2, STYLE_RANDOM);
+
+      // group 4, two packets, the later one moves to set 1
+      push_data(2, 3, STYLE_RANDOM);
+      push_config(0, 3, 4, 0);
+      push_data(36, 3, STYLE_RANDOM);
+      push_config(1, 3, 17, 1);
+      push_data(2, 3, STYLE_RANDOM);
+
+      // group 5, FP4 weights, then FP8 on the same set with nb = 64 taken as 32
+      push_data(128, 1, STYLE_RANDOM);
+      push_config(2, 0, 64, 1);
+      push_data(8, 1, STYLE_RANDOM);
+
+      // group 6
+      push_data(100, 2, STYLE_RANDOM);
+      push_config(0, 1, 33, 1);
+      push_data(156, 2, STYLE_RANDOM);
+
+      // group 7, nb = 33 taken as 32, packet before the last beat moves to set 0
+      push_data(255, 0, STYLE_RANDOM);
+      push_config(3, 3, 2, 0);
+      push_data(1, 0, STYLE_RANDOM);
+
+      // groups 8 and 9, FP4 then FP8 on one set
+      push_data(8, 3, STYLE_RANDOM);
+      push_config(0, 0, 2, 0);
+      push_data(8, 3, STYLE_RANDOM);
+      push_data(16, 0, STYLE_RANDOM);
+
+      // two packets between groups, the last one wins
+      push_config(2, 2, 64, 0);
+      push_config(1, 3, 1, 1);
+      push_data(8, 1, STYLE_RANDOM);
+    endfunction
+
+    // SETS
+
+    // A first group on set 1 after reset.
+    function void build_sets_first();
+      push_random_load(0, 1, 0);
+      push_random_load(0, 2, 0);
+      push_config(0, 0, 2, 1);
+      push_data(15, 0, STYLE_RANDOM);
+      push_config(2, 0, 1, 0);
+      push_data(1, 0, STYLE_RANDOM);
+      push_data(16, 2, STYLE_RANDOM);
+    endfunction
+
+    // Activations before any weights, an overlong load, a late load at a layer change, and a packet
+    // that starts in the same edge as the load into the set that it selects.
+    function void build_sets_second();
+      int first_beat;
+
+      push_random_load(0, 2, 60);
+      wgt_gap_percent = 10;
+      push_random_load(2, 3, 0, 1030 - 96);
+      wgt_gap_percent = 0;
+      push_random_load(0, 2, 200);
+      first_beat = wgt_queue.size();
+      push_random_load(0, 1, 0);
+      wgt_queue[first_beat].wait_tag = 7;
+
+      push_config(0, 0, 2, 0);
+      push_data(16, 0, STYLE_RANDOM);
+      push_data(8, 0, STYLE_RANDOM);
+      push_config(1, 2, 3, 1);
+      push_data(8, 0, STYLE_RANDOM);
+      push_data(12, 1, STYLE_RANDOM);
+      push_config(2, 0, 2, 0);
+      push_data(12, 1, STYLE_RANDOM);
+      push_data(16, 2, STYLE_RANDOM);
+      push_config(3, 0, 1, 1);
+      set_tag(7);
+      push_data(16, 3, STYLE_RANDOM);
+    endfunction
+
+    // GAPS
+
+    // Group g has gaps of 1 + g/8 cycles before token g mod 8 of every block, so each token
+    // position, block and group boundary sees one- and two-cycle gaps, on FP8 and FP6 weights.
+    function void build_gaps();
+      int formats [4];
+      int run;
+      int act_format;
+
+      formats = '{0, 1, 2, 0};
+      wgt_gap_percent = 20;
+      for (int load = 0; load < 4; load++)
+        push_random_load(formats[load], 3, 0);
+      push_config(1, formats[0], 3, 0);
+      for (int group = 0; group < 16; group++) begin
+        run = group / 4;
+        act_format = (group + 1) % 4;
+        for (int beat = 0; beat < 24; beat++) begin
+          if (group % 4 == 3 && run < 3 && beat == 16)
+            push_config((group + 2) % 4, formats[run + 1], 3, (run + 1) % 2);
+          push_act({1'b0, random_scale(STYLE_RANDOM)}, random_block(act_format, STYLE_RANDOM),
+                   beat % 8 == group % 8 ? 1 + group / 8 : 0);
+          // result path blocked for a while, so that the issue holds at a group start
+          if (group == 9 && beat == 0)
+            set_drop(0, 40);
+        end
+      end
+    endfunction
+
+    // BACKPRESSURE
+
+    function void build_backpressure();
+      push_random_load(0, 4, 0);
+      push_config(0, 0, 4, 0);
+
+      // beat g of group g held back, so every unload cycle meets a stall
+      for (int group = 0; group < 16; group++) begin
+        push_data(32, group % 4, STYLE_RANDOM);
+        expected[expected.size() - 16 + group].stall = 1 + group % 3;
+      end
+
+      // res_tready dropped 0..15 cycles after each group's first beat, around the hold decision
+      for (int group = 0; group < 16; group++) begin
+        push_data(1, group % 4, STYLE_RANDOM);
+        set_drop(group, 1 + group % 3);
+        push_data(31, group % 4, STYLE_RANDOM);
+      end
+
+      // nb = 2, where the issue holds at every group start
+      push_config(1, 0, 2, 0);
+      for (int group = 0; group < 8; group++) begin
+        push_data(1, 1, STYLE_RANDOM);
+        set_drop(2 * group, 2);
+        push_data(15, 1, STYLE_RANDOM);
+      end
+    endfunction
+
+    function void build_backpressure_random();
+      int blocks;
+      act_gap_percent = 20;
+      ready_percent = 60;
+      for (int group = 0; group < 12; group++) begin
+        blocks = 1 + random_below(4);
+        push_config(group % 4, 0, blocks, 0);
+        push_data(8 * blocks, group % 4, STYLE_RANDOM);
+      end
+    endfunction
+
+    // RESET
+
+    function void build_reset_traffic();
+      push_random_load(0, 4, 0);
+      push_random_load(3, 4, 0);
+      push_config(0, 0, 4, 0);
+      push_data(96, 0, STYLE_RANDOM);
+      push_config(3, 3, 4, 1);
+      push_data(64, 3, STYLE_RANDOM);
+    endfunction
+
+    // IDLE AND LATENCY
+
+    function void build_lone_group(int act_format, int blocks, int mark);
+      push_data(8 * blocks, act_format, STYLE_RANDOM);
+      set_mark(mark);
+    endfunction
+
+    // Beat c of a lone group must show D + c cycles after its last data beat, the same D for every c.
+    function int measure_delay(int mark, int first_result);
+      int delay;
+      int beat_delay;
+      delay = result_valid_cycle[first_result] - mark_edge[mark];
+      for (int channel = 0; channel < 16; channel++) begin
+        beat_delay = result_valid_cycle[first_result + channel] - mark_edge[mark] - channel;
+        if (beat_delay != delay)
+          fail($sformatf("beat %0d of a lone group shows after %0d cycles, beat 0 after %0d", channel,
+                         beat_delay + channel, delay));
+      end
+      return delay;
+    endfunction
+
+    // RATES
+
+    // Four FP8 groups per set, sets alternating, three set runs per nb. The window runs from the
+    // second group's first beat to the last beat.
+    int rates_run;
+
+    function void build_rates(int blocks, int next_blocks, int mark);
+      int position;
+
+      for (int run = 0; run < 3; run++)
+        push_random_load(0, blocks, 0);
+      if (rates_run == 0)
+        push_config(0, 0, blocks, 0);
+      position = blocks >= 2 ? 8 * (blocks - 2) + 4 : 4;
+      for (int run = 0; run < 3; run++) begin
+        for (int group = 0; group < 4; group++)
+          for (int beat = 0; beat < 8 * blocks; beat++) begin
+            if (group == 3 && beat == position && (run < 2 || next_blocks > 0))
+              push_config((rates_run + 1) % 4, 0, run < 2 ? blocks : next_blocks, (rates_run + 1) % 2);
+            push_act({1'b0, random_scale(STYLE_RANDOM)}, random_block(rates_run % 4, STYLE_RANDOM), 0);
+            if (run == 0 && group == 1 && beat == 0)
+              set_mark(mark);
+          end
+        rates_run++;
+      end
+      set_mark(mark + 1);
+    endfunction
+
+    function void report_rate(int blocks, int mark, int products);
+      int lost;
+      real rate;
+      real bound;
+
+      rate = window_rate(mark, mark + 1, lost);
+      $display("FIGURE rate_nb%0d_pct %.2f", blocks, rate);
+      if (blocks >= 4 && products == 32) begin
+        if (lost != 0)
+          fail($sformatf("nb = %0d: %0d issue slots lost beyond the configuration beats", blocks, lost));
+      end else begin
+        bound = 100.0 * 8 * blocks / 32 * products / 32;
+        if (bound > 100.0 * products / 32)
+          bound = 100.0 * products / 32;
+        if (rate < bound - 0.5)
+          fail($sformatf("nb = %0d: rate %.2f%% below the specified %.2f%%", blocks, rate, bound));
+      end
+    endfunction
+
   endclass
 
 endpackage
@@ -1290,6 +1536,8 @@ module galloon_mxu_tb;
 
   localparam int PRODUCTS = `MXU_PRODUCTS;
   localparam int LATENCY = `MXU_LATENCY;
+  localparam int RESULT_DELAY = 18;          // D, from the last data beat to result beat 0
+  localparam int IDLE_CYCLES = 400;
 
   bench state;
 
@@ -1362,10 +1610,247 @@ module galloon_mxu_tb;
     state.check_formats_coverage();
   endtask
 
+  task automatic test_config();
+    state.build_config();
+    run_traffic(6000);
+  endtask
+
+  task automatic test_sets();
+    state.build_sets_first();
+    run_traffic(2000);
+    apply_reset(2);
+    state.build_sets_second();
+    run_traffic(6000);
+    if (state.act_tag_edge == 0 || state.act_tag_edge != state.wgt_tag_edge)
+      state.fail($sformatf("packet and load start did not meet in one edge (packet %0d, load %0d)",
+                           state.act_tag_edge, state.wgt_tag_edge));
+  endtask
+
+  task automatic test_gaps();
+    state.build_gaps();
+    run_traffic(6000);
+  endtask
+
+  task automatic test_backpressure();
+    state.build_backpressure();
+    run_traffic(6000);
+    state.build_backpressure_random();
+    run_traffic(6000);
+  endtask
+
+  // The first access after each reset is offered from the cycle after it ends, so it must be taken
+  // at edge E+N+3, the fourth after the last reset edge.
+  task automatic check_first_access(int low_edge);
+    while (state.first_act_edge == 0 || state.first_wgt_edge == 0) begin
+      step();
+      if (state.cycle > low_edge + 50) begin
+        state.fail("no transfer within 50 cycles of the end of reset");
+        return;
+      end
+    end
+    if (state.first_act_edge != low_edge + 4 || state.first_wgt_edge != low_edge + 4)
+      state.fail($sformatf("first transfers after reset at edges %0d and %0d, expected %0d",
+                           state.first_act_edge, state.first_wgt_edge, low_edge + 4));
+  endtask
+
+  task automatic test_reset();
+    int start;
+
+    // one-cycle pulse while results leave
+    state.ready_percent = 70;
+    state.build_reset_traffic();
+    while (state.result_count < 20)
+      step();
+    apply_reset(1);
+    state.build_reset_traffic();
+    check_first_access(state.last_low_edge);
+
+    // two-cycle pulse in the middle of a group
+    start = state.act_data_count;
+    while (state.act_data_count < start + 40)
+      step();
+    apply_reset(2);
+    state.build_reset_traffic();
+    check_first_access(state.last_low_edge);
+
+    // longer pulse with results held in the collector and a load under way
+    state.ready_percent = 0;
+    start = state.wgt_beat_count;
+    while (state.wgt_beat_count < start + 150)
+      step();
+    apply_reset(7);
+    state.ready_percent = 70;
+    state.build_reset_traffic();
+    check_first_access(state.last_low_edge);
+    run_traffic(6000);
+  endtask
+
+  // Channel order makes beat c the result of tile c, so the delay of beat c, less c, is the tile's
+  // latency plus the fixed copy and unload delay (D - L).
+  task automatic test_latency();
+    int first_result;
+    int delays [2];
+    int tile_delay;
+
+    state.push_random_load(0, 4, 0);
+    state.push_config(0, 0, 1, 0);
+    run_traffic(2000);
+    wait_cycles(30);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 1) begin
+        state.push_config(2, 0, 4, 0);
+        run_traffic(100);
+        wait_cycles(30);
+      end
+      first_result = state.result_count;
+      state.build_lone_group(trial == 0 ? 0 : 2, trial == 0 ? 1 : 4, 10 + trial);
+      run_traffic(2000);
+      wait_cycles(30);
+      delays[trial] = state.measure_delay(10 + trial, first_result);
+    end
+    if (delays[0] != delays[1])
+      state.fail($sformatf("lone groups of nb = 1 and 4 show D = %0d and %0d", delays[0], delays[1]));
+    $display("FIGURE result_delay %0d", delays[0]);
+    if (delays[0] != RESULT_DELAY)
+      state.fail($sformatf("D is %0d cycles, the specification states %0d", delays[0], RESULT_DELAY));
+    for (int channel = 0; channel < 16; channel++) begin
+      tile_delay = state.result_valid_cycle[first_result + channel] - state.mark_edge[11] - channel
+                   - (RESULT_DELAY - LATENCY);
+      $display("FIGURE latency_tile_%0d %0d", channel, tile_delay);
+      if (tile_delay != LATENCY)
+        state.fail($sformatf("tile %0d latency %0d, expected %0d", channel, tile_delay, LATENCY));
+    end
+
+    // Back-to-back groups: each copy lands in the edge of the next group's first write, so a tile
+    // whose latency differs from L would copy a group without its last blocks, or with the next
+    // group's first write already in accumulator 0, and its results would mismatch.
+    state.push_config(1, 0, 4, 0);
+    state.push_data(32, 1, STYLE_RANDOM);
+    state.push_config(3, 0, 3, 0);
+    state.push_data(24, 3, STYLE_RANDOM);
+    state.push_config(0, 0, 4, 0);
+    state.push_data(64, 0, STYLE_RANDOM);
+    run_traffic(2000);
+  endtask
+
+  task automatic test_idle();
+    real idle_start;
+
+    state.push_random_load(0, 4, 0);
+    state.push_config(1, 0, 4, 0);
+    state.push_data(64, 1, STYLE_RANDOM);
+    run_traffic(2000);
+
+    wait_cycles(20);
+    idle_start = $realtime;
+    for (int count = 0; count < IDLE_CYCLES; count++) begin
+      step();
+      if (res_tvalid !== 1'b0)
+        state.fail("res_tvalid high while the unit is idle");
+    end
+    $display("FIGURE idle_start_ns %.3f", idle_start);
+    $display("FIGURE idle_end_ns %.3f", $realtime);
+
+    state.push_data(32, 1, STYLE_RANDOM);
+    run_traffic(2000);
+  endtask
+
+  task automatic test_rates();
+    state.build_rates(1, 3, 20);
+    state.build_rates(3, 4, 30);
+    state.build_rates(4, 5, 40);
+    state.build_rates(5, 0, 50);
+    run_traffic(9000);
+    state.report_rate(1, 20, PRODUCTS);
+    state.report_rate(3, 30, PRODUCTS);
+    state.report_rate(4, 40, PRODUCTS);
+    state.report_rate(5, 50, PRODUCTS);
+  endtask
+
   task automatic test_workload();
     state.build_workload();
     run_traffic(9000);
     state.report_workload();
+  endtask
+
+  // VECTORS
+
+  localparam int CASE_ACT_BEATS = 8192;
+  localparam int CASE_WGT_BEATS = 8192;
+  localparam int CASE_RESULTS = 1024;
+
+  logic [264:0] case_act [0:CASE_ACT_BEATS-1];
+  logic [136:0] case_wgt [0:CASE_WGT_BEATS-1];
+  logic [256:0] case_res [0:CASE_RESULTS-1];
+  logic [31:0] case_length [0:2];
+
+  string case_names [$] = '{
+    "default_config", "config_between_groups", "config_within_group", "config_set_change_in_group",
+    "nb_clamp", "format_switch_back_to_back", "format_switch_same_set", "first_group_set1",
+    "set_switch_loads", "load_overlong", "edge_extremes", "edge_min_normal", "edge_nan",
+    "edge_overflow", "edge_scales", "review_vectors", "random_mix",
+    "pair_e4m3_e4m3", "pair_e4m3_e3m2", "pair_e4m3_e2m3", "pair_e4m3_e2m1",
+    "pair_e3m2_e4m3", "pair_e3m2_e3m2", "pair_e3m2_e2m3", "pair_e3m2_e2m1",
+    "pair_e2m3_e4m3", "pair_e2m3_e3m2", "pair_e2m3_e2m3", "pair_e2m3_e2m1",
+    "pair_e2m1_e4m3", "pair_e2m1_e3m2", "pair_e2m1_e2m3", "pair_e2m1_e2m1",
+    "sustained_fp8", "sustained_fp4"
+  };
+
+  task automatic run_case(string name);
+    string path;
+    int file;
+    int results;
+
+    path = {"tests/cases/", name};
+    file = $fopen({path, ".len.hex"}, "r");
+    if (file == 0) begin
+      state.fail($sformatf("case %s: %s.len.hex not found", name, path));
+      return;
+    end
+    $fclose(file);
+    case_length[0] = 'x;
+    case_length[1] = 'x;
+    case_length[2] = 'x;
+    $readmemh({path, ".len.hex"}, case_length);
+    if ($isunknown({case_length[0], case_length[1], case_length[2]}) || case_length[0] > CASE_ACT_BEATS
+        || case_length[1] > CASE_WGT_BEATS || case_length[2] > CASE_RESULTS) begin
+      state.fail($sformatf("case %s: unreadable or oversized lengths", name));
+      return;
+    end
+    $readmemh({path, ".act.hex"}, case_act, 0, case_length[0] - 1);
+    $readmemh({path, ".wgt.hex"}, case_wgt, 0, case_length[1] - 1);
+    $readmemh({path, ".res.hex"}, case_res, 0, case_length[2] - 1);
+
+    apply_reset(2);
+    for (int beat = 0; beat < case_length[1]; beat++)
+      state.push_wgt(case_wgt[beat][136], case_wgt[beat][135:128], case_wgt[beat][127:0], state.wgt_gap());
+    for (int beat = 0; beat < case_length[0]; beat++)
+      state.push_act(case_act[beat][264:256], case_act[beat][255:0], state.act_gap());
+
+    // own reference against the model's results
+    results = state.expected.size();
+    if (results != case_length[2])
+      state.fail($sformatf("case %s: reference gives %0d result beats, the model %0d", name, results,
+                           case_length[2]));
+    for (int beat = 0; beat < results && beat < case_length[2]; beat++)
+      if ({state.expected[beat].last, state.expected[beat].data} !== case_res[beat])
+        state.fail($sformatf("case %s: reference and model differ at result beat %0d: %h against %h", name,
+                             beat, {state.expected[beat].last, state.expected[beat].data}, case_res[beat]));
+    run_traffic(12000);
+  endtask
+
+  task automatic test_vectors();
+    string name;
+    state.act_gap_percent = 20;
+    state.wgt_gap_percent = 20;
+    state.ready_percent = 70;
+    if ($value$plusargs("case=%s", name))
+      run_case(name);
+    else
+      foreach (case_names[index])
+        run_case(case_names[index]);
+    $display("FIGURE vector_results %0d", state.result_count);
   endtask
 
   // MAIN
@@ -1385,7 +1870,16 @@ module galloon_mxu_tb;
     apply_reset(4);
     case (name)
       "formats": test_formats();
+      "config": test_config();
+      "sets": test_sets();
+      "gaps": test_gaps();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "latency": test_latency();
+      "idle": test_idle();
       "workload": test_workload();
+      "rates": test_rates();
+      "vectors": test_vectors();
       default: state.fail($sformatf("unknown test %s", name));
     endcase
     finish_run();
