@@ -26,7 +26,7 @@ module mxu_sum_tree (
 
   // SIGN EXTENSION
   // Each product enters with its sign bit inverted and no extension. The missing
-  // -2^36 of all 32 rows is -2^41, which modulo 2^42 is the flip of bit 41 after the add.
+  // -2^36 of all 32 rows is -2^41, which modulo 2^42 is a flip of bit 41 of the sum.
   wire [41:0] row [0:LEVELS][0:`MXU_PRODUCTS-1];
 
   genvar lane;
@@ -73,8 +73,7 @@ module mxu_sum_tree (
     partial_third <= row[LEVELS][2];
   end
 
-  // LAST LEVEL
-  // Bit 41 of the sum row is flipped here instead of after the add, with the same result.
+  // LAST LEVEL, WITH THE BIT 41 FLIP
   wire [41:0] final_sum = partial_first ^ partial_second ^ partial_third ^ {1'b1, 41'd0};
   wire [41:0] final_majority = (partial_first & partial_second) | (partial_first & partial_third) | (partial_second & partial_third);
   wire [41:0] final_carry = {final_majority[40:0], 1'b0};
@@ -97,7 +96,7 @@ module mxu_sum_tree (
           assign group_generate[stage+1][position] = group_generate[stage][position] |
                                                      (group_propagate[stage][position] & group_generate[stage][position-(1<<stage)]);
           assign group_propagate[stage+1][position] = group_propagate[stage][position] & group_propagate[stage][position-(1<<stage)];
-        end else begin : keep
+        end else begin : pass
           assign group_generate[stage+1][position] = group_generate[stage][position];
           assign group_propagate[stage+1][position] = group_propagate[stage][position];
         end
