@@ -439,7 +439,7 @@ nb = 4 (32 cycles). Below that the rate is 8nb / 28.
      - 100%
 
 The result port alone would allow 50% at nb = 1. Full rate at nb = 3 would need
-four more collector entries and at nb = 2 twelve more, or a second shadow copy.
+four more collector entries and at nb = 2 eleven more, or a second shadow copy.
 The requirements give each tile one shadow copy, so we keep the small collector
 and state these rates.
 
