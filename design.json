@@ -18,22 +18,67 @@
     "rtl/mxu_result_collector.v",
     "rtl/galloon_mxu.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "galloon_mxu_tb",
-    "files": ["tb/galloon_mxu_tb.sv"],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/galloon_mxu_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=formats"]
+    "plusargs": [
+      "+test=formats",
+      "+test=config",
+      "+test=sets",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=latency",
+      "+test=idle",
+      "+test=workload",
+      "+test=rates",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mxu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "mxu_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "mxu_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/galloon_mxu_func.sdc"]},
-  "goal": {"figure": "bench_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/galloon_mxu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

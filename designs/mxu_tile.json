@@ -8,9 +8,21 @@
     "rtl/mxu_weight_regs.v",
     "rtl/mxu_tile.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "galloon_mxu_tb",
     "files": [
@@ -26,17 +38,44 @@
       "rtl/galloon_mxu.v",
       "tb/galloon_mxu_tb.sv"
     ],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=formats"]
+    "plusargs": [
+      "+test=formats",
+      "+test=config",
+      "+test=sets",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=latency",
+      "+test=idle",
+      "+test=workload",
+      "+test=rates",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mxu_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mxu_tile_func.sdc"]},
-  "goal": {"figure": "bench_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mxu_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
