@@ -946,6 +946,8 @@ package galloon_mxu_bench;
     // RESET
 
     function void flush_streams();
+      $display("BENCH note: reset at edge %0d drops %0d activation beats, %0d weight beats and %0d result beats",
+               cycle + 1, act_queue.size(), wgt_queue.size(), expected.size());
       act_queue.delete();
       wgt_queue.delete();
       act_tvalid = 1'b0;
@@ -1868,6 +1870,7 @@ module galloon_mxu_tb;
       $display("BENCH note: PRODUCTS = %0d, rates scale with it", PRODUCTS);
 
     apply_reset(4);
+    checking = 1;
     case (name)
       "formats": test_formats();
       "config": test_config();
@@ -1884,6 +1887,16 @@ module galloon_mxu_tb;
     endcase
     finish_run();
   end
+
+  // ASSERTIONS
+
+  bit checking = 0;
+
+  result_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+                                res_tvalid && !res_tready |=> res_tvalid && $stable(res_tdata) && $stable(res_tlast));
+
+  outputs_known: assert property (@(posedge clk) disable iff (!checking)
+                                  !$isunknown({act_tready, wgt_tready, res_tvalid}));
 
   // WATCHDOG
 
