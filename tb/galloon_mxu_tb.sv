@@ -1328,6 +1328,19 @@ package galloon_mxu_bench;
       push_data(16, 3, STYLE_RANDOM);
     endfunction
 
+    // Runs on sets 1, 0, 1: the second run on set 1 needs the fourth load, which waits behind the
+    // third, and that one waits for set 0, still in use. The unit must wait until reset.
+    function void build_sets_deadlock();
+      for (int load = 0; load < 4; load++)
+        push_random_load(0, 1, 0);
+      push_config(0, 0, 1, 1);
+      push_data(8, 0, STYLE_RANDOM);
+      push_config(1, 0, 1, 0);
+      push_data(8, 1, STYLE_RANDOM);
+      push_config(2, 0, 1, 1);
+      push_data(8, 2, STYLE_RANDOM);
+    endfunction
+
     // GAPS
 
     // Group g has gaps of 1 + g/8 cycles before token g mod 8 of every block, so each token
@@ -1540,6 +1553,7 @@ module galloon_mxu_tb;
   localparam int LATENCY = `MXU_LATENCY;
   localparam int RESULT_DELAY = 18;          // D, from the last data beat to result beat 0
   localparam int IDLE_CYCLES = 400;
+  localparam int DEADLOCK_CYCLES = 300;
 
   bench state;
 
@@ -1626,6 +1640,20 @@ module galloon_mxu_tb;
     if (state.act_tag_edge == 0 || state.act_tag_edge != state.wgt_tag_edge)
       state.fail($sformatf("packet and load start did not meet in one edge (packet %0d, load %0d)",
                            state.act_tag_edge, state.wgt_tag_edge));
+
+    // the stated deadlock, caught by its own watchdog and cleared by reset
+    apply_reset(2);
+    state.build_sets_deadlock();
+    while (state.cycle - state.last_progress < DEADLOCK_CYCLES)
+      step();
+    if (state.expected.size() != 16 || state.wgt_queue.size() == 0)
+      state.fail($sformatf("expected a wait on the third group with the fourth load unsent, found %0d results and %0d weight beats outstanding",
+                           state.expected.size(), state.wgt_queue.size()));
+    apply_reset(1);
+    state.push_random_load(3, 1, 0);
+    state.push_config(3, 3, 1, 0);
+    state.push_data(8, 3, STYLE_RANDOM);
+    run_traffic(1000);
   endtask
 
   task automatic test_gaps();
