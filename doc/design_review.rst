@@ -26,9 +26,10 @@ where a reason is given. The specification states the corrected design.
      - Reads of block b+1 start in the issue edge of token 0 of block b. The
        issue-to-swap path was lengthened by two broadcast stages to equal the
        weight path (L = 16).
-     - testbench runs with gaps before every token position and at group
-       boundaries, eight-bit and six-bit weights, and an assertion that no next
-       register is written twice between swaps
+     - ``+test=gaps`` (a gap before every token position, with E4M3, E3M2 and
+       E2M3 weights, and a hold at a group start), ``+test=config`` (a packet
+       just before token 0), and the top's assertion that a next weight
+       register is loaded once between swaps
    * - 2
      - At eight-bit weights, nb = 32 and four groups per set, a load could start
        only after its set stopped being active and after the registered
@@ -38,8 +39,9 @@ where a reason is given. The specification states the corrected design.
      - A set is free from the cycle after its last read launch, the loader
        accepts beats ahead so that its first write lands there, and a load is
        complete with its last write.
-     - sustained workload at four eight-bit groups per set (nb = 32 and 4) and
-       two four-bit groups per set (nb = 64), with ``wgt_tvalid`` always high
+     - ``+test=workload`` (four groups per set at nb = 32 and two E2M1 groups
+       at nb = 64, failing on any lost slot or any fall of ``wgt_tready``
+       inside a load) and ``+test=rates`` at nb = 4 and 5
    * - 3
      - The rule "a group waits until its set's latest load is complete" passed
        right after reset, so the first group read unwritten SRAM. At a layer
@@ -50,9 +52,9 @@ where a reason is given. The specification states the corrected design.
      - One arbiter keeps each set empty, loading, full or in use. Reset empties
        both sets, a group waits until its set is full or in use, and a load
        waits only while its set is full or in use.
-     - testbench runs with activations before any weights, a first group on
-       set 1, a late load at a layer change, and a packet and a load starting
-       in one cycle, each with a watchdog
+     - ``+test=sets`` (a first group on set 1, late weights, an overlong load,
+       a packet and a load starting in one edge, and the stated deadlock
+       cleared by reset), with the testbench's watchdog
    * - 4
      - The first plan claimed full rate from nb = 3. The shadow copy is
        committed about 15 edges before it happens and ``res_tready`` can fall
@@ -64,9 +66,9 @@ where a reason is given. The specification states the corrected design.
        rate at nb = 2 and 3 would need a much larger buffer or a second shadow
        copy. This is declined, because the requirements give each tile one
        shadow copy, and the specification states the lower rates.
-     - sustained runs at nb = 3, 4 and 5 against the derived rates, and a run
-       that drops ``res_tready`` in each of the 16 unload cycles and just after
-       the hold decision
+     - ``+test=rates`` (nb = 1, 3, 4 and 5) and ``+test=backpressure`` (a
+       stall on every beat position, drops around the hold decision and holds
+       at every group start)
    * - 5
      - The idle ratio and the static IR drop were judged at TT, while the
        requirements give SS, 0.63 V and 100 C. Leakage at SS is about ten times
@@ -74,8 +76,9 @@ where a reason is given. The specification states the corrected design.
      - serious
      - Power and IR drop are judged at SS at both levels, and the idle-ratio
        script uses SS.
-     - idle and workload power from the routed database at SS, and the IR
-       checks at SS
+     - the power and IR checks of both sign-off configurations, whose locked
+       limits set the SS corner, and ``+test=idle`` for the idle window. The
+       idle-ratio script has not been written yet.
    * - 6
      - The sequencer leaves reset two edges before the tiles, so a one-cycle
        reset pulse turned the tile clocks off before any tile register was
@@ -83,8 +86,10 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The tile clock gates stay enabled until reset has left every tile
        register, and the specification states the shortest pulse.
-     - four-state simulation with one- and two-cycle pulses at power-on and in
-       mid-traffic
+     - ``+test=reset`` in four-state simulation (pulses of 1, 2 and 7 cycles
+       in mid-traffic and during an unload, each followed by an access in the
+       first allowed cycle), with assertions that the handshake outputs are
+       known after reset
    * - 7
      - E4M3 blocks with both scales 61 and S = 2^24 - 1 give 2^-126 - 2^-150.
        Rounded with an unbounded exponent it stays below 2^-126 and flushes to
@@ -94,8 +99,9 @@ where a reason is given. The specification states the corrected design.
      - Tininess is judged after rounding with a 24-bit significand and an
        unbounded exponent, S = 0 is +0, and zero sums take their sign from IEEE
        754.
-     - both vectors in the model's minimum-normal and zero tests and in the
-       testbench
+     - ``model/tests/test_result.py`` (minimum-normal and zero-sign classes)
+       and ``+test=vectors`` (cases ``review_vectors`` and
+       ``edge_min_normal``)
    * - 8
      - A second packet in one group could change the set after the next
        group's first block had been read, and a change from eight-bit to
@@ -104,8 +110,10 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The later packet wins and reads already begun are redone. Each tile
        keeps the weight format with its next register.
-     - testbench runs with two packets in one group changing the set, and
-       back-to-back format changes in both directions
+     - ``+test=config`` (a second packet to set 1, two packets of which the
+       last wins, E2M1 then E4M3 weights on one set) and ``+test=vectors``
+       (cases ``config_set_change_in_group`` and
+       ``format_switch_back_to_back``)
    * - 9
      - At P = 16 with the accumulator at 64.0 and a block of two 2^-18
        products in different halves, one rounding gives 0x42800001 and a
@@ -113,7 +121,8 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The two half sums form one exact S before scaling. P is set once in an
        include read by the tile, the sequencer and the testbench.
-     - this vector in the model's tests and in the testbench at P = 32
+     - ``model/tests/test_result.py`` (block sum class) and ``+test=vectors``
+       (case ``review_vectors``), at P = 32 because P = 16 is not built
    * - 10
      - Every set switch needs a configuration packet, and its beat carries no
        block, so no workload reaches exactly full rate.
@@ -121,7 +130,7 @@ where a reason is given. The specification states the corrected design.
      - None. Configuration is in-band and per packet by requirement, and the
        loss is one slot per set. The rate figure counts these beats as lost
        slots.
-     - the sustained workload's rate figure
+     - the rate figure of ``+test=workload``
    * - 11
      - A tile fed along all of its M5 pins sees no drop along its straps, and
        the top's analysis ends at the via landings, so the strap between two
@@ -130,7 +139,8 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The specification fixes the M8 pitch over the tiles, and the tile's IR
        check places its sources at the landing points.
-     - the tile's IR check with those sources
+     - the tile's IR check in sign-off. Its sources at the landing points are
+       not yet set in the tile's sign-off configuration.
    * - 12
      - The registers named for the top added up to about 6,000 flops against
        the 4,700 stated, before loader staging, the sequencer and the duplicates
@@ -139,7 +149,8 @@ where a reason is given. The specification states the corrected design.
      - The top budget was restated from a register list per unit (about 6,500
        flops, near 20,000 cells), and the row registers' share of the channel
        between tile columns 1 and 2 was checked.
-     - flops per top module from the first synthesis against that list
+     - flops per top module from the top's synthesis, against the list in the
+       specification
 
 The review also recomputed these items and found them sound: the exactness of
 the 42-bit sum for every pair of formats, the scaling exponent and NaN rules,
