@@ -503,8 +503,8 @@ edge, ``scan_out[3:0]`` on its east edge). The top has 16 chains from
 ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. Top
 chain k runs through a share of the top's own registers and then through tile
 chain k mod 4 of each tile in row k/4, from the westernmost tile to the
-easternmost. With about 3,500 scan flops per tile and 6,500 at the top
-(planned), a top chain is about 3,900 flops long.
+easternmost. With the synthesized counts (see Size) a top chain holds a quarter
+of each of four tiles' flops and a sixteenth of the top's, about 4,500 flops.
 
 Floorplan
 =========
@@ -602,6 +602,53 @@ of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the
 
 The channel between tile columns 1 and 2 (10 x 286 um, about 2,900 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
+
+Size
+====
+
+The planned figures come from the register lists and lane estimates. The
+synthesized figures come from the flow's synthesis at SS with registers kept by
+name, on the tile RTL of commit 504be21 and the top RTL of commit 1f302f7. We
+counted the top's flops per unit by their instance names in that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and unit
+     - Planned flops
+     - Synthesized flops
+   * - top port and reset registers
+     - 400
+     - 409
+   * - ``mxu_act_queue``
+     - 1,060
+     - 1,103
+   * - ``mxu_broadcast``
+     - 1,900
+     - 1,911
+   * - ``mxu_weight_reader`` (capture, half-array and row registers)
+     - 2,180
+     - 2,255
+   * - ``mxu_result_collector``
+     - 1,300
+     - 1,351
+   * - ``mxu_weight_loader``
+     - not listed
+     - 938
+   * - ``mxu_sequencer`` and ``mxu_config_decoder``
+     - not listed
+     - 389
+   * - top, all
+     - about 6,500
+     - 8,356
+   * - tile
+     - about 3,500
+     - 4,009
+
+The top synthesized to 22,008 cells against about 20,000 planned, and the tile
+to 16,202 cells and 2,497 um2 against about 24,000 cells planned. The loader's
+queue, staging buffer and write registers and the sequencer were missing from
+the planned list. Every listed unit came within 5% of its line.
 
 Port budgets
 ============
