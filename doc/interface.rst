@@ -281,8 +281,9 @@ Result timing
 We define D with the unit idle, ``res_tready`` high and the result path empty.
 A group whose last data beat is transferred at edge T, followed by no activation
 beats, gives beat c with ``res_tvalid`` high in the cycle after edge T + D + c.
-D = 18 as counted from the RTL, so the fixed copy and unload delay D - L is 2
-edges.
+D = 18, so the fixed copy and unload delay D - L is 2 edges. The testbench's
+``+test=latency`` run (seed 1, commit 16e6e04) measured D = 18 for groups of
+nb = 1 and 4, and L = 16 in all sixteen tiles.
 
 Reset
 =====
