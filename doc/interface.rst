@@ -295,7 +295,9 @@ Reset
   from E through E+N+1.
 - ``act_tready`` and ``wgt_tready`` are high after edge E+N+2, so the first
   transfer can take place at edge E+N+3.
-- The configuration returns to its defaults, and both sets are empty.
+- The configuration returns to its defaults, and both sets are empty. The
+  activation queue, the loader, the collector and every block and result in
+  flight are cleared.
 
 Where requests meet
 ===================
@@ -329,8 +331,8 @@ Where requests meet
        one edge.
    * - reset and traffic
      - A transfer at the first reset edge E completes on the port, but an
-       accepted input beat is discarded. Every block, load and result in flight
-       is dropped, and results of groups not fully sent are lost.
+       accepted input beat is discarded. Results of groups not fully sent are
+       lost.
 
 Tile
 ====

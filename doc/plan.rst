@@ -463,11 +463,9 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered at the port and
 reaches the tiles through one register per tile row. One cycle is the shortest
-pulse. Reset empties the activation queue, both weight sets, the loader, the
-collector and all results in flight, and restores the default configuration.
-Results of groups not fully unloaded are lost. The ports stay closed until
-reset has left every register, and the counts are given in *Galloon-MXU
-interface*.
+pulse. The unit has one clock domain, so a reset always resets all of it. The
+ports stay closed until reset has left every register, and *Galloon-MXU
+interface* gives the counts and what is dropped.
 
 The top's registers are reset by the port register of ``rst_n`` and the tiles by
 the row registers, so the tiles leave reset one edge after the sequencer. The
