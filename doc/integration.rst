@@ -51,10 +51,9 @@ Reset
 =====
 
 ``rst_n`` is synchronous and active low, and the cluster must drive it from a
-register on ``clk``. One cycle is the shortest pulse. The macro has one clock
-domain, so its reset resets the whole unit, and the ports stay closed for the
-counts given in *Galloon-MXU interface*. Results not yet sent when reset is
-sampled are lost.
+register on ``clk``. The specification gives the shortest pulse, and
+*Galloon-MXU interface* gives the cycles for which the ports stay closed and
+what a reset drops.
 
 Ports
 =====
@@ -67,21 +66,22 @@ Ports
   east edge at the height of its tile row's chain, on M6.
 - Every port is one register from its pin, and the budgets assume an input
   driver of the strength of ``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
-- Full rate needs the weight fabric to keep ``wgt_tvalid`` high on every load
-  cycle when a set serves exactly four eight-bit groups (two four-bit ones).
-- The stager must not select a set that no pending load can fill. The unit then
-  waits until reset.
+- At full rate with the fewest groups per set, the weight fabric must keep
+  ``wgt_tvalid`` high on every load cycle (see the specification, section
+  Throughput).
+- The stager must not select a set that no pending load can fill, because the
+  unit then waits until reset.
 
 Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
-straps, and the cluster's grid connects to them from above. The macro uses 2% of
-0.63 V for static IR drop inside it (0.5% in the tiles and 1.5% at the top), so
-the cluster's own drop to the M9 pins adds to that and must be budgeted by the
-cluster. The planned full-load power at SS is about 160 mW in the tiles and
-43 mW in the SRAMs, plus the top's logic. Idle standard-cell power is at most
-15% of the full-load figure.
+straps, and the cluster's grid connects to them from above. The whole static IR
+drop limit of the requirements is spent inside the macro, as the specification
+shares it between the tiles and the top, so the cluster's own drop to the M9
+pins must be budgeted by the cluster on top of it. The planned full-load power
+at SS is about 160 mW in the tiles and 43 mW in the SRAMs, plus the top's
+logic.
 
 Test
 ====
