@@ -94,7 +94,7 @@ package galloon_mxu_bench;
 
     // ELEMENT DECODE
 
-    // Every element is sign x significand x 2^(shift - 9), with shift 0..14.
+    // value = significand x 2^(shift - 9)
     int element_significand [4][256];
     int element_shift [4][256];
     bit element_nan [4][256];
@@ -167,7 +167,7 @@ package galloon_mxu_bench;
       return -1;
     endfunction
 
-    // acc_new = RNE(acc + sum x 2^(scale_sum - 272)), tininess after rounding, flush to a signed zero
+    // one RNE add, tininess after rounding
     function logic [31:0] add_block(logic [31:0] accumulator, longint sum, int scale_sum);
       wide_t total;
       wide_t term;
@@ -238,7 +238,7 @@ package galloon_mxu_bench;
         fail($sformatf("reference gives %h for %s, expected %h", result, name, expected_value));
     endfunction
 
-    // Hand-worked values, so that a fault in the reference shows before any comparison.
+    // hand-worked values
     function void check_reference();
       check_reference_value("1 + 1", 32'h3F800000, 64'd262144, 254, 32'h40000000);
       check_reference_value("-1 + 1", 32'hBF800000, 64'd262144, 254, 32'h00000000);
@@ -258,7 +258,7 @@ package galloon_mxu_bench;
 
     // REFERENCE MODEL STATE
 
-    // Loads in stream order since reset, {wgt_tuser, wgt_tdata} per beat.
+    // loads since reset, {wgt_tuser, wgt_tdata}
     logic [135:0] weight_store [0:STORE_BEATS-1];
     int store_top;
     int load_base [0:MAX_LOADS-1];
@@ -558,7 +558,7 @@ package galloon_mxu_bench;
       return (wgt_gap_percent > 0 && chance(wgt_gap_percent)) ? 1 + random_below(wgt_gap_max) : 0;
     endfunction
 
-    // kind: 0 random, 1 zero, 2 subnormal, 3 largest, 4 smallest normal, 5 NaN
+    // kinds: 0 random, 1 zero, 2 subnormal, 3 largest, 4 smallest normal, 5 NaN
     function logic [7:0] make_element(int format, int kind);
       int exponent_width;
       int mantissa_width;
@@ -656,7 +656,7 @@ package galloon_mxu_bench;
         push_act({1'b0, random_scale(style)}, random_block(format, style), act_gap());
     endfunction
 
-    // A load in the beat order of a weight format, from a table of element codes and scales.
+    // load tables
     logic [255:0] load_codes [16][64];
     logic [7:0] load_scales [16][64];
 
@@ -710,7 +710,7 @@ package galloon_mxu_bench;
 
     // PORTS
 
-    // Values seen at the falling edge, and values driven from it for the next rising edge.
+    // port images
     logic act_tready;
     logic wgt_tready;
     logic res_tvalid;
@@ -825,7 +825,7 @@ package galloon_mxu_bench;
 
     // CHECKS AT EVERY CYCLE
 
-    // Outputs against the reset timing: low after edges E..E+N+1, treadies high after E+N+2.
+    // outputs around reset
     function void check_reset_outputs();
       if (cycle <= last_low_edge + 2) begin
         if (act_tready !== 1'b0 || wgt_tready !== 1'b0 || res_tvalid !== 1'b0)
@@ -846,7 +846,7 @@ package galloon_mxu_bench;
 
     // TRANSFERS
 
-    // Activation and weight transfers at edge `cycle`, from what was driven and seen in the cycle before.
+    // input transfers at this edge
     function void retire_inputs();
       if (act_tvalid && act_ready_seen) begin
         if (act_tuser[8])
@@ -892,7 +892,7 @@ package galloon_mxu_bench;
       end
     endfunction
 
-    // res_tready for this cycle, and the transfer that it makes at the next edge
+    // result handshake
     function void drive_results();
       bit ready;
       result_t beat;
@@ -944,6 +944,12 @@ package galloon_mxu_bench;
     endfunction
 
     // RESET
+
+    function void discard_stimulus();
+      act_queue.delete();
+      wgt_queue.delete();
+      reset_model();
+    endfunction
 
     function void flush_streams();
       $display("BENCH note: reset at edge %0d drops %0d activation beats, %0d weight beats and %0d result beats",
@@ -1051,7 +1057,7 @@ package galloon_mxu_bench;
 
     // FORMATS
 
-    // Every format pair on its own load, then the review vectors.
+    // format pairs, then review vectors
     function void build_formats();
       int act_format;
       int wgt_format;
@@ -1092,8 +1098,8 @@ package galloon_mxu_bench;
       return power < -6 ? 8'(1 << (power + 9)) : 8'((power + 7) << 3);
     endfunction
 
-    // Channels 0..7 hold a block whose lane k gives 2^k units of 2^-18 (k = 0..23), channels 8..15
-    // the blocks of the single-rounding vector. Each token of the group takes its own case.
+    // Lane k of channels 0..7 gives 2^k units of 2^-18 (k = 0..23), so one block sums to 2^24 - 1.
+    // Channels 8..15 hold the single-rounding vector.
     function void push_review_vectors(int set);
       logic [255:0] minimum_act;
       logic [255:0] data;
@@ -1182,8 +1188,8 @@ package galloon_mxu_bench;
 
     // WORKLOAD
 
-    // FP8 sets serve four groups of nb = 32, FP4 sets two of nb = 64. Each set switch's packet sits
-    // ahead of the last block of the group before, so it costs its own slot and nothing more.
+    // Each set switch's packet sits ahead of the last block of the group before, so that it costs
+    // its own slot and nothing more.
     function void build_workload();
       int formats [4];
       int blocks;
@@ -1231,8 +1237,7 @@ package galloon_mxu_bench;
 
     // CONFIGURATION
 
-    // Changes between and inside groups, two packets in one group, format changes with no bubble,
-    // and every field value. Loads: L0 and L2 on set 0, L1 and L3 on set 1.
+    // loads L0, L2 on set 0, L1, L3 on set 1
     function void build_config();
       push_random_load(0, 9, 0);
       push_random_load(0, 32, 0);
@@ -1243,7 +1248,7 @@ package galloon_mxu_bench;
       push_data(8, 0, STYLE_RANDOM);
       push_config(1, 1, 3, 0);
 
-      // group 2, with a packet inside
+      // group 2, packet inside
       push_data(5, 1, STYLE_RANDOM);
       push_config(2, 2, 9, 0);
       push_data(19, 1, STYLE_RANDOM);
@@ -1253,14 +1258,14 @@ package galloon_mxu_bench;
       push_config(3, 0, 5, 0);
       push_data(64, 2, STYLE_RANDOM);
 
-      // group 4, two packets, the later one moves to set 1
+      // group 4, second packet to set 1
       push_data(2, 3, STYLE_RANDOM);
       push_config(0, 3, 4, 0);
       push_data(36, 3, STYLE_RANDOM);
       push_config(1, 3, 17, 1);
       push_data(2, 3, STYLE_RANDOM);
 
-      // group 5, FP4 weights, then FP8 on the same set with nb = 64 taken as 32
+      // group 5 on FP4, then FP8 nb 64
       push_data(128, 1, STYLE_RANDOM);
       push_config(2, 0, 64, 1);
       push_data(8, 1, STYLE_RANDOM);
@@ -1270,18 +1275,18 @@ package galloon_mxu_bench;
       push_config(0, 1, 33, 1);
       push_data(156, 2, STYLE_RANDOM);
 
-      // group 7, nb = 33 taken as 32, packet before the last beat moves to set 0
+      // group 7, nb 33, late packet
       push_data(255, 0, STYLE_RANDOM);
       push_config(3, 3, 2, 0);
       push_data(1, 0, STYLE_RANDOM);
 
-      // groups 8 and 9, FP4 then FP8 on one set
+      // FP4 then FP8 on one set
       push_data(8, 3, STYLE_RANDOM);
       push_config(0, 0, 2, 0);
       push_data(8, 3, STYLE_RANDOM);
       push_data(16, 0, STYLE_RANDOM);
 
-      // two packets between groups, the last one wins
+      // two packets, last one wins
       push_config(2, 2, 64, 0);
       push_config(1, 3, 1, 1);
       push_data(8, 1, STYLE_RANDOM);
@@ -1289,7 +1294,7 @@ package galloon_mxu_bench;
 
     // SETS
 
-    // A first group on set 1 after reset.
+    // first group on set 1
     function void build_sets_first();
       push_random_load(0, 1, 0);
       push_random_load(0, 2, 0);
@@ -1300,8 +1305,7 @@ package galloon_mxu_bench;
       push_data(16, 2, STYLE_RANDOM);
     endfunction
 
-    // Activations before any weights, an overlong load, a late load at a layer change, and a packet
-    // that starts in the same edge as the load into the set that it selects.
+    // late weights, overlong load, packet with load
     function void build_sets_second();
       int first_beat;
 
@@ -1343,8 +1347,7 @@ package galloon_mxu_bench;
 
     // GAPS
 
-    // Group g has gaps of 1 + g/8 cycles before token g mod 8 of every block, so each token
-    // position, block and group boundary sees one- and two-cycle gaps, on FP8 and FP6 weights.
+    // gap of 1 + g/8 before token g mod 8
     function void build_gaps();
       int formats [4];
       int run;
@@ -1363,7 +1366,7 @@ package galloon_mxu_bench;
             push_config((group + 2) % 4, formats[run + 1], 3, (run + 1) % 2);
           push_act({1'b0, random_scale(STYLE_RANDOM)}, random_block(act_format, STYLE_RANDOM),
                    beat % 8 == group % 8 ? 1 + group / 8 : 0);
-          // result path blocked for a while, so that the issue holds at a group start
+          // hold at a group start
           if (group == 9 && beat == 0)
             set_drop(0, 40);
         end
@@ -1376,20 +1379,20 @@ package galloon_mxu_bench;
       push_random_load(0, 4, 0);
       push_config(0, 0, 4, 0);
 
-      // beat g of group g held back, so every unload cycle meets a stall
+      // beat g of group g stalled
       for (int group = 0; group < 16; group++) begin
         push_data(32, group % 4, STYLE_RANDOM);
         expected[expected.size() - 16 + group].stall = 1 + group % 3;
       end
 
-      // res_tready dropped 0..15 cycles after each group's first beat, around the hold decision
+      // drops around the hold decision
       for (int group = 0; group < 16; group++) begin
         push_data(1, group % 4, STYLE_RANDOM);
         set_drop(group, 1 + group % 3);
         push_data(31, group % 4, STYLE_RANDOM);
       end
 
-      // nb = 2, where the issue holds at every group start
+      // holds at every group start
       push_config(1, 0, 2, 0);
       for (int group = 0; group < 8; group++) begin
         push_data(1, 1, STYLE_RANDOM);
@@ -1427,7 +1430,7 @@ package galloon_mxu_bench;
       set_mark(mark);
     endfunction
 
-    // Beat c of a lone group must show D + c cycles after its last data beat, the same D for every c.
+    // delay of each beat of a lone group
     function int measure_delay(int mark, int first_result);
       int delay;
       int beat_delay;
@@ -1443,8 +1446,7 @@ package galloon_mxu_bench;
 
     // RATES
 
-    // Four FP8 groups per set, sets alternating, three set runs per nb. The window runs from the
-    // second group's first beat to the last beat.
+    // four FP8 groups per set, window from the second group
     int rates_run;
 
     function void build_rates(int blocks, int next_blocks, int mark);
@@ -1641,7 +1643,7 @@ module galloon_mxu_tb;
       state.fail($sformatf("packet and load start did not meet in one edge (packet %0d, load %0d)",
                            state.act_tag_edge, state.wgt_tag_edge));
 
-    // the stated deadlock, caught by its own watchdog and cleared by reset
+    // stated deadlock, cleared by reset
     apply_reset(2);
     state.build_sets_deadlock();
     while (state.cycle - state.last_progress < DEADLOCK_CYCLES)
@@ -1686,7 +1688,7 @@ module galloon_mxu_tb;
   task automatic test_reset();
     int start;
 
-    // one-cycle pulse while results leave
+    // one-cycle pulse during unload
     state.ready_percent = 70;
     state.build_reset_traffic();
     while (state.result_count < 20)
@@ -1695,7 +1697,7 @@ module galloon_mxu_tb;
     state.build_reset_traffic();
     check_first_access(state.last_low_edge);
 
-    // two-cycle pulse in the middle of a group
+    // two-cycle pulse inside a group
     start = state.act_data_count;
     while (state.act_data_count < start + 40)
       step();
@@ -1703,7 +1705,7 @@ module galloon_mxu_tb;
     state.build_reset_traffic();
     check_first_access(state.last_low_edge);
 
-    // longer pulse with results held in the collector and a load under way
+    // long pulse, results held
     state.ready_percent = 0;
     start = state.wgt_beat_count;
     while (state.wgt_beat_count < start + 150)
@@ -1823,11 +1825,14 @@ module galloon_mxu_tb;
     "pair_e4m3_e4m3", "pair_e4m3_e3m2", "pair_e4m3_e2m3", "pair_e4m3_e2m1",
     "pair_e3m2_e4m3", "pair_e3m2_e3m2", "pair_e3m2_e2m3", "pair_e3m2_e2m1",
     "pair_e2m3_e4m3", "pair_e2m3_e3m2", "pair_e2m3_e2m3", "pair_e2m3_e2m1",
-    "pair_e2m1_e4m3", "pair_e2m1_e3m2", "pair_e2m1_e2m3", "pair_e2m1_e2m1",
-    "sustained_fp8", "sustained_fp4"
+    "pair_e2m1_e4m3", "pair_e2m1_e3m2", "pair_e2m1_e2m3", "pair_e2m1_e2m1"
   };
 
-  task automatic run_case(string name);
+  // The sustained cases are checked against the reference only, because the workload run drives the
+  // same pattern and their 10,000 cycles would double this run.
+  string reference_only_names [$] = '{"sustained_fp8", "sustained_fp4"};
+
+  task automatic run_case(string name, bit drive);
     string path;
     int file;
     int results;
@@ -1858,7 +1863,7 @@ module galloon_mxu_tb;
     for (int beat = 0; beat < case_length[0]; beat++)
       state.push_act(case_act[beat][264:256], case_act[beat][255:0], state.act_gap());
 
-    // own reference against the model's results
+    // reference against the model
     results = state.expected.size();
     if (results != case_length[2])
       state.fail($sformatf("case %s: reference gives %0d result beats, the model %0d", name, results,
@@ -1867,7 +1872,10 @@ module galloon_mxu_tb;
       if ({state.expected[beat].last, state.expected[beat].data} !== case_res[beat])
         state.fail($sformatf("case %s: reference and model differ at result beat %0d: %h against %h", name,
                              beat, {state.expected[beat].last, state.expected[beat].data}, case_res[beat]));
-    run_traffic(12000);
+    if (drive)
+      run_traffic(12000);
+    else
+      state.discard_stimulus();
   endtask
 
   task automatic test_vectors();
@@ -1875,11 +1883,14 @@ module galloon_mxu_tb;
     state.act_gap_percent = 20;
     state.wgt_gap_percent = 20;
     state.ready_percent = 70;
-    if ($value$plusargs("case=%s", name))
-      run_case(name);
-    else
+    if ($value$plusargs("case=%s", name)) begin
+      run_case(name, 1);
+    end else begin
       foreach (case_names[index])
-        run_case(case_names[index]);
+        run_case(case_names[index], 1);
+      foreach (reference_only_names[index])
+        run_case(reference_only_names[index], 0);
+    end
     $display("FIGURE vector_results %0d", state.result_count);
   endtask
 
