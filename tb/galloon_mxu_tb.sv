@@ -1834,23 +1834,16 @@ module galloon_mxu_tb;
 
   task automatic run_case(string name, bit drive);
     string path;
-    int file;
     int results;
 
     path = {"tests/cases/", name};
-    file = $fopen({path, ".len.hex"}, "r");
-    if (file == 0) begin
-      state.fail($sformatf("case %s: %s.len.hex not found", name, path));
-      return;
-    end
-    $fclose(file);
-    case_length[0] = 'x;
-    case_length[1] = 'x;
-    case_length[2] = 'x;
+    case_length[0] = '1;
+    case_length[1] = '1;
+    case_length[2] = '1;
     $readmemh({path, ".len.hex"}, case_length);
     if ($isunknown({case_length[0], case_length[1], case_length[2]}) || case_length[0] > CASE_ACT_BEATS
         || case_length[1] > CASE_WGT_BEATS || case_length[2] > CASE_RESULTS) begin
-      state.fail($sformatf("case %s: unreadable or oversized lengths", name));
+      state.fail($sformatf("case %s: %s.len.hex missing, unreadable or oversized", name, path));
       return;
     end
     $readmemh({path, ".act.hex"}, case_act, 0, case_length[0] - 1);
