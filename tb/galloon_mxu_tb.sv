@@ -8,7 +8,6 @@ package galloon_mxu_bench;
 
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_EDGE = 1;
-  localparam int STYLE_ZERO = 2;
 
   localparam int STORE_BEATS = 32768;
   localparam int MAX_LOADS = 64;
@@ -624,9 +623,7 @@ package galloon_mxu_bench;
 
       for (int lane = 0; lane < 32; lane++) begin
         kind = 0;
-        if (style == STYLE_ZERO)
-          kind = 1;
-        else if (style == STYLE_EDGE)
+        if (style == STYLE_EDGE)
           case (random_below(8))
             0, 1: kind = 1;
             2, 3: kind = 2;
@@ -733,14 +730,12 @@ package galloon_mxu_bench;
     int reset_cycles_left;
     int last_progress;
 
-    bit act_pause;
     int act_gap_left;
     bit act_ready_seen;
     int act_data_count;
     int act_config_count;
     int first_act_edge;
 
-    bit wgt_pause;
     int wgt_gap_left;
     bit wgt_ready_seen;
     int wgt_beat_count;
@@ -763,7 +758,6 @@ package galloon_mxu_bench;
     int result_count;
     int head_first_valid;
     int result_valid_cycle [$];
-    int result_accept_edge [$];
     bit result_stalled;
     logic [256:0] stalled_beat;
 
@@ -796,13 +790,11 @@ package galloon_mxu_bench;
       last_low_edge = 1;           // rst_n is low from time 0, so edge 1 resets
       reset_cycles_left = 0;
       last_progress = 0;
-      act_pause = 0;
       act_gap_left = 0;
       act_ready_seen = 0;
       act_data_count = 0;
       act_config_count = 0;
       first_act_edge = 0;
-      wgt_pause = 0;
       wgt_gap_left = 0;
       wgt_ready_seen = 0;
       wgt_beat_count = 0;
@@ -918,7 +910,6 @@ package galloon_mxu_bench;
 
       if (res_tvalid === 1'b1 && ready) begin
         result_valid_cycle.push_back(head_first_valid);
-        result_accept_edge.push_back(cycle + 1);
         head_first_valid = -1;
         result_count++;
         last_progress = cycle;
@@ -986,7 +977,7 @@ package galloon_mxu_bench;
     // PRESENTATION
 
     function void present_inputs();
-      if (!act_tvalid && act_queue.size() > 0 && !act_pause && rst_n) begin
+      if (!act_tvalid && act_queue.size() > 0 && rst_n) begin
         if (act_gap_left > 0) begin
           act_gap_left--;
         end else begin
@@ -996,7 +987,7 @@ package galloon_mxu_bench;
         end
       end
 
-      if (!wgt_tvalid && wgt_queue.size() > 0 && !wgt_pause && rst_n) begin
+      if (!wgt_tvalid && wgt_queue.size() > 0 && rst_n) begin
         if (wgt_queue[0].wait_tag != 0) begin
           if (act_tvalid && act_queue[0].tag == wgt_queue[0].wait_tag)
             wgt_tvalid = 1'b1;
@@ -1036,7 +1027,7 @@ package galloon_mxu_bench;
       watch_weight_ready();
       act_ready_seen = act_tready === 1'b1;
       wgt_ready_seen = wgt_tready === 1'b1;
-      if (traffic_pending() && !act_pause && cycle - last_progress > WATCHDOG_CYCLES) begin
+      if (traffic_pending() && cycle - last_progress > WATCHDOG_CYCLES) begin
         fail($sformatf("no transfer for %0d cycles with %0d activation beats, %0d weight beats and %0d results pending",
                        WATCHDOG_CYCLES, act_queue.size(), wgt_queue.size(), expected.size()));
         $display("BENCH FAIL [%s] deadlock", test_name);
