@@ -312,11 +312,11 @@ Where requests meet
      - They never meet. A load writes only an empty set and reads touch only a
        full set or the set in use, and the two sets are separate SRAMs.
    * - scale SRAM reads and scale writes
-     - Reads take the port first, on every other slot at most. Up to two words
-       wait in the loader's staging buffer, and at most 5 of 8 cycles are used,
-       so the buffer never overflows. A staged word belongs to a set that is
-       loading or has just become full, and it is written before any read of
-       that set reaches its address.
+     - Reads take the port first, and the writes wait in the loader's two-word
+       staging buffer, which never overflows (see the specification, section
+       Memories). A staged word belongs to a set that is loading or has just
+       become full, and it is written before any read of that set reaches its
+       address.
    * - a set selected while it is loading
      - The group waits for the load's last write (see the table above).
    * - a second packet in one group
