@@ -12,6 +12,7 @@ package galloon_mxu_bench;
   localparam int STORE_BEATS = 32768;
   localparam int MAX_LOADS = 64;
   localparam int WATCHDOG_CYCLES = 3000;
+  localparam int SHORTEST_GROUP_PERIOD = 28;   // result path limit, in cycles
   localparam int MAX_ERRORS = 5;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC00000;
@@ -1046,6 +1047,18 @@ package galloon_mxu_bench;
       return 100.0 * data / edges;
     endfunction
 
+    // whole group periods, the last mark's beat excluded
+    function real period_rate(int first_mark, int last_mark, output int lost);
+      int edges;
+      int data;
+      int configs;
+      edges = mark_edge[last_mark] - mark_edge[first_mark];
+      data = mark_data[last_mark] - mark_data[first_mark];
+      configs = mark_config[last_mark] - mark_config[first_mark];
+      lost = edges - data - configs;
+      return 100.0 * data / edges;
+    endfunction
+
     // FORMATS
 
     // format pairs, then review vectors
@@ -1437,7 +1450,10 @@ package galloon_mxu_bench;
 
     // RATES
 
-    // four FP8 groups per set, window from the second group
+    // Four FP8 groups per set. The window spans whole group periods, from the first beat of the
+    // third group to the first beat of the last, so that the activation queue's lag cancels. It
+    // starts at the third group because at nb = 1 the queue still takes in the second group's first
+    // beats while the first group waits for its weights.
     int rates_run;
 
     function void build_rates(int blocks, int next_blocks, int mark);
@@ -1454,12 +1470,13 @@ package galloon_mxu_bench;
             if (group == 3 && beat == position && (run < 2 || next_blocks > 0))
               push_config((rates_run + 1) % 4, 0, run < 2 ? blocks : next_blocks, (rates_run + 1) % 2);
             push_act({1'b0, random_scale(STYLE_RANDOM)}, random_block(rates_run % 4, STYLE_RANDOM), 0);
-            if (run == 0 && group == 1 && beat == 0)
+            if (beat == 0 && run == 0 && group == 2)
               set_mark(mark);
+            if (beat == 0 && run == 2 && group == 3)
+              set_mark(mark + 1);
           end
         rates_run++;
       end
-      set_mark(mark + 1);
     endfunction
 
     function void report_rate(int blocks, int mark, int products);
@@ -1467,16 +1484,16 @@ package galloon_mxu_bench;
       real rate;
       real bound;
 
-      rate = window_rate(mark, mark + 1, lost);
+      rate = period_rate(mark, mark + 1, lost);
       $display("FIGURE rate_nb%0d_pct %.2f", blocks, rate);
       if (blocks >= 4 && products == 32) begin
         if (lost != 0)
           fail($sformatf("nb = %0d: %0d issue slots lost beyond the configuration beats", blocks, lost));
       end else begin
-        bound = 100.0 * 8 * blocks / 32 * products / 32;
+        bound = 100.0 * 8 * blocks / SHORTEST_GROUP_PERIOD * products / 32;
         if (bound > 100.0 * products / 32)
           bound = 100.0 * products / 32;
-        if (rate < bound - 0.5)
+        if (rate < bound - 0.05)
           fail($sformatf("nb = %0d: rate %.2f%% below the specified %.2f%%", blocks, rate, bound));
       end
     endfunction
