@@ -325,53 +325,517 @@ module galloon_mxu (
 
   genvar tile;
 
+  // Chain inputs: the westmost tile of a row takes the row's scan inputs and an empty shadow
+  wire [255:0] tile_res_in [0:15];
+  wire [3:0]   tile_scan_in [0:15];
+
   generate
-    for (tile = 0; tile < 16; tile = tile + 1) begin : tiles
-      localparam integer ROW = tile / 4;
-      localparam integer COLUMN = tile % 4;
-
-      wire [255:0] res_in;
-      wire [3:0]   chain_in;
-
-      if (COLUMN == 3) begin : west_end
-        assign res_in = 256'd0;
-        assign chain_in = scan_in[4*ROW +: 4];
+    for (tile = 0; tile < 16; tile = tile + 1) begin : chain_inputs
+      if (tile % 4 == 3) begin : west_end
+        assign tile_res_in[tile] = 256'd0;
+        assign tile_scan_in[tile] = scan_in[4*(tile/4) +: 4];
       end else begin : chained
-        assign res_in = tile_res_out[tile + 1];
-        assign chain_in = tile_scan_out[tile + 1];
+        assign tile_res_in[tile] = tile_res_out[tile + 1];
+        assign tile_scan_in[tile] = tile_scan_out[tile + 1];
       end
-
-      mxu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (tile_enable[tile]),
-        .test_enable (scan_en),
-        .gated_clk   (tile_clk[tile])
-      );
-
-      mxu_tile u_tile (
-        .clk       (tile_clk[tile]),
-        .rst_n     (reset_row[ROW]),
-        .scan_en   (scan_en),
-        .act_data  (row_act_data[256*ROW +: 256]),
-        .act_scale (row_act_scale[8*ROW +: 8]),
-        .act_valid (row_act_valid[ROW]),
-        .act_token (row_act_token[3*ROW +: 3]),
-        .act_first (row_act_first[ROW]),
-        .act_last  (row_act_last[ROW]),
-        .act_wswap (row_act_wswap[ROW]),
-        .act_fmt   (row_act_format[2*ROW +: 2]),
-        .wgt_data  (row_wgt_data[256*ROW +: 256]),
-        .wgt_scale (row_wgt_scale[8*ROW +: 8]),
-        .wgt_fmt   (row_wgt_format[2*ROW +: 2]),
-        .wgt_load  (row_wgt_load[tile]),
-        .res_in    (res_in),
-        .res_out   (tile_res_out[tile]),
-        .res_shift (res_shift[ROW]),
-        .scan_in   (chain_in),
-        .scan_out  (tile_scan_out[tile])
-      );
     end
   endgenerate
+
+  // TILE 0
+  mxu_clock_gate u_tile_gate_0 (
+    .clk         (clk),
+    .enable      (tile_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[0])
+  );
+
+  mxu_tile u_tile_0 (
+    .clk       (tile_clk[0]),
+    .rst_n     (reset_row[0]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[255:0]),
+    .act_scale (row_act_scale[7:0]),
+    .act_valid (row_act_valid[0]),
+    .act_token (row_act_token[2:0]),
+    .act_first (row_act_first[0]),
+    .act_last  (row_act_last[0]),
+    .act_wswap (row_act_wswap[0]),
+    .act_fmt   (row_act_format[1:0]),
+    .wgt_data  (row_wgt_data[255:0]),
+    .wgt_scale (row_wgt_scale[7:0]),
+    .wgt_fmt   (row_wgt_format[1:0]),
+    .wgt_load  (row_wgt_load[0]),
+    .res_in    (tile_res_in[0]),
+    .res_out   (tile_res_out[0]),
+    .res_shift (res_shift[0]),
+    .scan_in   (tile_scan_in[0]),
+    .scan_out  (tile_scan_out[0])
+  );
+
+  // TILE 1
+  mxu_clock_gate u_tile_gate_1 (
+    .clk         (clk),
+    .enable      (tile_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[1])
+  );
+
+  mxu_tile u_tile_1 (
+    .clk       (tile_clk[1]),
+    .rst_n     (reset_row[0]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[255:0]),
+    .act_scale (row_act_scale[7:0]),
+    .act_valid (row_act_valid[0]),
+    .act_token (row_act_token[2:0]),
+    .act_first (row_act_first[0]),
+    .act_last  (row_act_last[0]),
+    .act_wswap (row_act_wswap[0]),
+    .act_fmt   (row_act_format[1:0]),
+    .wgt_data  (row_wgt_data[255:0]),
+    .wgt_scale (row_wgt_scale[7:0]),
+    .wgt_fmt   (row_wgt_format[1:0]),
+    .wgt_load  (row_wgt_load[1]),
+    .res_in    (tile_res_in[1]),
+    .res_out   (tile_res_out[1]),
+    .res_shift (res_shift[0]),
+    .scan_in   (tile_scan_in[1]),
+    .scan_out  (tile_scan_out[1])
+  );
+
+  // TILE 2
+  mxu_clock_gate u_tile_gate_2 (
+    .clk         (clk),
+    .enable      (tile_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[2])
+  );
+
+  mxu_tile u_tile_2 (
+    .clk       (tile_clk[2]),
+    .rst_n     (reset_row[0]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[255:0]),
+    .act_scale (row_act_scale[7:0]),
+    .act_valid (row_act_valid[0]),
+    .act_token (row_act_token[2:0]),
+    .act_first (row_act_first[0]),
+    .act_last  (row_act_last[0]),
+    .act_wswap (row_act_wswap[0]),
+    .act_fmt   (row_act_format[1:0]),
+    .wgt_data  (row_wgt_data[255:0]),
+    .wgt_scale (row_wgt_scale[7:0]),
+    .wgt_fmt   (row_wgt_format[1:0]),
+    .wgt_load  (row_wgt_load[2]),
+    .res_in    (tile_res_in[2]),
+    .res_out   (tile_res_out[2]),
+    .res_shift (res_shift[0]),
+    .scan_in   (tile_scan_in[2]),
+    .scan_out  (tile_scan_out[2])
+  );
+
+  // TILE 3
+  mxu_clock_gate u_tile_gate_3 (
+    .clk         (clk),
+    .enable      (tile_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[3])
+  );
+
+  mxu_tile u_tile_3 (
+    .clk       (tile_clk[3]),
+    .rst_n     (reset_row[0]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[255:0]),
+    .act_scale (row_act_scale[7:0]),
+    .act_valid (row_act_valid[0]),
+    .act_token (row_act_token[2:0]),
+    .act_first (row_act_first[0]),
+    .act_last  (row_act_last[0]),
+    .act_wswap (row_act_wswap[0]),
+    .act_fmt   (row_act_format[1:0]),
+    .wgt_data  (row_wgt_data[255:0]),
+    .wgt_scale (row_wgt_scale[7:0]),
+    .wgt_fmt   (row_wgt_format[1:0]),
+    .wgt_load  (row_wgt_load[3]),
+    .res_in    (tile_res_in[3]),
+    .res_out   (tile_res_out[3]),
+    .res_shift (res_shift[0]),
+    .scan_in   (tile_scan_in[3]),
+    .scan_out  (tile_scan_out[3])
+  );
+
+  // TILE 4
+  mxu_clock_gate u_tile_gate_4 (
+    .clk         (clk),
+    .enable      (tile_enable[4]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[4])
+  );
+
+  mxu_tile u_tile_4 (
+    .clk       (tile_clk[4]),
+    .rst_n     (reset_row[1]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[511:256]),
+    .act_scale (row_act_scale[15:8]),
+    .act_valid (row_act_valid[1]),
+    .act_token (row_act_token[5:3]),
+    .act_first (row_act_first[1]),
+    .act_last  (row_act_last[1]),
+    .act_wswap (row_act_wswap[1]),
+    .act_fmt   (row_act_format[3:2]),
+    .wgt_data  (row_wgt_data[511:256]),
+    .wgt_scale (row_wgt_scale[15:8]),
+    .wgt_fmt   (row_wgt_format[3:2]),
+    .wgt_load  (row_wgt_load[4]),
+    .res_in    (tile_res_in[4]),
+    .res_out   (tile_res_out[4]),
+    .res_shift (res_shift[1]),
+    .scan_in   (tile_scan_in[4]),
+    .scan_out  (tile_scan_out[4])
+  );
+
+  // TILE 5
+  mxu_clock_gate u_tile_gate_5 (
+    .clk         (clk),
+    .enable      (tile_enable[5]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[5])
+  );
+
+  mxu_tile u_tile_5 (
+    .clk       (tile_clk[5]),
+    .rst_n     (reset_row[1]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[511:256]),
+    .act_scale (row_act_scale[15:8]),
+    .act_valid (row_act_valid[1]),
+    .act_token (row_act_token[5:3]),
+    .act_first (row_act_first[1]),
+    .act_last  (row_act_last[1]),
+    .act_wswap (row_act_wswap[1]),
+    .act_fmt   (row_act_format[3:2]),
+    .wgt_data  (row_wgt_data[511:256]),
+    .wgt_scale (row_wgt_scale[15:8]),
+    .wgt_fmt   (row_wgt_format[3:2]),
+    .wgt_load  (row_wgt_load[5]),
+    .res_in    (tile_res_in[5]),
+    .res_out   (tile_res_out[5]),
+    .res_shift (res_shift[1]),
+    .scan_in   (tile_scan_in[5]),
+    .scan_out  (tile_scan_out[5])
+  );
+
+  // TILE 6
+  mxu_clock_gate u_tile_gate_6 (
+    .clk         (clk),
+    .enable      (tile_enable[6]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[6])
+  );
+
+  mxu_tile u_tile_6 (
+    .clk       (tile_clk[6]),
+    .rst_n     (reset_row[1]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[511:256]),
+    .act_scale (row_act_scale[15:8]),
+    .act_valid (row_act_valid[1]),
+    .act_token (row_act_token[5:3]),
+    .act_first (row_act_first[1]),
+    .act_last  (row_act_last[1]),
+    .act_wswap (row_act_wswap[1]),
+    .act_fmt   (row_act_format[3:2]),
+    .wgt_data  (row_wgt_data[511:256]),
+    .wgt_scale (row_wgt_scale[15:8]),
+    .wgt_fmt   (row_wgt_format[3:2]),
+    .wgt_load  (row_wgt_load[6]),
+    .res_in    (tile_res_in[6]),
+    .res_out   (tile_res_out[6]),
+    .res_shift (res_shift[1]),
+    .scan_in   (tile_scan_in[6]),
+    .scan_out  (tile_scan_out[6])
+  );
+
+  // TILE 7
+  mxu_clock_gate u_tile_gate_7 (
+    .clk         (clk),
+    .enable      (tile_enable[7]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[7])
+  );
+
+  mxu_tile u_tile_7 (
+    .clk       (tile_clk[7]),
+    .rst_n     (reset_row[1]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[511:256]),
+    .act_scale (row_act_scale[15:8]),
+    .act_valid (row_act_valid[1]),
+    .act_token (row_act_token[5:3]),
+    .act_first (row_act_first[1]),
+    .act_last  (row_act_last[1]),
+    .act_wswap (row_act_wswap[1]),
+    .act_fmt   (row_act_format[3:2]),
+    .wgt_data  (row_wgt_data[511:256]),
+    .wgt_scale (row_wgt_scale[15:8]),
+    .wgt_fmt   (row_wgt_format[3:2]),
+    .wgt_load  (row_wgt_load[7]),
+    .res_in    (tile_res_in[7]),
+    .res_out   (tile_res_out[7]),
+    .res_shift (res_shift[1]),
+    .scan_in   (tile_scan_in[7]),
+    .scan_out  (tile_scan_out[7])
+  );
+
+  // TILE 8
+  mxu_clock_gate u_tile_gate_8 (
+    .clk         (clk),
+    .enable      (tile_enable[8]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[8])
+  );
+
+  mxu_tile u_tile_8 (
+    .clk       (tile_clk[8]),
+    .rst_n     (reset_row[2]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[767:512]),
+    .act_scale (row_act_scale[23:16]),
+    .act_valid (row_act_valid[2]),
+    .act_token (row_act_token[8:6]),
+    .act_first (row_act_first[2]),
+    .act_last  (row_act_last[2]),
+    .act_wswap (row_act_wswap[2]),
+    .act_fmt   (row_act_format[5:4]),
+    .wgt_data  (row_wgt_data[767:512]),
+    .wgt_scale (row_wgt_scale[23:16]),
+    .wgt_fmt   (row_wgt_format[5:4]),
+    .wgt_load  (row_wgt_load[8]),
+    .res_in    (tile_res_in[8]),
+    .res_out   (tile_res_out[8]),
+    .res_shift (res_shift[2]),
+    .scan_in   (tile_scan_in[8]),
+    .scan_out  (tile_scan_out[8])
+  );
+
+  // TILE 9
+  mxu_clock_gate u_tile_gate_9 (
+    .clk         (clk),
+    .enable      (tile_enable[9]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[9])
+  );
+
+  mxu_tile u_tile_9 (
+    .clk       (tile_clk[9]),
+    .rst_n     (reset_row[2]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[767:512]),
+    .act_scale (row_act_scale[23:16]),
+    .act_valid (row_act_valid[2]),
+    .act_token (row_act_token[8:6]),
+    .act_first (row_act_first[2]),
+    .act_last  (row_act_last[2]),
+    .act_wswap (row_act_wswap[2]),
+    .act_fmt   (row_act_format[5:4]),
+    .wgt_data  (row_wgt_data[767:512]),
+    .wgt_scale (row_wgt_scale[23:16]),
+    .wgt_fmt   (row_wgt_format[5:4]),
+    .wgt_load  (row_wgt_load[9]),
+    .res_in    (tile_res_in[9]),
+    .res_out   (tile_res_out[9]),
+    .res_shift (res_shift[2]),
+    .scan_in   (tile_scan_in[9]),
+    .scan_out  (tile_scan_out[9])
+  );
+
+  // TILE 10
+  mxu_clock_gate u_tile_gate_10 (
+    .clk         (clk),
+    .enable      (tile_enable[10]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[10])
+  );
+
+  mxu_tile u_tile_10 (
+    .clk       (tile_clk[10]),
+    .rst_n     (reset_row[2]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[767:512]),
+    .act_scale (row_act_scale[23:16]),
+    .act_valid (row_act_valid[2]),
+    .act_token (row_act_token[8:6]),
+    .act_first (row_act_first[2]),
+    .act_last  (row_act_last[2]),
+    .act_wswap (row_act_wswap[2]),
+    .act_fmt   (row_act_format[5:4]),
+    .wgt_data  (row_wgt_data[767:512]),
+    .wgt_scale (row_wgt_scale[23:16]),
+    .wgt_fmt   (row_wgt_format[5:4]),
+    .wgt_load  (row_wgt_load[10]),
+    .res_in    (tile_res_in[10]),
+    .res_out   (tile_res_out[10]),
+    .res_shift (res_shift[2]),
+    .scan_in   (tile_scan_in[10]),
+    .scan_out  (tile_scan_out[10])
+  );
+
+  // TILE 11
+  mxu_clock_gate u_tile_gate_11 (
+    .clk         (clk),
+    .enable      (tile_enable[11]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[11])
+  );
+
+  mxu_tile u_tile_11 (
+    .clk       (tile_clk[11]),
+    .rst_n     (reset_row[2]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[767:512]),
+    .act_scale (row_act_scale[23:16]),
+    .act_valid (row_act_valid[2]),
+    .act_token (row_act_token[8:6]),
+    .act_first (row_act_first[2]),
+    .act_last  (row_act_last[2]),
+    .act_wswap (row_act_wswap[2]),
+    .act_fmt   (row_act_format[5:4]),
+    .wgt_data  (row_wgt_data[767:512]),
+    .wgt_scale (row_wgt_scale[23:16]),
+    .wgt_fmt   (row_wgt_format[5:4]),
+    .wgt_load  (row_wgt_load[11]),
+    .res_in    (tile_res_in[11]),
+    .res_out   (tile_res_out[11]),
+    .res_shift (res_shift[2]),
+    .scan_in   (tile_scan_in[11]),
+    .scan_out  (tile_scan_out[11])
+  );
+
+  // TILE 12
+  mxu_clock_gate u_tile_gate_12 (
+    .clk         (clk),
+    .enable      (tile_enable[12]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[12])
+  );
+
+  mxu_tile u_tile_12 (
+    .clk       (tile_clk[12]),
+    .rst_n     (reset_row[3]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[1023:768]),
+    .act_scale (row_act_scale[31:24]),
+    .act_valid (row_act_valid[3]),
+    .act_token (row_act_token[11:9]),
+    .act_first (row_act_first[3]),
+    .act_last  (row_act_last[3]),
+    .act_wswap (row_act_wswap[3]),
+    .act_fmt   (row_act_format[7:6]),
+    .wgt_data  (row_wgt_data[1023:768]),
+    .wgt_scale (row_wgt_scale[31:24]),
+    .wgt_fmt   (row_wgt_format[7:6]),
+    .wgt_load  (row_wgt_load[12]),
+    .res_in    (tile_res_in[12]),
+    .res_out   (tile_res_out[12]),
+    .res_shift (res_shift[3]),
+    .scan_in   (tile_scan_in[12]),
+    .scan_out  (tile_scan_out[12])
+  );
+
+  // TILE 13
+  mxu_clock_gate u_tile_gate_13 (
+    .clk         (clk),
+    .enable      (tile_enable[13]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[13])
+  );
+
+  mxu_tile u_tile_13 (
+    .clk       (tile_clk[13]),
+    .rst_n     (reset_row[3]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[1023:768]),
+    .act_scale (row_act_scale[31:24]),
+    .act_valid (row_act_valid[3]),
+    .act_token (row_act_token[11:9]),
+    .act_first (row_act_first[3]),
+    .act_last  (row_act_last[3]),
+    .act_wswap (row_act_wswap[3]),
+    .act_fmt   (row_act_format[7:6]),
+    .wgt_data  (row_wgt_data[1023:768]),
+    .wgt_scale (row_wgt_scale[31:24]),
+    .wgt_fmt   (row_wgt_format[7:6]),
+    .wgt_load  (row_wgt_load[13]),
+    .res_in    (tile_res_in[13]),
+    .res_out   (tile_res_out[13]),
+    .res_shift (res_shift[3]),
+    .scan_in   (tile_scan_in[13]),
+    .scan_out  (tile_scan_out[13])
+  );
+
+  // TILE 14
+  mxu_clock_gate u_tile_gate_14 (
+    .clk         (clk),
+    .enable      (tile_enable[14]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[14])
+  );
+
+  mxu_tile u_tile_14 (
+    .clk       (tile_clk[14]),
+    .rst_n     (reset_row[3]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[1023:768]),
+    .act_scale (row_act_scale[31:24]),
+    .act_valid (row_act_valid[3]),
+    .act_token (row_act_token[11:9]),
+    .act_first (row_act_first[3]),
+    .act_last  (row_act_last[3]),
+    .act_wswap (row_act_wswap[3]),
+    .act_fmt   (row_act_format[7:6]),
+    .wgt_data  (row_wgt_data[1023:768]),
+    .wgt_scale (row_wgt_scale[31:24]),
+    .wgt_fmt   (row_wgt_format[7:6]),
+    .wgt_load  (row_wgt_load[14]),
+    .res_in    (tile_res_in[14]),
+    .res_out   (tile_res_out[14]),
+    .res_shift (res_shift[3]),
+    .scan_in   (tile_scan_in[14]),
+    .scan_out  (tile_scan_out[14])
+  );
+
+  // TILE 15
+  mxu_clock_gate u_tile_gate_15 (
+    .clk         (clk),
+    .enable      (tile_enable[15]),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk[15])
+  );
+
+  mxu_tile u_tile_15 (
+    .clk       (tile_clk[15]),
+    .rst_n     (reset_row[3]),
+    .scan_en   (scan_en),
+    .act_data  (row_act_data[1023:768]),
+    .act_scale (row_act_scale[31:24]),
+    .act_valid (row_act_valid[3]),
+    .act_token (row_act_token[11:9]),
+    .act_first (row_act_first[3]),
+    .act_last  (row_act_last[3]),
+    .act_wswap (row_act_wswap[3]),
+    .act_fmt   (row_act_format[7:6]),
+    .wgt_data  (row_wgt_data[1023:768]),
+    .wgt_scale (row_wgt_scale[31:24]),
+    .wgt_fmt   (row_wgt_format[7:6]),
+    .wgt_load  (row_wgt_load[15]),
+    .res_in    (tile_res_in[15]),
+    .res_out   (tile_res_out[15]),
+    .res_shift (res_shift[3]),
+    .scan_in   (tile_scan_in[15]),
+    .scan_out  (tile_scan_out[15])
+  );
 
   generate
     for (tile = 0; tile < 4; tile = tile + 1) begin : row_ends
