@@ -414,10 +414,9 @@ Result path
 The group period is the larger of 8nb and 28 cycles, so full rate holds from
 nb = 4 (32 cycles). Below that the rate is 8nb / 28.
 
-The testbench's ``+test=rates`` run measures the rate over a window from the
-first beat of one group to the last beat of the group ten later, with a set
-switch and its packet every four groups. We ran it with seed 1 on commit
-16e6e04.
+The testbench's ``+test=rates`` run measures whole group periods, from the
+first beat of the third group to the first beat of the last, with a set switch
+and its packet every four groups. We ran it with seed 1 on commit 21c9599.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +424,11 @@ switch and its packet every four groups. We ran it with seed 1 on commit
    * - nb
      - Group period
      - Derived rate
-     - Measured over the window
+     - Measured
    * - 1
      - 28
      - 28.6%
-     - 30.45% (88 blocks in 289 cycles)
+     - 28.57%
    * - 2
      - 28
      - 57.1%
@@ -437,21 +436,20 @@ switch and its packet every four groups. We ran it with seed 1 on commit
    * - 3
      - 28
      - 85.7%
-     - 85.44%
+     - 85.71%
    * - 4
      - 32
      - 100%
-     - 99.15%
+     - 99.31%
    * - 5
      - 40
      - 100%
-     - 99.55%
+     - 99.45%
 
-At nb = 1 the window holds ten group periods and one group, and 10 x 28 + 8 + 1
-= 289 cycles is exactly what was measured. At nb = 4 and 5 the shortfall is the
-two configuration beats inside the window, and the run found no other lost
-slot. The ``+test=workload`` run (four groups per set at nb = 32, two E2M1
-groups at nb = 64) gave 99.92% with no lost slot in the same session.
+At nb = 4 and 5 the shortfall is the configuration beats inside the window, and
+the run found no other lost slot. The ``+test=workload`` run (four groups per
+set at nb = 32, two E2M1 groups at nb = 64) gave 99.92% with no lost slot in
+the same session.
 
 The result port alone would allow 50% at nb = 1. Full rate at nb = 3 would need
 four more collector entries and at nb = 2 eleven more, or a second shadow copy.
