@@ -862,6 +862,13 @@ module galloon_mxu (
   );
 
   // CHECKS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_port)
+      checks_armed <= 1'b1;
+
   // Between two swaps a tile's next weight register is loaded once, except when a changed
   // configuration restarts the reads of the next group's first block.
   reg [3:0]  swap_at_tile;
@@ -887,7 +894,7 @@ module galloon_mxu (
           loaded_since_swap[tile] <= loaded_since_swap[tile] || load_now;
 
       always @(posedge clk)
-        if (reset_port)
+        if (reset_port && checks_armed)
           assert (!(load_now && loaded_since_swap[tile] && !swap_now && !row_wgt_restart));
     end
   endgenerate

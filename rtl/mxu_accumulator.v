@@ -378,9 +378,16 @@ module mxu_accumulator (
   assign res_out = shadow;
 
   // INVARIANTS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // A token must not be read while an earlier block of it is still on its way to the write.
   always @(posedge clk)
-    if (rst_n && valid_11 && !read_first_11[0])
+    if (rst_n && checks_armed && valid_11 && !read_first_11[0])
       assert (!(valid_12 && token_12 == read_token_11[0]) &&
               !(valid_13 && token_13 == read_token_11[0]) &&
               !(valid_14 && token_14 == read_token_11[0]) &&

@@ -125,8 +125,15 @@ module mxu_result_collector (
       res_tvalid <= !buffer_empty || capture_valid;
 
   // CHECKS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_armed)
       assert (!(push && !take_buffer && (count == 3'd4)));
 
 endmodule

@@ -404,8 +404,15 @@ module mxu_sequencer (
   endgenerate
 
   // CHECKS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_armed) begin
       assert (!(unload_waiting && (unload_countdown == 4'd0) && (unload_remaining != 5'd0)));
       assert (!(group_burst && prefetch_start));
       assert ({1'b0, credits} + {3'b000, result_sent} <= {1'b0, CREDITS} + {3'b000, decide});

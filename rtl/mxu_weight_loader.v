@@ -221,8 +221,15 @@ module mxu_weight_loader (
   assign scale_data = staging[staging_read][63:0];
 
   // CHECKS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_armed) begin
       assert (!(word_done && !scale_done && (staging_count == 2'd2)));
       assert (!(port_valid && !pop && (count == 3'd4)));
     end

@@ -231,8 +231,15 @@ module mxu_weight_reader (
       row_restart <= half_valid && half_restart;
 
   // CHECKS
+  // Checks start after the first reset, because registers hold arbitrary values before it.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_armed) begin
       assert (!(read_valid && |(write_enable & (read_set ? 8'hF0 : 8'h0F))));
       assert (!(scale_read && scale_request && (scale_address == {read_set, read_word})));
     end
