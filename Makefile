@@ -155,6 +155,8 @@ ci-early-tile: $(TILE)/scan_stitch.odb
 .PHONY: ci-flow ci-equivalence ci-floorplan-check ci-early-tile
 
 -include ci.mk
+-include signoff.mk
+-include checks/checks.mk
 
 # ABSTRACT
 # A LEF and a Liberty view a corner from the routed database, on extracted wires.

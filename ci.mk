@@ -1,10 +1,11 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
 
-CI_STEPS := ci-model ci-bench-top ci-bench-tile ci-flow ci-eqcheck ci-floorplan-check ci-early-tile ci-early-top
+CI_STEPS := ci-model ci-vectors ci-bench-top ci-bench-tile ci-flow ci-eqcheck ci-floorplan-check ci-early-tile \
+	ci-early-top ci-top-floorplan-check
 CI_LOG := build/ci
 
-.PHONY: ci ci-model ci-bench-top ci-bench-tile
+.PHONY: ci ci-model ci-vectors ci-bench-top ci-bench-tile ci-early-top ci-top-floorplan-check
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -25,3 +26,12 @@ ci-bench-top:
 
 ci-bench-tile:
 	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_tile
+
+ci-vectors:
+	python3 model/gen_cases.py --check
+
+# The top is placed on the tile's routed views, so this step builds the tile to its views first.
+ci-early-top: build/galloon_mxu/detail_place.odb
+	signoff run signoff/galloon_mxu.toml --early build/galloon_mxu/detail_place.def --out build/signoff/ci_early_top
+
+ci-top-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt

@@ -1,0 +1,24 @@
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the tile and then on the top, and
+# the project's own checks. It runs outside CI. Every step runs even after a failure, and the
+# last line counts them.
+
+SIGNOFF_STEPS := signoff-tile signoff-top check-all
+
+.PHONY: signoff signoff-tile signoff-top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-tile: mxu_tile-final mxu_tile-abstract
+	signoff run signoff/mxu_tile.toml --out build/signoff/mxu_tile
+
+signoff-top: galloon_mxu-final
+	signoff run signoff/galloon_mxu.toml --out build/signoff/galloon_mxu
