@@ -46,6 +46,7 @@ package galloon_mxu_bench;
     logic [127:0] data;
     int gap;
     int wait_tag;
+    int after_tag;
   } wgt_item_t;
 
   class bench;
@@ -157,6 +158,7 @@ package galloon_mxu_bench;
     int count_flushed;
     int count_infinite;
     int count_min_normal;
+    int count_ties;
 
     function int leading_one(magnitude_t value);
       for (int word = 8; word >= 0; word--)
@@ -205,6 +207,8 @@ package galloon_mxu_bench;
         rounded = magnitude >> shift;
         remainder = magnitude - (rounded << shift);
         half = magnitude_t'(1) << (shift - 1);
+        if (remainder == half)
+          count_ties++;
         if (remainder > half || (remainder == half && rounded[0]))
           rounded = rounded + 1;
         if (rounded[24]) begin
@@ -254,6 +258,7 @@ package galloon_mxu_bench;
       count_flushed = 0;
       count_infinite = 0;
       count_min_normal = 0;
+      count_ties = 0;
     endfunction
 
     // REFERENCE MODEL STATE
@@ -519,6 +524,8 @@ package galloon_mxu_bench;
       model_activation_beat(user, data);
     endfunction
 
+    int held_after_tag;            // act tag that the next weight beats must not pass
+
     function void push_wgt(logic last, logic [7:0] user, logic [127:0] data, int gap);
       wgt_item_t item;
       item = '0;
@@ -526,6 +533,7 @@ package galloon_mxu_bench;
       item.user = user;
       item.data = data;
       item.gap = gap;
+      item.after_tag = held_after_tag;
       wgt_queue.push_back(item);
       model_weight_beat(last, user, data);
     endfunction
@@ -748,6 +756,7 @@ package galloon_mxu_bench;
 
     int act_tag_edge;
     int wgt_tag_edge;
+    int tag_edge [int];
 
     int mark_edge [int];
     int mark_data [int];
@@ -807,6 +816,7 @@ package galloon_mxu_bench;
       act_tag_edge = 0;
       wgt_tag_edge = 0;
       ready_percent = 100;
+      held_after_tag = 0;
       result_count = 0;
       head_first_valid = -1;
       result_stalled = 0;
@@ -853,8 +863,10 @@ package galloon_mxu_bench;
           mark_data[act_queue[0].mark] = act_data_count;
           mark_config[act_queue[0].mark] = act_config_count;
         end
-        if (act_queue[0].tag != 0)
+        if (act_queue[0].tag != 0) begin
           act_tag_edge = cycle;
+          tag_edge[act_queue[0].tag] = cycle;
+        end
         if (act_queue[0].drop_length != 0) begin
           drop_from.push_back(cycle + act_queue[0].drop_offset);
           drop_to.push_back(cycle + act_queue[0].drop_offset + act_queue[0].drop_length);
@@ -871,6 +883,8 @@ package galloon_mxu_bench;
           first_wgt_edge = cycle;
         if (wgt_queue[0].wait_tag != 0)
           wgt_tag_edge = cycle;
+        if (wgt_queue[0].after_tag != 0 && !tag_edge.exists(wgt_queue[0].after_tag))
+          fail($sformatf("beat %0d of a load taken while its set could not yet be released", wgt_load_beat));
         wgt_load_beat++;
         if (wgt_tlast) begin
           if (wgt_low_stretches > 1)
@@ -958,6 +972,7 @@ package galloon_mxu_bench;
       head_first_valid = -1;
       drop_from.delete();
       drop_to.delete();
+      tag_edge.delete();
       reset_model();
     endfunction
 
@@ -1092,10 +1107,10 @@ package galloon_mxu_bench;
     function void check_formats_coverage();
       if (count_nan_elements == 0 || count_subnormal_elements == 0 || count_scale_nan == 0
           || count_scale_zero == 0 || count_nan_results == 0 || count_flushed == 0 || count_infinite == 0
-          || count_min_normal == 0)
-        fail($sformatf("edge values not all reached: NaN elements %0d, subnormal elements %0d, scale 0xFF %0d, scale 0 %0d, NaN results %0d, flushed %0d, infinite %0d, min-normal %0d",
+          || count_min_normal == 0 || count_ties == 0)
+        fail($sformatf("edge values not all reached: NaN elements %0d, subnormal elements %0d, scale 0xFF %0d, scale 0 %0d, NaN results %0d, flushed %0d, infinite %0d, min-normal %0d, ties %0d",
                        count_nan_elements, count_subnormal_elements, count_scale_nan, count_scale_zero,
-                       count_nan_results, count_flushed, count_infinite, count_min_normal));
+                       count_nan_results, count_flushed, count_infinite, count_min_normal, count_ties));
     endfunction
 
     function logic [7:0] e4m3_power(int power);
@@ -1188,6 +1203,109 @@ package galloon_mxu_bench;
         end
       if (!found)
         fail($sformatf("reference has no result for %s", name));
+    endfunction
+
+    // ROUNDING
+
+    // Weight lanes 0..20 hold 448, lanes 21..26 2^-9 and lanes 27..31 one. Activations of 448 in
+    // the first lanes and powers of two in the others build an exact sum with one chosen bit below
+    // the rounding position, so that each bit of the wide operand gets to decide a tie.
+    logic [255:0] round_data;
+    bit [31:0] round_lanes;
+
+    function void round_start(int large_lanes);
+      round_data = '0;
+      round_lanes = '0;
+      for (int lane = 0; lane < large_lanes; lane++)
+        round_data[8*lane +: 8] = 8'h7E;
+    endfunction
+
+    // one product of 2^power units
+    function void round_term(int power);
+      int element_power;
+      for (int lane = 21; lane < 32; lane++) begin
+        element_power = power - 18 - (lane < 27 ? -9 : 0);
+        if (!round_lanes[lane] && element_power >= -9 && element_power <= 8) begin
+          round_data[8*lane +: 8] = e4m3_power(element_power);
+          round_lanes[lane] = 1;
+          return;
+        end
+      end
+      $fatal(1, "bench: no lane left for a product of 2^%0d", power);
+    endfunction
+
+    function void push_round(bit negative, logic [7:0] scale);
+      push_act({1'b0, scale}, negative ? round_data ^ {32{8'h80}} : round_data, act_gap());
+    endfunction
+
+    function void build_rounding(int set);
+      int large_lanes [5];
+      int top;
+      int index;
+      int offset;
+
+      for (int channel = 0; channel < 16; channel++)
+        for (int block = 0; block < 2; block++) begin
+          for (int lane = 0; lane < 32; lane++)
+            load_codes[channel][block][8*lane +: 8] = lane < 21 ? 8'h7E : (lane < 27 ? 8'h01 : 8'h38);
+          load_scales[channel][block] = 8'(112 + channel);
+        end
+      push_load(0, 2, 0);
+
+      // block sum as the larger operand, leading one at 2^36 .. 2^40: below half, an exact half,
+      // a half with an odd last place, and a half with one more bit at 2^k
+      large_lanes = '{2, 3, 6, 11, 21};
+      push_config(0, 0, 1, set);
+      index = 0;
+      for (int step = 0; step < 5; step++) begin
+        top = 36 + step;
+        for (int kind = -3; kind <= top - 25; kind++)
+          for (int negative = 0; negative < 2; negative++) begin
+            round_start(large_lanes[step]);
+            case (kind)
+              -3: round_term(top - 25);
+              -2: round_term(top - 24);
+              -1: begin
+                round_term(top - 24);
+                round_term(top - 23);
+              end
+              default: begin
+                round_term(top - 24);
+                round_term(kind);
+              end
+            endcase
+            push_round(negative != 0, 8'd127);
+            index++;
+          end
+      end
+      for (; index % 8 != 0; index++)
+        push_data(1, 0, STYLE_RANDOM);
+
+      // accumulator as the larger operand: block 0 gives 49 x 2^30, or that with an odd last place
+      // at 2^12, and block 1 adds half a last place (2^11) with one more bit offset places below it
+      push_config(0, 0, 2, set);
+      for (int group = 0; group < 22; group++) begin
+        for (int token = 0; token < 8; token++) begin
+          index = 8 * group + token;
+          round_start(1);
+          if ((index / 22) % 2 == 1)
+            round_term(12);
+          push_round((index / 44) % 2 == 1, 8'd127);
+        end
+        for (int token = 0; token < 8; token++) begin
+          index = 8 * group + token;
+          offset = index % 22 - 1;
+          round_start(0);
+          if (offset < 0) begin
+            round_term(19);
+          end else begin
+            round_term(20);
+            if (offset > 0)
+              round_term(20 - offset);
+          end
+          push_round((index / 88) % 2 == 1, 8'd118);
+        end
+      end
     endfunction
 
     // WORKLOAD
@@ -1349,6 +1467,28 @@ package galloon_mxu_bench;
       push_data(8, 2, STYLE_RANDOM);
     endfunction
 
+    // Both sets full and no group yet. The third load must wait until the packet that moves the
+    // groups to set 1 has been taken, also when the second load ends after a gap.
+    function void build_sets_held();
+      for (int load = 0; load < 4; load++) begin
+        held_after_tag = load == 2 ? 11 : 0;
+        push_random_load(0, 1, 0);
+        if (load == 1)
+          wgt_queue[wgt_queue.size() - 1].gap = 6;
+      end
+      held_after_tag = 0;
+
+      push_data(8, 0, STYLE_RANDOM);
+      push_config(1, 0, 1, 1);
+      set_tag(11);
+      push_data(8, 1, STYLE_RANDOM);
+      push_config(2, 0, 1, 0);
+      push_data(8, 2, STYLE_RANDOM);
+      push_config(3, 0, 1, 1);
+      push_data(8, 3, STYLE_RANDOM);
+      act_gap_left = 150;
+    endfunction
+
     // GAPS
 
     // gap of 1 + g/8 before token g mod 8
@@ -1425,6 +1565,14 @@ package galloon_mxu_bench;
       push_data(96, 0, STYLE_RANDOM);
       push_config(3, 3, 4, 1);
       push_data(64, 3, STYLE_RANDOM);
+    endfunction
+
+    // two groups on one load, the last data beat marked
+    function void build_reset_sweep(int mark);
+      push_random_load(0, 1, 0);
+      push_config(1, 0, 1, 0);
+      push_data(16, 1, STYLE_RANDOM);
+      set_mark(mark);
     endfunction
 
     // IDLE AND LATENCY
@@ -1632,7 +1780,8 @@ module galloon_mxu_tb;
 
   task automatic test_formats();
     state.build_formats();
-    run_traffic(6000);
+    state.build_rounding(state.load_count % 2);
+    run_traffic(9000);
     state.check_formats_coverage();
   endtask
 
@@ -1664,6 +1813,11 @@ module galloon_mxu_tb;
     state.push_config(3, 3, 1, 0);
     state.push_data(8, 3, STYLE_RANDOM);
     run_traffic(1000);
+
+    // third load behind two full sets
+    apply_reset(1);
+    state.build_sets_held();
+    run_traffic(2000);
   endtask
 
   task automatic test_gaps();
@@ -1723,6 +1877,21 @@ module galloon_mxu_tb;
     state.build_reset_traffic();
     check_first_access(state.last_low_edge);
     run_traffic(6000);
+
+    // A reset at every edge from the last data beat of two groups through their copy and unload,
+    // each followed by traffic that must match the model.
+    state.ready_percent = 80;
+    for (int offset = 0; offset < 48; offset++) begin
+      apply_reset(1 + offset % 3);
+      state.build_reset_sweep(100 + offset);
+      check_first_access(state.last_low_edge);
+      while (!state.mark_edge.exists(100 + offset))
+        step();
+      wait_cycles(offset);
+    end
+    apply_reset(1);
+    state.build_reset_sweep(200);
+    run_traffic(2000);
   endtask
 
   // Channel order makes beat c the result of tile c, so the delay of beat c, less c, is the tile's
