@@ -62,3 +62,14 @@ endef
 # The continuous integration calls the equivalence step by the checker's name.
 ci-eqcheck: ci-equivalence
 .PHONY: ci-eqcheck
+
+# SIMULATION FOR THE PROJECT'S OWN CHECKS
+# $(1) is a file of arguments (sources, defines, top and plusargs), $(2) the log. Runs are in four
+# states without timing. The RTL's own assertions are left out, since a run that starts unknown trips
+# them before its reset.
+check_simulate = poppy sim --threads 4 -nospecify --no-assert -f $(1) > $(2) 2>&1
+
+# $(1) is a file of arguments, $(2) the activity file of the design under the top testbench, counted
+# from time $(3) in ps, $(4) the log.
+check_activity = poppy sim --threads 4 -nospecify -f $(1) --activity $(2) --activity-scope targets_tb.bench.dut \
+	--activity-from $(3) > $(4) 2>&1
