@@ -598,8 +598,9 @@ cells. At the required starting utilization of 58% the outline is 5,350 to
 
 The floorplan script sets the core from the synthesized cell area, with every
 flop counted at the area of its scan twin, divided by 0.58 at a width to height
-ratio of 84 to 64. A 1.08 um margin surrounds the core. The outline is frozen
-with the die.
+ratio of 84 to 64. A 1.08 um margin surrounds the core. The tile synthesized
+smaller than planned (see Size), and the run *First placement of the tile* gave
+an outline of 80.946 x 62.370 um. The outline is frozen with the die.
 
 Die outline
 -----------
@@ -610,6 +611,11 @@ height is the array and one channel, 4 x 64 + 4 x 10 = 296 um. With the 1.08 um
 margin on every side the planned die is 488 x 298 um, a ratio of 1.64. A column
 of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the
 286 um array height. The die is fixed at RTL freeze from the first placed tile.
+
+With the tile of the first placement, the top's floorplan stage snaps the tile
+pitches to the routing grid (channels of 9.990 and 10.014 um) and gives a die
+of 475.902 x 291.870 um, a ratio of 1.63. The SRAM column then fits an array
+height of 279.5 um.
 
 The channel between tile columns 1 and 2 (10 x 286 um, about 2,900 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
@@ -797,7 +803,9 @@ tile's lower edge. The strap drop is then 1.5 mV and the tile's total about
 pair costs about 17 of the M6 tracks under it where it lands, or about 60 of
 the 1,000 M6 tracks over a tile row. With the two buses (273 and 267 tracks),
 M6 over the tiles is about 60% used. The pitch is always the tile row pitch
-over four, so it follows the tile outline.
+over four, so it follows the tile outline. For the first placed tile (row pitch
+72.384 um) it is 18.096 um with the first pair 4.04 um above the tile's lower
+edge, and the tile's drop at 10 mW is about 2.1 mV.
 
 The M9 straps (1.6 um wide) repeat at a sixth of the tile column pitch, which
 keeps the drop along M8 between two M9 feeds near 1 mV over a tile. They are
