@@ -1,0 +1,232 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure: scan shift through every chain, reset from an unknown
+# state, flat timing of the whole unit and the remaining targets. Each check also runs on a bad input,
+# which it must fail, and ends with one line that says PASS or FAIL.
+CHECKS := build/checks
+
+# The checks judge the routed top. With CHECK_TOP=placed they take the placed top, whose netlist and
+# parasitics estimated from placement are written from its database.
+CHECK_TOP ?= routed
+TILE_NETLIST := build/mxu_tile/final.v
+TILE_SPEF := build/mxu_tile/final.spef
+TILE_DB := build/mxu_tile/final.odb
+TILE_CHAINS := build/mxu_tile/scan_chains.txt
+TOP_CHAINS := build/galloon_mxu/scan_chains.txt
+ifeq ($(CHECK_TOP),placed)
+TOP_DB := build/galloon_mxu/detail_place.odb
+TOP_NETLIST := $(CHECKS)/placed/galloon_mxu.v
+TOP_SPEF := $(CHECKS)/placed/galloon_mxu.spef
+TOP_CLOCKS := ideal
+else
+TOP_DB := build/galloon_mxu/final.odb
+TOP_NETLIST := build/galloon_mxu/final.v
+TOP_SPEF := build/galloon_mxu/final.spef
+TOP_CLOCKS := propagated
+endif
+CHECK_OUT := $(CHECKS)/$(CHECK_TOP)
+
+# PLACED TOP
+$(CHECKS)/placed/galloon_mxu.v $(CHECKS)/placed/galloon_mxu.spef &: build/galloon_mxu/detail_place.odb checks/flat_timing.tcl
+	@mkdir -p $(CHECKS)/placed
+	FLAT_STEP=export FLAT_DB=$< FLAT_TOP_NETLIST=$(CHECKS)/placed/galloon_mxu.v FLAT_TOP_SPEF=$(CHECKS)/placed/galloon_mxu.spef \
+	  $(call run_script,galloon_mxu,checks/flat_timing.tcl) > $(CHECKS)/placed/export.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/placed/export.log; exit 1; }
+
+# CELL MODELS
+# Yosys writes simulation models of the kit's cells from their SS Liberty. It reads no statetable, so
+# the clock gate is left out and every run takes a model of its own for it.
+$(CHECKS)/cells.v: flow/common/kit.tcl
+	@mkdir -p $(CHECKS)
+	@yosys -q -p "$(foreach lib,$(ss_libs),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@" \
+	  > $(CHECKS)/cells.log 2>&1 || { tail -n 20 $(CHECKS)/cells.log; exit 1; }
+
+# SCAN SHIFT
+# Every chain of the tile and of the top shifts a random pattern with scan_en high. The bad input is
+# the tile netlist with the scan input of its 500th scan flop tied low.
+SCAN := $(CHECKS)/scan
+SCAN_SOURCES := tb/scan/scan_shift_tb.sv $(CHECKS)/cells.v tb/models/ICGx1_ASAP7_75t_L.v
+
+$(SCAN)/tile.f: checks/scan_shift.py $(TILE_CHAINS) $(TILE_NETLIST) $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	{ echo "--top scan_shift_tb"; printf '%s\n' $(SCAN_SOURCES) $(TILE_NETLIST); python3 checks/scan_shift.py $(TILE_CHAINS); } > $@
+
+$(SCAN)/cut.f: $(SCAN)/tile.f
+	awk '/\.SI\(/ && ++count == 500 { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") } { print }' $(TILE_NETLIST) > $(SCAN)/cut.v
+	sed 's|^$(TILE_NETLIST)$$|$(SCAN)/cut.v|' $< > $@
+
+$(SCAN)/$(CHECK_TOP).f: checks/scan_shift.py $(TILE_CHAINS) $(TOP_CHAINS) $(TILE_NETLIST) $(TOP_NETLIST) $(SCAN_SOURCES) \
+		tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+	@mkdir -p $(@D)
+	{ echo "--top scan_shift_tb -DSCAN_TOP"; printf '%s\n' $(SCAN_SOURCES) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	    $(TILE_NETLIST) $(TOP_NETLIST); python3 checks/scan_shift.py $(TILE_CHAINS) $(TOP_CHAINS); } > $@
+
+check-scan-shift: $(SCAN)/tile.f $(SCAN)/cut.f $(SCAN)/$(CHECK_TOP).f
+	@start=$$(date +%s); \
+	for run in tile $(CHECK_TOP); do \
+	  $(call check_simulate,$(SCAN)/$$run.f,$(SCAN)/$$run.log) || { grep -E '^(ERROR|chain|SCAN)' $(SCAN)/$$run.log; \
+	    echo "check-scan-shift FAIL on the $$run netlist"; exit 1; }; \
+	  echo "$$run:"; grep -E '^(chain|SCAN)' $(SCAN)/$$run.log | sed 's/^/  /' || true; \
+	done; \
+	if $(call check_simulate,$(SCAN)/cut.f,$(SCAN)/cut.log); then echo "check-scan-shift FAIL: a cut chain passed"; exit 1; fi; \
+	grep -q '^ERROR.*chain [0-9]* FAIL' $(SCAN)/cut.log || { echo "check-scan-shift FAIL: the cut chain was not found"; exit 1; }; \
+	echo "cut tile netlist:"; grep -o 'chain [0-9]* FAIL.*' $(SCAN)/cut.log | sed 's/^/  /'; \
+	echo "check-scan-shift PASS: 4 tile chains and 16 $(CHECK_TOP) top chains shift, the cut chain fails, $$(($$(date +%s) - start)) s"
+
+# RESET FROM AN UNKNOWN STATE
+# The top RTL and the tile netlist start unknown and take a one- and a two-cycle reset pulse. The bad
+# input is a copy of the RTL without the reset of the activation queue's count.
+RESET := $(CHECKS)/reset_x
+RESET_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/reset_x/ICGx1_ASAP7_75t_L.v
+
+$(RESET)/rtl.f: tb/reset_x/reset_x_tb.sv $(RESET_MODELS) $(RTL)
+	@mkdir -p $(@D)
+	{ echo "--top reset_x_tb -I rtl"; printf '%s\n' tb/reset_x/reset_x_tb.sv $(sort $(wildcard rtl/*.v)) $(RESET_MODELS); } > $@
+
+$(RESET)/tile.f: tb/reset_x/reset_x_tb.sv tb/reset_x/ICGx1_ASAP7_75t_L.v $(CHECKS)/cells.v $(TILE_NETLIST)
+	@mkdir -p $(@D)
+	{ echo "--top reset_x_tb -DRESET_TILE"; printf '%s\n' tb/reset_x/reset_x_tb.sv tb/reset_x/ICGx1_ASAP7_75t_L.v \
+	    $(CHECKS)/cells.v $(TILE_NETLIST); } > $@
+
+$(RESET)/bad.f: $(RESET)/rtl.f tb/reset_x/queue_count_reset.patch
+	rm -rf $(RESET)/bad
+	mkdir -p $(RESET)/bad
+	cp -r rtl $(RESET)/bad/
+	patch -s -p1 -d $(RESET)/bad < tb/reset_x/queue_count_reset.patch
+	sed 's|rtl/|$(RESET)/bad/rtl/|; s|-I rtl|-I $(RESET)/bad/rtl|' $< > $@
+
+check-reset-x: $(RESET)/rtl.f $(RESET)/tile.f $(RESET)/bad.f
+	@start=$$(date +%s); failed=0; \
+	for run in rtl tile; do \
+	  for pulse in 1 2; do \
+	    echo "+pulse=$$pulse" | cat $(RESET)/$$run.f - > $(RESET)/$${run}_$$pulse.f; \
+	    $(call check_simulate,$(RESET)/$${run}_$$pulse.f,$(RESET)/$${run}_$$pulse.log) || failed=1; \
+	    grep -E '^ERROR' $(RESET)/$${run}_$$pulse.log | head -n 5 | sed 's/^/  /' || true; \
+	    echo "$$run: $$(grep -E '^RESET' $(RESET)/$${run}_$$pulse.log || echo 'RESET FAIL no result')"; \
+	  done; \
+	done; \
+	echo "+pulse=2" | cat $(RESET)/bad.f - > $(RESET)/bad_2.f; \
+	if $(call check_simulate,$(RESET)/bad_2.f,$(RESET)/bad_2.log); then echo "check-reset-x FAIL: the RTL without a reset passed"; exit 1; fi; \
+	echo "without the queue count reset: $$(grep -m 1 -o 'control outputs.*' $(RESET)/bad_2.log)"; \
+	if [ $$failed -ne 0 ]; then echo "check-reset-x FAIL: unknown state after reset, $$(($$(date +%s) - start)) s"; exit 1; fi; \
+	echo "check-reset-x PASS: top RTL and tile netlist known after one- and two-cycle pulses, the bad copy fails, $$(($$(date +%s) - start)) s"
+
+# FLAT TIMING
+# The top netlist with sixteen routed tile netlists, each tile's parasitics read by its instance path,
+# in both modes at SS and FF. The bad inputs are a missing tile SPEF and a copy with every 50th net
+# left out.
+FLAT := $(CHECK_OUT)/flat
+FLAT_INPUTS := $(TILE_NETLIST) $(TILE_SPEF) $(TOP_NETLIST) $(TOP_SPEF) checks/flat_timing.tcl \
+	constraints/galloon_mxu_func.sdc constraints/galloon_mxu_shift.sdc
+flat_timing = FLAT_STEP=time FLAT_CLOCKS=$(TOP_CLOCKS) FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_REPORTS=$(FLAT)/reports $(call run_script,galloon_mxu,checks/flat_timing.tcl)
+
+$(FLAT)/thinned.spef: $(TILE_SPEF)
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ { skip = (++nets % 50 == 0) } !skip { print } /^\*END/ { skip = 0 }' $< > $@
+
+check-flat-timing: $(FLAT_INPUTS) $(FLAT)/thinned.spef
+	@start=$$(date +%s); failed=0; \
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode FLAT_TILE_SPEF=$(TILE_SPEF) $(flat_timing) > $(FLAT)/$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(FIGURE|FAIL)' $(FLAT)/$$mode.log | sed 's/^/  /' || true; \
+	  tail -n 1 $(FLAT)/$$mode.log; \
+	done; \
+	if FLAT_MODE=func FLAT_TILE_SPEF=$(FLAT)/missing.spef $(flat_timing) > $(FLAT)/missing.log 2>&1; then \
+	  echo "check-flat-timing FAIL: a missing SPEF passed"; exit 1; fi; \
+	grep -q '^FAIL cannot read' $(FLAT)/missing.log || { echo "check-flat-timing FAIL: the missing SPEF was not reported"; exit 1; }; \
+	if FLAT_MODE=func FLAT_TILE_SPEF=$(FLAT)/thinned.spef $(flat_timing) > $(FLAT)/thinned.log 2>&1; then \
+	  echo "check-flat-timing FAIL: a thinned SPEF passed"; exit 1; fi; \
+	echo "thinned tile SPEF: $$(grep '^FIGURE flat_nets_without_parasitics' $(FLAT)/thinned.log)"; \
+	if [ $$failed -ne 0 ]; then echo "check-flat-timing FAIL on the $(CHECK_TOP) top, $$(($$(date +%s) - start)) s"; exit 1; fi; \
+	echo "check-flat-timing PASS on the $(CHECK_TOP) top, the missing and the thinned SPEF fail, $$(($$(date +%s) - start)) s"
+
+# TARGETS
+# SLVT share, utilization and sinks from each level's database, and the idle ratio from two windows of
+# the top testbench on the netlists. The RTL runs find the windows, and the netlist runs count the
+# activity in them. The bad input is every limit set just below its figure.
+TARGETS := $(CHECK_OUT)/targets
+TARGET_BENCH := checks/targets.sv tb/galloon_mxu_tb.sv
+TARGET_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+
+$(TARGETS)/mxu_tile.txt: $(TILE_DB) checks/targets.tcl
+	@mkdir -p $(@D)
+	TARGET_STEP=layout TARGET_DB=$< TARGET_FIGURES=$@.new $(call run_script,mxu_tile,checks/targets.tcl) \
+	  > $(TARGETS)/mxu_tile.log 2>&1 || { tail -n 20 $(TARGETS)/mxu_tile.log; exit 1; }
+	@mv $@.new $@
+
+$(TARGETS)/galloon_mxu.txt: $(TOP_DB) checks/targets.tcl
+	@mkdir -p $(@D)
+	TARGET_STEP=layout TARGET_DB=$< TARGET_FIGURES=$@.new $(call run_script,galloon_mxu,checks/targets.tcl) \
+	  > $(TARGETS)/galloon_mxu.log 2>&1 || { tail -n 20 $(TARGETS)/galloon_mxu.log; exit 1; }
+	@mv $@.new $@
+
+$(TARGETS)/windows.txt: $(TARGET_BENCH) $(TARGET_MODELS) $(RTL)
+	@mkdir -p $(@D)
+	{ echo "--top targets_tb -I rtl +period_ns=$(TB_PERIOD_NS)"; printf '%s\n' $(TARGET_BENCH) $(sort $(wildcard rtl/*.v)) \
+	    $(TARGET_MODELS); } > $(TARGETS)/rtl.f
+	for test in idle workload; do \
+	  echo "+test=$$test" | cat $(TARGETS)/rtl.f - > $(TARGETS)/rtl_$$test.f; \
+	  $(call check_simulate,$(TARGETS)/rtl_$$test.f,$(TARGETS)/rtl_$$test.log) \
+	    || { tail -n 20 $(TARGETS)/rtl_$$test.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(TARGETS)/rtl_$$test.log || { echo "the $$test run did not pass"; exit 1; }; \
+	done
+	grep -h -E '^FIGURE (idle_start|idle_end)_ns' $(TARGETS)/rtl_idle.log > $@.new
+	grep -h -E '^FIGURE load_(start|end)_ns' $(TARGETS)/rtl_workload.log >> $@.new
+	@[ $$(wc -l < $@.new) -eq 4 ] || { echo "the runs gave no windows"; exit 1; }
+	@mv $@.new $@
+
+# $(1) is the window (idle or load), $(2) the bench's test.
+define activity_run
+$(TARGETS)/$(1).saif: $(TARGETS)/windows.txt $(TARGET_BENCH) $(TARGET_MODELS) $(CHECKS)/cells.v $(TILE_NETLIST) $(TOP_NETLIST)
+	from=$$$$(awk '$$$$2 == "$(1)_start_ns" { printf "%d", $$$$3 * 1000 }' $$<); \
+	to=$$$$(awk '$$$$2 == "$(1)_end_ns" { print $$$$3 }' $$<); \
+	{ echo "--top targets_tb -I rtl +period_ns=$(TB_PERIOD_NS) +test=$(2) +stop_ns=$$$$to"; \
+	  printf '%s\n' $(TARGET_BENCH) $(TARGET_MODELS) $(CHECKS)/cells.v $(TILE_NETLIST) $(TOP_NETLIST); } > $(TARGETS)/$(1).f; \
+	$$(call check_activity,$(TARGETS)/$(1).f,$$@.new,$$$$from,$(TARGETS)/$(1).log) \
+	  || { grep -m 5 -E 'ERROR|FAIL' $(TARGETS)/$(1).log; exit 1; }
+	@grep -q '^ACTIVITY window ends' $(TARGETS)/$(1).log || { echo "the $(1) run ended before its window"; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(eval $(call activity_run,idle,idle))
+$(eval $(call activity_run,load,workload))
+
+$(TARGETS)/power.txt: $(TARGETS)/idle.saif $(TARGETS)/load.saif $(TILE_NETLIST) $(TILE_SPEF) $(TOP_NETLIST) $(TOP_SPEF) \
+		checks/targets.tcl constraints/galloon_mxu_func.sdc
+	TARGET_STEP=power TARGET_FIGURES=$@.new TARGET_CLOCKS=$(TOP_CLOCKS) TARGET_TILE_NETLIST=$(TILE_NETLIST) \
+	  TARGET_TOP_NETLIST=$(TOP_NETLIST) TARGET_TILE_SPEF=$(TILE_SPEF) TARGET_TOP_SPEF=$(TOP_SPEF) \
+	  TARGET_IDLE_ACTIVITY=$(TARGETS)/idle.saif TARGET_LOAD_ACTIVITY=$(TARGETS)/load.saif \
+	  $(call run_script,galloon_mxu,checks/targets.tcl) > $(TARGETS)/power.log 2>&1 || { tail -n 20 $(TARGETS)/power.log; exit 1; }
+	@mv $@.new $@
+
+TARGET_FIGURES := $(TARGETS)/mxu_tile.txt $(TARGETS)/galloon_mxu.txt $(TARGETS)/power.txt
+
+check-targets: $(TARGET_FIGURES) checks/targets.tcl
+	@start=$$(date +%s); \
+	cat $(TARGET_FIGURES) | sed 's/^/  /'; \
+	grep -h '^worst' $(TARGETS)/mxu_tile.log $(TARGETS)/galloon_mxu.log | sed 's/^/  /' || true; \
+	if TARGET_SPOIL=1 TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \
+	    > $(TARGETS)/spoiled.log 2>&1; then echo "check-targets FAIL: the spoiled limits passed"; exit 1; fi; \
+	[ $$(grep -c '^FAIL' $(TARGETS)/spoiled.log) -eq 8 ] || { echo "check-targets FAIL: a spoiled limit passed"; \
+	  cat $(TARGETS)/spoiled.log; exit 1; }; \
+	echo "spoiled limits: $$(tail -n 1 $(TARGETS)/spoiled.log)"; \
+	status=0; TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \
+	  > $(TARGETS)/judge.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(TARGETS)/judge.log | sed 's/^/  /' || true; \
+	echo "check-targets $$(tail -n 1 $(TARGETS)/judge.log | sed 's/^TARGETS //') on the $(CHECK_TOP) top, $$(($$(date +%s) - start)) s"; \
+	exit $$status
+
+# ALL
+# Every check runs even after a failure, and the last line counts them.
+CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets
+
+check-all:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-all

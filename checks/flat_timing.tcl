@@ -1,0 +1,139 @@
+source flow/common/kit.tcl
+set_thread_count $::env(THREADS)
+set step $::env(FLAT_STEP)
+
+# PLACED TOP
+# Before the top is routed, its netlist and parasitics estimated from placement are written from the
+# placed database, and the timing session reads them like the routed top's files.
+if {$step eq "export"} {
+  foreach lib [dict get $corner_libs SS] {
+    read_liberty $lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty [dict get $macro_libs $macro]
+  }
+  read_liberty build/mxu_tile/mxu_tile_SS.lib
+  read_db $::env(FLAT_DB)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $::env(FLAT_TOP_SPEF)
+  write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $::env(FLAT_TOP_NETLIST)
+  exit
+}
+
+set mode $::env(FLAT_MODE)
+set clocks $::env(FLAT_CLOCKS)
+set failures {}
+
+# LIBRARIES
+# Setup and hold are both timed at SS and at FF. The SRAMs have one view, read at both.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty -corner $corner [dict get $macro_libs $macro]
+  }
+}
+
+# NETLISTS
+# The tile module comes from its routed netlist, so the top's sixteen instances are timed flat.
+foreach file [list $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_SPEF) $::env(FLAT_TOP_SPEF)] {
+  if {![file readable $file]} {
+    puts "FAIL cannot read $file"
+    exit 1
+  }
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design galloon_mxu -no_black_boxes]} {
+  puts "FAIL the netlists do not link"
+  exit 1
+}
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+set tiles 0
+foreach instance [get_cells -filter "ref_name == mxu_tile" *] {
+  read_spef -path [get_full_name $instance] $::env(FLAT_TILE_SPEF)
+  incr tiles
+}
+if {$tiles != 16} {
+  lappend failures "$tiles tile instances found, 16 expected"
+}
+
+# Drivers without parasitics pass only when their net has no load, as a buffer left behind by repair.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    lappend failures "unparsed line of the annotation report: $name"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    incr missing
+    if {$missing <= 5} {
+      lappend failures "[get_full_name $net] has $loads loads and no parasitics"
+    }
+  }
+}
+puts "FIGURE flat_nets_without_parasitics $missing"
+
+# CONSTRAINTS
+# The routed top has its clock tree, so clocks propagate through it and through the tiles' trees.
+# On the placed top every clock is ideal.
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/galloon_mxu_${mode}.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Timing reads the tables as sign-off does, through the hook that the flow's stages take. Without it
+# the placed top's worst path read 180 ps better than in the flow's own report.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/place.tcl]} {
+  source $::env(FLOW_HOOKS)/place.tcl
+}
+
+# SLACK
+# The pipeline depth is frozen, so flat slack at the frozen latency is plain setup and hold slack.
+set folder $::env(FLAT_REPORTS)
+file mkdir $folder
+foreach corner {SS FF} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set setup_total [sta::total_negative_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  set hold_total [sta::total_negative_slack -min -corner $corner]
+  report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 > $folder/${mode}_${corner}_setup.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $folder/${mode}_${corner}_hold.txt
+  puts [format "FIGURE flat_%s_%s_wns_ps %.1f" $mode $corner $setup]
+  puts [format "FIGURE flat_%s_%s_tns_ps %.1f" $mode $corner $setup_total]
+  puts [format "FIGURE flat_%s_%s_hold_ps %.1f" $mode $corner $hold]
+  puts [format "FIGURE flat_%s_%s_hold_tns_ps %.1f" $mode $corner $hold_total]
+  if {$setup < 0} {
+    lappend failures [format "setup at %s misses by %.1f ps" $corner [expr {-$setup}]]
+  }
+  if {$hold < 0} {
+    lappend failures [format "hold at %s misses by %.1f ps" $corner [expr {-$hold}]]
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "FLAT TIMING FAIL $mode mode, clocks $clocks, [llength $failures] faults"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode mode, clocks $clocks"
