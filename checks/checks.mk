@@ -202,8 +202,7 @@ $(TARGETS)/power.txt: $(TARGETS)/idle.saif $(TARGETS)/load.saif $(TILE_NETLIST) 
 TARGET_FIGURES := $(TARGETS)/mxu_tile.txt $(TARGETS)/galloon_mxu.txt $(TARGETS)/power.txt
 
 check-targets: $(TARGET_FIGURES) checks/targets.tcl
-	@start=$$(date +%s); \
-	cat $(TARGET_FIGURES) | sed 's/^/  /'; \
+	@cat $(TARGET_FIGURES) | sed 's/^/  /'; \
 	grep -h '^worst' $(TARGETS)/mxu_tile.log $(TARGETS)/galloon_mxu.log | sed 's/^/  /' || true; \
 	if TARGET_SPOIL=1 TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \
 	    > $(TARGETS)/spoiled.log 2>&1; then echo "check-targets FAIL: the spoiled limits passed"; exit 1; fi; \
@@ -213,7 +212,7 @@ check-targets: $(TARGET_FIGURES) checks/targets.tcl
 	status=0; TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \
 	  > $(TARGETS)/judge.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(TARGETS)/judge.log | sed 's/^/  /' || true; \
-	echo "check-targets $$(tail -n 1 $(TARGETS)/judge.log | sed 's/^TARGETS //') on the $(CHECK_TOP) top, $$(($$(date +%s) - start)) s"; \
+	echo "check-targets $$(tail -n 1 $(TARGETS)/judge.log | sed 's/^TARGETS //') on the $(CHECK_TOP) top"; \
 	exit $$status
 
 # ALL
