@@ -36,6 +36,7 @@ package galloon_mxu_bench;
     int gap;
     int tag;
     int mark;
+    int release_number;
     int drop_offset;
     int drop_length;
   } act_item_t;
@@ -304,6 +305,11 @@ package galloon_mxu_bench;
 
     result_t expected [$];
 
+    // A load into set s may be taken only after a packet that moves the groups away from s,
+    // sent while a run on s was going. load_release maps a load to that packet's number.
+    int load_release [int];
+    int release_count;
+
     function void reset_model();
       store_top = 0;
       load_count = 0;
@@ -318,6 +324,8 @@ package galloon_mxu_bench;
       group_active = 0;
       group_beat = 0;
       expected.delete();
+      load_release.delete();
+      release_count = 0;
     endfunction
 
     // LOAD ASSEMBLY
@@ -500,6 +508,11 @@ package galloon_mxu_bench;
 
     function void model_activation_beat(logic [8:0] user, logic [255:0] data);
       if (user[8]) begin
+        if (previous_set == 1 - int'(data[16]) && !load_release.exists(group_load + 2)) begin
+          release_count++;
+          load_release[group_load + 2] = release_count;
+          act_queue[act_queue.size() - 1].release_number = release_count;
+        end
         pending_act_format = int'(data[1:0]);
         pending_wgt_format = int'(data[3:2]);
         pending_blocks = int'(data[13:8]) + 1;
@@ -757,6 +770,8 @@ package galloon_mxu_bench;
     int act_tag_edge;
     int wgt_tag_edge;
     int tag_edge [int];
+    int release_edge [int];
+    int wgt_load_index;            // loads taken whole since reset
 
     int mark_edge [int];
     int mark_data [int];
@@ -817,6 +832,7 @@ package galloon_mxu_bench;
       wgt_tag_edge = 0;
       ready_percent = 100;
       held_after_tag = 0;
+      wgt_load_index = 0;
       result_count = 0;
       head_first_valid = -1;
       result_stalled = 0;
@@ -867,6 +883,8 @@ package galloon_mxu_bench;
           act_tag_edge = cycle;
           tag_edge[act_queue[0].tag] = cycle;
         end
+        if (act_queue[0].release_number != 0)
+          release_edge[act_queue[0].release_number] = cycle;
         if (act_queue[0].drop_length != 0) begin
           drop_from.push_back(cycle + act_queue[0].drop_offset);
           drop_to.push_back(cycle + act_queue[0].drop_offset + act_queue[0].drop_length);
@@ -884,9 +902,15 @@ package galloon_mxu_bench;
         if (wgt_queue[0].wait_tag != 0)
           wgt_tag_edge = cycle;
         if (wgt_queue[0].after_tag != 0 && !tag_edge.exists(wgt_queue[0].after_tag))
-          fail($sformatf("beat %0d of a load taken while its set could not yet be released", wgt_load_beat));
+          fail($sformatf("beat %0d of load %0d taken while its set could not yet be released", wgt_load_beat,
+                         wgt_load_index));
+        if (wgt_load_index >= 2 && !(load_release.exists(wgt_load_index)
+                                     && release_edge.exists(load_release[wgt_load_index])))
+          fail($sformatf("beat %0d of load %0d taken before the groups were moved away from its set",
+                         wgt_load_beat, wgt_load_index));
         wgt_load_beat++;
         if (wgt_tlast) begin
+          wgt_load_index++;
           if (wgt_low_stretches > 1)
             wgt_extra_stretches++;
           wgt_load_beat = 0;
@@ -973,6 +997,8 @@ package galloon_mxu_bench;
       drop_from.delete();
       drop_to.delete();
       tag_edge.delete();
+      release_edge.delete();
+      wgt_load_index = 0;
       reset_model();
     endfunction
 
@@ -1455,10 +1481,15 @@ package galloon_mxu_bench;
     endfunction
 
     // Runs on sets 1, 0, 1: the second run on set 1 needs the fourth load, which waits behind the
-    // third, and that one waits for set 0, still in use. The unit must wait until reset.
+    // third, and that one waits for set 0, still in use. The unit must wait until reset. Set 0 is
+    // never about to be released, because set 1 stays empty, so no beat of the third load may be
+    // taken (tag 12 is never sent).
     function void build_sets_deadlock();
-      for (int load = 0; load < 4; load++)
+      for (int load = 0; load < 4; load++) begin
+        held_after_tag = load == 2 ? 12 : 0;
         push_random_load(0, 1, 0);
+      end
+      held_after_tag = 0;
       push_config(0, 0, 1, 1);
       push_data(8, 0, STYLE_RANDOM);
       push_config(1, 0, 1, 0);
@@ -1471,22 +1502,31 @@ package galloon_mxu_bench;
     // groups to set 1 has been taken, also when the second load ends after a gap.
     function void build_sets_held();
       for (int load = 0; load < 4; load++) begin
-        held_after_tag = load == 2 ? 11 : 0;
         push_random_load(0, 1, 0);
         if (load == 1)
           wgt_queue[wgt_queue.size() - 1].gap = 6;
       end
-      held_after_tag = 0;
 
       push_data(8, 0, STYLE_RANDOM);
       push_config(1, 0, 1, 1);
-      set_tag(11);
       push_data(8, 1, STYLE_RANDOM);
       push_config(2, 0, 1, 0);
       push_data(8, 2, STYLE_RANDOM);
       push_config(3, 0, 1, 1);
       push_data(8, 3, STYLE_RANDOM);
       act_gap_left = 150;
+    endfunction
+
+    // The first group issues without a gap for 31 slots after its packet to set 1, which is still empty,
+    // so no weight read runs during its last block.
+    function void build_sets_late();
+      push_random_load(0, 4, 0);
+      push_random_load(0, 4, 250);
+      push_config(0, 0, 4, 0);
+      push_data(1, 0, STYLE_RANDOM);
+      push_config(1, 0, 4, 1);
+      push_data(31, 0, STYLE_RANDOM);
+      push_data(32, 1, STYLE_RANDOM);
     endfunction
 
     // GAPS
@@ -1817,6 +1857,11 @@ module galloon_mxu_tb;
     // third load behind two full sets
     apply_reset(1);
     state.build_sets_held();
+    run_traffic(2000);
+
+    // long group ahead of an empty set
+    apply_reset(1);
+    state.build_sets_late();
     run_traffic(2000);
   endtask
 
