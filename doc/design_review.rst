@@ -77,8 +77,9 @@ where a reason is given. The specification states the corrected design.
      - Power and IR drop are judged at SS at both levels, and the idle-ratio
        script uses SS.
      - the power and IR checks of both sign-off configurations, whose locked
-       limits set the SS corner, and ``+test=idle`` for the idle window. The
-       idle-ratio script has not been written yet.
+       limits set the SS corner, and ``make check-targets``, which takes the
+       idle ratio at SS from the idle and workload windows of the testbench run
+       on the netlists
    * - 6
      - The sequencer leaves reset two edges before the tiles, so a one-cycle
        reset pulse turned the tile clocks off before any tile register was
@@ -86,10 +87,10 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The tile clock gates stay enabled until reset has left every tile
        register, and the specification states the shortest pulse.
-     - ``+test=reset`` in four-state simulation (pulses of 1, 2 and 7 cycles
-       in mid-traffic and during an unload, each followed by an access in the
-       first allowed cycle), with assertions that the handshake outputs are
-       known after reset
+     - ``make check-reset-x`` (the top RTL and the tile netlist in four-state
+       simulation after one- and two-cycle pulses), and ``+test=reset``
+       (pulses of 1, 2 and 7 cycles in mid-traffic and at each edge of an
+       unload, each followed by an access in the first allowed cycle)
    * - 7
      - E4M3 blocks with both scales 61 and S = 2^24 - 1 give 2^-126 - 2^-150.
        Rounded with an unbounded exponent it stays below 2^-126 and flushes to

@@ -488,6 +488,9 @@ Clock gating
 - Inside the tile each pipeline stage, the weight registers, each accumulator
   and the shadows have their own gate and enable.
 - Every gate takes ``scan_en`` as its test enable.
+- Every broadcast and stage-enable register may drive at most 24 sinks after
+  placement. The RTL duplicates such registers where one copy would drive more
+  (for example one activation format copy per two lanes).
 
 At idle (clock running, no valid input) every tile clock is stopped at the top,
 so the remaining power is the top's own tree and registers and the leakage.
