@@ -825,8 +825,42 @@ and NaN cases for the elements and for the FP32 result, following the case
 split of *End-to-End Framework for Novel Datatype Arithmetic Verification*,
 section V.B.
 
-The self-checking testbench compares the result stream with the model's beat by
-beat, in order, and with its own gaps and stalls on every stream. Only the
-latency runs count cycles, because stalls make the stream timing differ from the
-model's (section 3.2 of the first reference). The findings of the design review
-and the runs that cover them are listed in *Galloon-MXU design review*.
+The self-checking testbench carries its own bit-exact reference, written from
+this specification, and drives both input streams with their own gaps and
+stalls. It compares the result stream beat by beat and in order. Its vectors
+run also replays the cases that the model generated in ``tests/cases``. Only the
+latency and rate runs count cycles, because stalls make the stream timing of
+the RTL differ from the model's (section 3.2 of the first reference).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - What it shows
+   * - ``+test=formats``, ``+test=vectors``
+     - every format pair, the edge values and the model's cases
+   * - ``+test=config``, ``+test=sets``
+     - packet timing, every order of loads and set selections, the stated
+       deadlock
+   * - ``+test=gaps``, ``+test=backpressure``
+     - stream gaps before every token position, result stalls and drops
+   * - ``+test=reset``
+     - reset pulses in mid-traffic and during an unload, and the first access
+       after each
+   * - ``+test=latency``, ``+test=rates``, ``+test=workload``
+     - D and L in every tile, the rates below and at full rate, the activity
+       for power
+   * - ``+test=idle``
+     - the idle window for the idle ratio
+   * - ``make check-reset-x``
+     - no unknown control output after a short reset, in four-state simulation
+   * - ``make check-scan-shift``
+     - a shift through every tile and top chain of the stitched netlists
+   * - ``make check-flat-timing``
+     - timing of the top with sixteen tile netlists and their parasitics
+   * - ``make check-targets``
+     - SLVT share, utilization, sink counts and the idle ratio
+
+The findings of the design review and the runs that cover them are listed in
+*Galloon-MXU design review*.
