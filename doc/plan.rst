@@ -495,7 +495,7 @@ Clock gating
 At idle (clock running, no valid input) every tile clock is stopped at the top,
 so the remaining power is the top's own tree and registers and the leakage.
 Idle standard-cell power must be at most 15% of full load at SS. The targets
-check on the placed top and routed tile (commit 7f14069) gave 6.4%.
+check on the placed top (commit 7f14069) gave 6.4%.
 
 Modes and scan
 ==============
