@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state reset from an unknown start: control outputs and state must be known afterwards.
+// Reset from an unknown four-state start, after which control outputs and state must be known.
 module reset_x_tb;
 
   localparam int SETTLE = 4;        // edges before the pulse, all state unknown

@@ -107,8 +107,8 @@ module scan_shift_tb;
   end
 
   // LENGTH AND POLARITY
-  // A delay matches when every bit after it came out as it went in; 64 random bits make a false
-  // match unlikely.
+  // A delay matches when every bit after it came out as it went in. The 64 random bits beyond the
+  // longest chain make a false match unlikely.
   function automatic bit shifts_through(int chain, int delay, bit inverted);
     for (int cycle = delay - 1; cycle < cycles; cycle++)
       if (seen[cycle][chain] !== (sent[cycle - delay + 1][chain] ^ inverted))
