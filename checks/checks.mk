@@ -1,7 +1,5 @@
 # PROJECT CHECKS
-# What the sign-off command does not measure: scan shift through every chain, reset from an unknown
-# state, flat timing of the whole unit and the remaining targets. Each check also runs on a bad input,
-# which it must fail, and ends with one line that says PASS or FAIL.
+# Each check also runs on a bad input, which it must fail, and ends with one line that says PASS or FAIL.
 CHECKS := build/checks
 
 # The checks judge the routed top. With CHECK_TOP=placed they take the placed top, whose netlist and
