@@ -784,32 +784,36 @@ M8 pitch over the tiles
 -----------------------
 
 We plan about 10 mW per tile at full load, which is 15.9 mA at 0.63 V over
-5,376 um2, or 2.95 uA per um2. The tile's M5 straps are 0.216 um wide at a
-5.4 um pitch per net. Each strap feeds a 5.4 um wide column and draws 15.9 uA
-per um, and its resistance is 2.1 ohm per um (the kit's M5 figure scaled to the
-strap width). A strap fed from landings p apart drops i r p^2 / 8 at the
-midpoint between them, which is 4.3 uV x p^2 with p in um. The rest of the
-tile's drop is about 0.16 mV along the rails between straps and about 0.40 mV in
-the single-cut vias from the rails to the straps.
+5,376 um2, or 2.95 uA per um2. The tile's M5 straps repeat at 5.4 um per net,
+so each strap feeds a 5.4 um wide column and draws 15.9 uA per um. A strap fed
+from landings p apart drops i r p^2 / 8 at the midpoint between them, where r
+is its resistance per um (the kit's M5 figure scaled to the strap width). The
+rest of the tile's drop lies along the rails between straps and in the via
+stacks from the rails to the straps.
 
-- The tile's share leaves 2.6 mV for the strap.
 - The M8 straps must repeat with the tile row pitch (64 + 10 = 74 um), so that
   every tile sees its landings at the same heights and is signed off once.
 - Each net's strap must land within p/2 of the tile's upper and lower edges. A
   strap end beyond its last landing drops i r x^2 / 2 over a length x, which is
   four times the midpoint drop at x = p/2.
 
-Three pairs per row pitch (24.7 um) would use the whole share. We therefore
-place the M8 straps in VDD and VSS pairs, four per row pitch, at 74 / 4 =
-18.5 um, centred on the tile rows, so the first pair is 4.25 um above each
-tile's lower edge. The strap drop is then 1.5 mV and the tile's total about
-2.0 mV, 64% of its share. The straps are 0.48 um wide and 0.08 um apart, so a
-pair costs about 17 of the M6 tracks under it where it lands, or about 60 of
-the 1,000 M6 tracks over a tile row. With the two buses (273 and 267 tracks),
-M6 over the tiles is about 60% used. The pitch is always the tile row pitch
-over four, so it follows the tile outline. For the first placed tile (row pitch
-72.384 um) it is 18.096 um with the first pair 4.04 um above the tile's lower
-edge, and the tile's drop at 10 mW is about 2.1 mV.
+With straps of 0.216 um (2.1 ohm per um) the strap drop is 4.3 uV x p^2 with p
+in um. Three pairs per row pitch (24.7 um) would then use the whole share of
+3.15 mV. We therefore place the M8 straps in VDD and VSS pairs, four per row
+pitch, at 74 / 4 = 18.5 um, centred on the tile rows, so the first pair is
+4.25 um above each tile's lower edge. The straps are 0.48 um wide and 0.08 um
+apart, so a pair costs about 17 of the M6 tracks under it where it lands, or
+about 60 of the 1,000 M6 tracks over a tile row. With the two buses (273 and
+267 tracks), M6 over the tiles is about 60% used. The pitch is always the tile
+row pitch over four, so it follows the tile outline. For the first placed tile
+(row pitch 72.384 um) it is 18.096 um with the first pair 4.04 um above the
+tile's lower edge.
+
+Our estimate for that tile was about 2.1 mV. The first static analysis of the
+routed tile with its sources at the M8 landings found 3.11 mV, 2 mV of it along
+the straps midway between landings. The straps were therefore widened to
+0.408 um and the rail stacks given two cuts across, and the analysis then found
+2.65 mV on VDD and 2.83 mV on VSS (commit ea06b25), within the share.
 
 The M9 straps (1.6 um wide) repeat at a sixth of the tile column pitch, which
 keeps the drop along M8 between two M9 feeds near 1 mV over a tile. They are
