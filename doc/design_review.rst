@@ -140,8 +140,9 @@ where a reason is given. The specification states the corrected design.
      - moderate
      - The specification fixes the M8 pitch over the tiles, and the tile's IR
        check places its sources at the landing points.
-     - the tile's IR check in sign-off. Its sources at the landing points are
-       not yet set in the tile's sign-off configuration.
+     - a static analysis of the routed tile with its sources at the landings
+       (commit ea06b25). The tile's sign-off configuration does not yet place
+       its sources there, so its IR check does not yet cover this case.
    * - 12
      - The registers named for the top added up to about 6,000 flops against
        the 4,700 stated, before loader staging, the sequencer and the duplicates
