@@ -44,7 +44,7 @@ module mxu_weight_reader (
 
   localparam integer SELECT_COPIES = 22;   // 512 capture bits, 24 per copy
   localparam integer ENABLE_COPIES = 3;    // 64 scale capture bits
-  localparam integer FORMAT_COPIES = 6;    // 128 low nibble bits of one row
+  localparam integer FORMAT_COPIES = 16;   // 128 low nibble bits of one row, two nibbles a copy
 
   // SRAM PINS
   wire read_fp4 = (read_format == 2'd3);
@@ -195,9 +195,9 @@ module mxu_weight_reader (
 
       always @(posedge clk) begin
         row_data[8*nibble +: 8] <= {sram1, sram0};
-        row_data[256 + 8*nibble +: 8] <= {sram1, half_fp4[nibble / 6] ? sram1 : sram0};
+        row_data[256 + 8*nibble +: 8] <= {sram1, half_fp4[nibble / 2] ? sram1 : sram0};
         row_data[512 + 8*nibble +: 8] <= {sram3, sram2};
-        row_data[768 + 8*nibble +: 8] <= {sram3, half_fp4[FORMAT_COPIES + nibble / 6] ? sram3 : sram2};
+        row_data[768 + 8*nibble +: 8] <= {sram3, half_fp4[FORMAT_COPIES + nibble / 2] ? sram3 : sram2};
       end
     end
 

@@ -38,14 +38,14 @@ module mxu_weight_regs (
   // NEXT BLOCK
   reg [255:0] next_data;
   reg [7:0]   next_scale;
-  reg [1:0]   next_format_copy [0:15]; // one copy per two decoders
+  reg [1:0]   next_format_copy [0:31]; // one copy per decoder
 
   integer copy;
 
   always @(posedge clk_next) begin
     next_data <= wgt_data;
     next_scale <= wgt_scale;
-    for (copy = 0; copy < 16; copy = copy + 1)
+    for (copy = 0; copy < 32; copy = copy + 1)
       next_format_copy[copy] <= wgt_fmt;
   end
 
@@ -67,7 +67,7 @@ module mxu_weight_regs (
   always @(*) begin
     for (index = 0; index < 32; index = index + 1) begin
       element = next_data[8*index +: 8];
-      format = next_format_copy[index / 2];
+      format = next_format_copy[index];
       case (format)
         2'd0: begin
           field_exponent = element[6:3];
