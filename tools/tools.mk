@@ -73,3 +73,8 @@ check_simulate = poppy sim --threads 4 -nospecify --no-assert -f $(1) > $(2) 2>&
 # from time $(3) in ps, $(4) the log.
 check_activity = poppy sim --threads 4 -nospecify -f $(1) --activity $(2) --activity-scope targets_tb.bench.dut \
 	--activity-from $(3) > $(4) 2>&1
+
+# SIMULATION OF THE TESTBENCH
+# $(1) is the build folder, $(2) the top module, $(3) the sources. The simulator compiles the bench
+# in two states with Verilator's options, as the sign-off bench check does.
+bench_build = poppy verilate --binary --timing -Wno-fatal -j 8 -Irtl --top-module $(2) --Mdir $(1) -O3 $(3)
