@@ -9,8 +9,8 @@ TB_ARGS ?=
 
 $(TB_BINARY): $(TB_SOURCES) rtl/mxu_params.vh
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -j 8 -Irtl --top-module galloon_mxu_tb \
-	  --Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 || { tail -20 $(TB_BUILD)/build.log; exit 1; }
+	$(call bench_build,$(TB_BUILD)/obj,galloon_mxu_tb,$(TB_SOURCES)) > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(TB_BUILD)/build.log; exit 1; }
 
 # A run passes when its last BENCH line is BENCH PASS and nothing failed on the way.
 sim-%: $(TB_BINARY)
