@@ -36,9 +36,10 @@ where a reason is given. The specification states the corrected design.
        ``wgt_tready``. Every set switch slipped by 10 to 15 cycles (99.0% at
        nb = 32, 93% at nb = 4).
      - serious
-     - A set is free from the cycle after its last read launch, the loader
-       accepts beats ahead so that its first write lands there, and a load is
-       complete with its last write.
+     - A set is released when the reads for the other set begin, which follows
+       its own last read launch. The loader accepts beats ahead so that its
+       first write lands in the first free cycle, and a load is complete with
+       its last write.
      - ``+test=workload`` (four groups per set at nb = 32 and two E2M1 groups
        at nb = 64, failing on any lost slot or any fall of ``wgt_tready``
        inside a load) and ``+test=rates`` at nb = 4 and 5
@@ -61,10 +62,10 @@ where a reason is given. The specification states the corrected design.
        in between. At nb = 3 the resulting hold stopped issue for 12 of every
        24 cycles.
      - serious
-     - The sequencer commits a copy only when the previous group's beats have
-       left the shadows or fit into the collector, which has four beats. Full
-       rate at nb = 2 and 3 would need a much larger buffer or a second shadow
-       copy. This is declined, because the requirements give each tile one
+     - The sequencer commits a copy only when the previous group's beats that
+       have not left the shadows fit into the collector's free entries (a
+       four-beat buffer and the port register). Full rate at nb = 2 and 3 would
+       need a much larger buffer or a second shadow copy. This is declined, because the requirements give each tile one
        shadow copy, and the specification states the lower rates.
      - ``+test=rates`` (nb = 1, 3, 4 and 5) and ``+test=backpressure`` (a
        stall on every beat position, drops around the hold decision and holds
