@@ -52,7 +52,7 @@ build/galloon_mxu/detail_place.odb: build/galloon_mxu/stamps/detail_place
 
 # PICTURE
 build/galloon_mxu/placed.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl $(TILE_VIEWS)
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl > build/galloon_mxu/logs/picture.log 2>&1 \
+	PICTURE=placed QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl > build/galloon_mxu/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/galloon_mxu/logs/picture.log; exit 1; }
 
 # FLOORPLAN CHECK
@@ -81,3 +81,48 @@ galloon_mxu-place: build/galloon_mxu/detail_place.odb build/galloon_mxu/placed.p
 galloon_mxu-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt
 .PHONY: galloon_mxu-synth galloon_mxu-floorplan galloon_mxu-global-place galloon_mxu-place \
 	galloon_mxu-floorplan-check
+
+# CLOCK TREE AND ROUTING
+# From the tree on, the top's stages load SS and FF with the tile's view of each corner, so they have
+# scripts of their own.
+TOP_BACK_END := flow/galloon_mxu/setup.tcl flow/galloon_mxu/settings.tcl flow/galloon_mxu/tiles.tcl \
+	flow/common/kit.tcl flow/common/report_timing.tcl flow/galloon_mxu/report_clock.tcl $(wildcard tools/hooks/*.tcl) \
+	constraints/galloon_mxu_func.sdc constraints/galloon_mxu_flow.sdc build/mxu_tile/mxu_tile_SS.lib \
+	build/mxu_tile/mxu_tile_FF.lib build/mxu_tile/mxu_tile.lef
+
+build/galloon_mxu/stamps/cts: build/galloon_mxu/detail_place.odb flow/galloon_mxu/cts.tcl $(TOP_BACK_END)
+	$(hash_inputs)
+build/galloon_mxu/stamps/global_route: build/galloon_mxu/cts.odb flow/galloon_mxu/global_route.tcl $(TOP_BACK_END)
+	$(hash_inputs)
+build/galloon_mxu/stamps/detail_route: build/galloon_mxu/global_route.odb flow/galloon_mxu/detail_route.tcl $(TOP_BACK_END)
+	$(hash_inputs)
+
+build/galloon_mxu/%.odb: build/galloon_mxu/stamps/%
+	@mkdir -p build/galloon_mxu/logs
+	$(call run_script,galloon_mxu,flow/galloon_mxu/$*.tcl) > build/galloon_mxu/logs/$*.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/$*.log; exit 1; }
+	@grep -h -E '^(cts|global_route|detail_route)[a-z_]*( timing| clocks|:)' build/galloon_mxu/logs/$*.log || true
+
+galloon_mxu-cts: build/galloon_mxu/cts.odb
+galloon_mxu-global-route: build/galloon_mxu/global_route.odb
+galloon_mxu-route: build/galloon_mxu/detail_route.odb
+.PHONY: galloon_mxu-cts galloon_mxu-global-route galloon_mxu-route
+
+# FILL, FINAL VIEWS AND GDS
+TOP_FINAL := $(addprefix build/galloon_mxu/final.,odb def v gds spef)
+
+build/galloon_mxu/stamps/finish: build/galloon_mxu/detail_route.odb flow/galloon_mxu/finish.tcl \
+		flow/galloon_mxu/stream_gds.py build/mxu_tile/final.gds $(TOP_BACK_END)
+	$(hash_inputs)
+
+$(TOP_FINAL) &: build/galloon_mxu/stamps/finish
+	$(call run_script,galloon_mxu,flow/galloon_mxu/finish.tcl) > build/galloon_mxu/logs/finish.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/finish.log; exit 1; }
+	@grep -h -E '^(finish:|final (timing|clocks)|stream_gds:)' build/galloon_mxu/logs/finish.log
+
+build/galloon_mxu/routed.png: build/galloon_mxu/final.def flow/galloon_mxu/picture.tcl $(TILE_VIEWS)
+	PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl \
+		> build/galloon_mxu/logs/routed_picture.log 2>&1 || { tail -n 20 build/galloon_mxu/logs/routed_picture.log; exit 1; }
+
+galloon_mxu-final: $(TOP_FINAL) build/galloon_mxu/routed.png
+.PHONY: galloon_mxu-final

@@ -11,11 +11,19 @@ foreach macro $macros {
 foreach lef $block_lefs {
   read_lef $lef
 }
-read_def build/galloon_mxu/detail_place.def
 
-# Cells and macros only: the metal of the power grid would cover them.
+# The placed picture shows cells and macros only, because the power grid's metal would cover them.
+# The routed one leaves out M1 and the M8 and M9 mesh, which would cover the signal routing.
+set picture $::env(PICTURE)
+if {$picture eq "placed"} {
+  read_def build/galloon_mxu/detail_place.def
+  set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+} else {
+  read_def build/galloon_mxu/final.def
+  set layers {M1 M8 M9 V7 V8}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden build/galloon_mxu/placed.png
+save_image -resolution 0.25 {*}$hidden build/galloon_mxu/$picture.png

@@ -1,0 +1,83 @@
+source flow/galloon_mxu/setup.tcl
+read_db $build/detail_place.odb
+read_sdc constraints/${level}_flow.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+hook place
+hook coupling
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers
+# around them, so their clock pins leave the clock net for the build and join the register tree after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+puts "clock tree: [llength $sram_clocks] SRAM clock pins held apart"
+
+# CLOCK TREE
+# Tree wires are priced as M5, where the upper levels run, instead of the platform's clock value of
+# about two and a half times the resistance.
+set_wire_rc -clock -layer M5
+set tree_options {}
+hook clock_tree
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM joins the leaf net of the register nearest to its clock pin, which is one of its own
+# capture or address registers.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set flop_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  lappend flop_clocks [list [$pin getNet] {*}[centre [$pin getBBox]]]
+}
+foreach pin $sram_clocks {
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  set best ""
+  foreach flop $flop_clocks {
+    lassign $flop net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "clock tree: %s on %s, %.1f um from the nearest register" [[$pin getInst] getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+}
+estimate_parasitics -placement
+source flow/common/report_timing.tcl
+source flow/galloon_mxu/report_clock.tcl
+report_stage_timing cts_tree
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival once the tree is built, so the constraints are
+# read again before any repair.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tile_clocks cts_tree
+
+# REPAIR
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+report_stage_timing cts
+report_tile_clocks cts
+
+write_db $build/cts.odb
