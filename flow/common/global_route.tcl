@@ -21,6 +21,12 @@ file delete $build/reports/global_route_congestion.rpt $build/reports/global_rou
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# The first route's congestion markers stay in the database, and the router would write them again
+# into the report of the repaired route, so they are removed first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -28,6 +34,18 @@ repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repaired.rpt
 check_placement
+
+# OVERFLOW
+set overflow 0
+if {[file exists $build/reports/global_route_congestion_repaired.rpt]} {
+  set report [open $build/reports/global_route_congestion_repaired.rpt]
+  set overflow [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "global_route: $overflow gcell edges over capacity"
+if {$overflow > 0} {
+  error "global route ends with overflow, see $build/reports/global_route_congestion_repaired.rpt"
+}
 
 # TIMING
 estimate_parasitics -global_routing
