@@ -539,7 +539,7 @@ Regions
        columns of three, and the feeder logic (queue, decoder, sequencer,
        loader, reader, broadcast root) between the SRAMs and the array
    * - array
-     - 4 tiles and 3 channels of 10 um
+     - 4 tiles and 3 channels of 11.9 um
      - tiles placed R0, and the row registers of both buses in the channel
        between tile columns 1 and 2
    * - east
@@ -548,6 +548,10 @@ Regions
 
 The array keeps a full channel from the west and east regions and half a
 channel from the north and south core edges, for the pins of the outer tiles.
+We first planned 10 um channels. At 10 um the global route overflowed where the
+vertical channel of the row registers meets the channels beside tile row 1, so
+the channels now take 11.9 um, just under the 12 um allowed once the tile
+pitch is snapped to the routing tracks.
 
 - Tile N (output channel N) sits in row N/4, with row 0 in the north. Within a
   row the lowest channel is easternmost, because the row's shadow chain unloads
@@ -610,18 +614,19 @@ Die outline
 -----------
 
 The width is the west region, a channel, four tiles and three channels, a
-channel and the east strip, 86 + 10 + (4 x 84 + 3 x 10) + 10 + 14 = 486 um. The
-height is the array and one channel, 4 x 64 + 4 x 10 = 296 um. With the 1.08 um
-margin on every side the planned die is 488 x 298 um, a ratio of 1.64. A column
-of three ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the
-286 um array height. The die is fixed at RTL freeze from the first placed tile.
+channel and the east strip, 86 + 11.9 + (4 x 84 + 3 x 11.9) + 11.9 + 14 =
+495.5 um for the planned tile. The height is the array and one channel,
+4 x 64 + 4 x 11.9 = 303.6 um. With the 1.08 um margin on every side the planned
+die is about 498 x 306 um, a ratio of 1.63. A column of three
+``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the array
+height. The die is fixed at RTL freeze from the placed tile.
 
-With the tile of the first placement, the top's floorplan stage snaps the tile
-pitches to the routing grid (channels of 9.990 and 10.014 um) and gives a die
-of 475.902 x 291.870 um, a ratio of 1.63. The SRAM column then fits an array
-height of 279.5 um.
+For the tile of 81.702 x 62.640 um that the current RTL gives, the top's
+floorplan stage (back end of commit d9688d9) snaps the tile pitches to the
+routing grid, with channels of 11.934 and 11.904 um, and gives a die of
+488.538 x 300.510 um, a ratio of 1.63.
 
-The channel between tile columns 1 and 2 (10 x 286 um, about 2,900 um2) holds
+The channel between tile columns 1 and 2 (11.9 x 286 um, about 3,400 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
 
 Size
@@ -721,14 +726,14 @@ comes straight from one.
 
 - The north and south inputs come from the row registers in the channel between
   tile columns 1 and 2. The longest route runs from that channel to the far
-  corner of a tile in column 0 or 3, about 5 + 84 + 84 um across and up to
+  corner of a tile in column 0 or 3, about 6 + 84 + 84 um across and up to
   about 32 um along, so about 205 um on M6 and M7. With the kit's M6 figures
   (11.9 ohm and 0.18 fF per um) the wire is 2.4 kohm and 36 fF. Split by one
   repeater, each half has an Elmore delay of about 11 ps. A register's
   clock-to-output (about 75 ps at SS) and two buffers of about 50 ps give about
   210 ps with the 5% derate. We give the top 300 ps, and the tile keeps 508 ps
   after the setup uncertainty for the pin to reach its register.
-- The east outputs must leave the tile within 403 ps, and the 10 um channel to
+- The east outputs must leave the tile within 403 ps, and the 12 um channel to
   the neighbour's west inputs adds at most 27 ps with skew. The west inputs
   therefore arrive by 430 ps.
 
@@ -791,8 +796,9 @@ is its resistance per um (the kit's M5 figure scaled to the strap width). The
 rest of the tile's drop lies along the rails between straps and in the via
 stacks from the rails to the straps.
 
-- The M8 straps must repeat with the tile row pitch (64 + 10 = 74 um), so that
-  every tile sees its landings at the same heights and is signed off once.
+- The M8 straps must repeat with the tile row pitch (64 + 10 = 74 um when
+  first planned), so that every tile sees its landings at the same heights and
+  is signed off once.
 - Each net's strap must land within p/2 of the tile's upper and lower edges. A
   strap end beyond its last landing drops i r x^2 / 2 over a length x, which is
   four times the midpoint drop at x = p/2.
@@ -805,9 +811,9 @@ pitch, at 74 / 4 = 18.5 um, centred on the tile rows, so the first pair is
 apart, so a pair costs about 17 of the M6 tracks under it where it lands, or
 about 60 of the 1,000 M6 tracks over a tile row. With the two buses (273 and
 267 tracks), M6 over the tiles is about 60% used. The pitch is always the tile
-row pitch over four, so it follows the tile outline. For the first placed tile
-(row pitch 72.384 um) it is 18.096 um with the first pair 4.04 um above the
-tile's lower edge.
+row pitch over four, so it follows the tile outline and the channels. For the
+current tile and channels (row pitch 74.544 um) the top's grid stage places the
+pairs every 18.636 um, the first 3.366 um above each tile's lower edge.
 
 Our estimate for that tile was about 2.1 mV. The first static analysis of the
 routed tile with its sources at the M8 landings found 3.11 mV, 2 mV of it along
@@ -815,8 +821,9 @@ the straps midway between landings. The straps were therefore widened to
 0.408 um and the rail stacks given two cuts across, and the analysis then found
 2.65 mV on VDD and 2.83 mV on VSS (commit ea06b25), within the share.
 
-The M9 straps (1.6 um wide) repeat at a sixth of the tile column pitch, which
-keeps the drop along M8 between two M9 feeds near 1 mV over a tile. They are
+The M9 straps (1.6 um wide) repeat at a sixth of the tile column pitch
+(15.606 um now), which keeps the drop along M8 between two M9 feeds near 1 mV
+over a tile. They are
 the top's supply pins.
 
 Verification
