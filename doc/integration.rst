@@ -16,21 +16,19 @@ Hand-off views
    * - View
      - ``galloon_mxu``
      - ``mxu_tile``
-   * - layout (GDS) and abstract (LEF)
-     - yes
-     - yes
-   * - routed netlist (Verilog)
-     - yes
-     - yes
-   * - parasitics (SPEF)
-     - yes
-     - yes
-   * - timing model (Liberty) at SS and FF
-     - yes
-     - yes
+   * - layout (GDS), routed netlist and parasitics (SPEF)
+     - ``make galloon_mxu-final``
+     - ``make mxu_tile-final``
+   * - abstract (LEF), timing model (Liberty) at SS and FF
+     - no target yet
+     - ``make mxu_tile-abstract``
    * - constraints (SDC) for ``func`` and ``shift``
-     - yes
-     - yes
+     - ``constraints/``
+     - ``constraints/``
+
+Each target writes its views under ``build/`` with the level's name. The top's
+abstract and timing model are part of the hand-off but are not yet built by the
+Makefile.
 
 The reference model in ``model/`` is handed over with the views, so that the
 cluster's own tests can predict every result bit. The SRAM timing views of the
