@@ -152,7 +152,8 @@ After reset the configuration is activation E4M3, weight E4M3, nb = 1 and set 0.
   queue head after that start and changes the weight set or the weight format
   restarts those reads. The next group's first block is then issued no earlier
   than eight cycles after the packet's slot (four with E2M1 weights). A packet
-  placed before the last block of the preceding group costs only its own slot.
+  placed before the last block of the preceding group costs only its own slot,
+  provided the set it selects is full or in use by then.
 
 Weight stream
 =============
