@@ -30,8 +30,9 @@ ci-bench-tile:
 ci-vectors:
 	python3 model/gen_cases.py --check
 
-# The top is placed on the tile's routed views, so this step builds the tile to its views first.
-ci-early-top: build/galloon_mxu/detail_place.odb
+# The top is placed on the tile's routed views, and its early checks read the tile's Liberty at
+# every corner, so this step builds the tile to its views first.
+ci-early-top: mxu_tile-abstract build/galloon_mxu/detail_place.odb
 	signoff run signoff/galloon_mxu.toml --early build/galloon_mxu/detail_place.def --out build/signoff/ci_early_top
 
 ci-top-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt

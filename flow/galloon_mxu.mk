@@ -66,7 +66,7 @@ build/galloon_mxu/reports/top_floorplan_check.txt: build/galloon_mxu/detail_plac
 		> build/galloon_mxu/reports/top_floorplan_check_spoiled.txt 2>&1 \
 		&& { echo "the check passed a spoiled floorplan"; exit 1; } || true
 	@for kind in 'channel west of tile 5' 'u_sram.u_ram faces' 'port act_tdata\[0\] is on the east edge' \
-	    'the flow routes' 'halo of tiles.*0.*u_tile holds' \
+	    'the flow routes' 'halo of u_tile_0 holds' \
 	    'scan flops are on no chain'; do \
 	  grep -q "^FAIL.*$$kind" build/galloon_mxu/reports/top_floorplan_check_spoiled.txt \
 	    || { echo "the check missed: $$kind"; exit 1; }; \
