@@ -6,6 +6,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 hook place
+hook coupling
 
 # CLOCK TREE
 # The tree's wires are priced as M5, where its upper levels run. The platform's clock value has about

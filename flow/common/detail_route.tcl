@@ -7,11 +7,19 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 hook place
+hook coupling
 
 # ROUTE
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/detail_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Hold loses 2 to 3 ps from the routed estimates to extraction, so it is repaired once more on
+# extracted wires, with the cells routed again.
+set_extraction_rules_file $platform/rcx_patterns.rules
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 detailed_route -check_only -output_drc $build/reports/detail_route_check.rpt
 set report [open $build/reports/detail_route_check.rpt]
 set violations [regexp -all {violation type} [read $report]]
@@ -22,7 +30,6 @@ puts "detail_route: $violations router violations, $faults wiring faults"
 write_db $build/detail_route.odb
 
 # TIMING ON EXTRACTED WIRES
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 source flow/common/report_timing.tcl
 report_stage_timing detail_route

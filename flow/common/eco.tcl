@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 hook place
+hook coupling
 
 # EDITS
 # A level's ECO edits stand in flow/LEVEL/eco.tcl and return the names of the nets whose pins they

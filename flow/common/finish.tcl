@@ -6,6 +6,7 @@ read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 hook place
+hook coupling
 
 # FILL
 # Fillers and decaps go in after routing. They have no signal pins, and the check below would show

@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 hook place
+hook coupling
 
 # LAYERS
 # Signals and the clock route on M2 to M5. M1 carries the rails and the cells' own pins.

@@ -36,8 +36,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 
 # REPAIR AFTER THE TREE
-# Hold inside a block reads a few ps worse in flat timing of the top than alone, so the tile keeps 6 ps.
-set hold_margin 6
+# Hold inside a block reads a few ps worse in flat timing of the top than alone, so the tile keeps 8 ps
+# by the router's reading, which sign-off's extraction puts 1 to 2 ps lower.
+set hold_margin 8
 
 # GLOBAL ROUTE
 # The via stacks from the M2 rails to each M5 strap already take M2 to M4 tracks in the strap columns.
