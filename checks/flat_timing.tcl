@@ -132,10 +132,11 @@ proc group_slack {group delay corner} {
 set folder $::env(FLAT_REPORTS)
 file mkdir $folder
 foreach corner {SS FF} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 > $folder/${mode}_${corner}_setup.txt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $folder/${mode}_${corner}_hold.txt
   foreach {delay name} {max setup min hold} {
     foreach group {clk ports} {
+      set label [expr {$group eq "clk" ? "" : "_ports"}]
+      report_checks -path_group $group -path_delay $delay -corner $corner -group_path_count 10 -digits 1 \
+        > $folder/${mode}_${corner}_${name}${label}.txt
       set found [group_slack $group $delay $corner]
       if {$found eq ""} {
         if {$group eq "clk"} {
@@ -144,7 +145,6 @@ foreach corner {SS FF} {
         continue
       }
       lassign $found worst total count
-      set label [expr {$group eq "clk" ? "" : "_ports"}]
       puts [format "FIGURE flat_%s_%s_%s%s_ps %.1f" $mode $corner $name $label $worst]
       puts [format "FIGURE flat_%s_%s_%s%s_tns_ps %.1f" $mode $corner $name $label $total]
       if {$group eq "clk" && $worst < 0} {
