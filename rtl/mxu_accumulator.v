@@ -64,6 +64,7 @@ module mxu_accumulator (
   reg        last_14;
   reg  [7:0] write_token_15;
   reg [31:0] copy_select_15; // one copy per 8 shadow bits
+  reg        copy_gate_15;   // shadow gate enable, apart from the selects
   reg        shift_16;
 
   always @(posedge clk)
@@ -135,7 +136,7 @@ module mxu_accumulator (
 
   mxu_clock_gate u_gate_shadow (
     .clk         (clk),
-    .enable      (copy_select_15[0] | shift_16 | !rst_n),
+    .enable      (copy_gate_15 | shift_16 | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_shadow)
   );
@@ -301,11 +302,13 @@ module mxu_accumulator (
     if (!rst_n) begin
       write_token_15 <= 8'd0;
       copy_select_15 <= 32'd0;
+      copy_gate_15 <= 1'b0;
     end else begin
       for (write_index = 0; write_index < 8; write_index = write_index + 1)
         write_token_15[write_index] <= valid_14 && (token_14 == write_index);
       for (select_copy = 0; select_copy < 32; select_copy = select_copy + 1)
         copy_select_15[select_copy] <= last_14;
+      copy_gate_15 <= last_14;
     end
 
   wire [43:0] normalized = sum_14 << zeros_shift_14;

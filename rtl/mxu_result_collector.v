@@ -116,7 +116,14 @@ module mxu_result_collector (
 
   always @(posedge clk)
     if (port_free)
-      {res_tlast, res_tdata} <= port_next;
+      res_tdata <= port_next[255:0];
+
+  // res_tlast is a control output, so it is reset and held low with res_tvalid.
+  always @(posedge clk)
+    if (!rst_n || ready_block)
+      res_tlast <= 1'b0;
+    else if (port_free)
+      res_tlast <= port_next[256] && (!buffer_empty || capture_valid);
 
   always @(posedge clk)
     if (!rst_n || ready_block)
