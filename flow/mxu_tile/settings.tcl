@@ -43,5 +43,6 @@ set hold_margin 8
 # GLOBAL ROUTE
 # The via stacks from the M2 rails to each M5 strap already take M2 to M4 tracks in the strap columns.
 # The platform's 25% cut on top of them left 12 gcell edges over capacity beside two straps in the
-# middle of the tile, where the accumulator is placed, and 10% leaves none.
-set route_adjustment 0.10
+# middle of the tile, where the accumulator is placed. A 10% cut still left one or two there after
+# repair, and 5% leaves none.
+set route_adjustment 0.05
