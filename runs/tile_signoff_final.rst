@@ -20,22 +20,25 @@ SIGNOFF PASS, with 26 checks passed and frozen, macros, antenna, rebuilt, levels
 record not applicable. The verdict lines are in ``mxu_tile_signoff_excerpt.txt`` and the recorded
 figures in ``signoff.csv``.
 
-========================================  ==============  ==============
-figure                                    first run       final run
-========================================  ==============  ==============
-setup slack, SS (ps)                      +32.4           +41.8
-hold slack, FF (ps)                       +7.3            +9.9
-clock latency / skew (ps)                 192 / 19.2      192 / 12.6
-static drop, VDD (mV, share 3.15)         1.79 (all M5)   2.75 (landings)
-power on the workload, SS (mW)            9.48            9.54
-mutants caught, all / control             93% / 75%       93% / 75%
-lines / branches covered                  100% / 100%     100% / 100%
-logic cells / placed cells                16,275 / 21,461 16,244 / 21,095
-utilization                               68.4%           67.4%
-router violations, DRC markers judged     0, 0            0, 0
-========================================  ==============  ==============
+The earlier column is the whole run on the RTL before the last change (every check passed but
+record, with the default supply feeds).
 
-The first run's drop fed the tile over every M5 strap and so left out the strap between landings.
+========================================  ================  ================
+figure                                    RTL 6b2272e       final run
+========================================  ================  ================
+setup slack, SS (ps)                      +32.4             +41.8
+hold slack, FF (ps)                       +7.3              +9.9
+clock latency / skew (ps)                 192 / 19.2        192 / 12.6
+static drop, VDD (mV, share 3.15)         1.79 (all M5)     2.75 (landings)
+power on the workload, SS (mW)            9.48              9.54
+mutants caught, all / control             93% / 75%         93% / 75%
+lines / branches covered                  100% / 100%       100% / 100%
+logic cells / placed cells                16,275 / 21,461   16,244 / 21,095
+utilization                               68.4%             67.4%
+router violations, DRC markers judged     0, 0              0, 0
+========================================  ================  ================
+
+The earlier run's drop fed the tile over every M5 strap and so left out the strap between landings.
 The final figure uses the landings and meets the tile's 0.5% share with 0.4 mV to spare.
 
 Survivors that sign-off noted (the bars are met): seven in the accumulator and tile stage gates, each
