@@ -22,3 +22,9 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 
 signoff-top: galloon_mxu-final
 	signoff run signoff/galloon_mxu.toml --out build/signoff/galloon_mxu
+
+# README PICTURE
+# A small copy of the placed top's picture, committed in runs/.
+runs/galloon_mxu_layout.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl
+	PICTURE=placed PICTURE_RESOLUTION=0.7 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl \
+	  > build/galloon_mxu/logs/readme_picture.log 2>&1 || { tail -n 20 build/galloon_mxu/logs/readme_picture.log; exit 1; }

@@ -29,7 +29,7 @@ lib = { slow = "build/mxu_tile/mxu_tile_SS.lib", typical = "build/mxu_tile/mxu_t
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_en is low in functional mode"
 

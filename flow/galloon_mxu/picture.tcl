@@ -26,4 +26,13 @@ set hidden {}
 foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden build/galloon_mxu/$picture.png
+# The README takes a smaller copy, at PICTURE_RESOLUTION um a pixel into PICTURE_FILE.
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set file build/galloon_mxu/$picture.png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set file $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution {*}$hidden $file
