@@ -68,3 +68,33 @@ wires and ideal clocks. Area is standard-cell area. The record of each run is in
      - n/a
      - 7,238
      - ``top_placement_first.rst``
+   * - first tile sign-off
+     - tile, 6a8d667
+     - GDS, whole sign-off
+     - +32.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,293
+     - ``tile_signoff_first.rst``
+   * - tile sign-off, frozen RTL
+     - tile, 35f7fe5 and d077856
+     - GDS, SIGNOFF PASS
+     - +41.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,242
+     - ``tile_signoff_final.rst``
+   * - top routed snapshot
+     - top, flow of 02:10
+     - GDS, sign-off slack run
+     - -63.8
+     - not kept
+     - -40.9
+     - 0
+     - not run
+     - not kept
+     - ``top_routed_snapshot.rst``
