@@ -163,6 +163,10 @@ the accumulator write. L is the same in every tile and is fixed at RTL freeze.
 We plan L = 16 against the limit of 18. The two stages in reserve are spent
 before freeze only where placed timing shows a need.
 
+The RTL is frozen at commit 35f7fe5 with L = 16. The testbench's latency run
+measures 16 in all sixteen tiles, and neither reserve stage was spent. After the
+freeze every RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 58 30
@@ -619,7 +623,9 @@ channel and the east strip, 86 + 11.9 + (4 x 84 + 3 x 11.9) + 11.9 + 14 =
 4 x 64 + 4 x 11.9 = 303.6 um. With the 1.08 um margin on every side the planned
 die is about 498 x 306 um, a ratio of 1.63. A column of three
 ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the array
-height. The die is fixed at RTL freeze from the placed tile.
+height. The die is fixed at RTL freeze from the placed tile. At the freeze the tile is
+81.918 x 62.910 um and the die 489.834 x 301.590 um (1.62:1), as the tile's
+sign-off run and the top's routed DEF give them.
 
 For the tile of 81.702 x 62.640 um that the current RTL gives, the top's
 floorplan stage (back end of commit d9688d9) snaps the tile pitches to the
