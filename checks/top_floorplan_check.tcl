@@ -177,8 +177,8 @@ foreach net [$block getNets] {
 }
 
 # KEEP-OUTS
-# Every macro has its halo, and no standard cell overlaps a macro or its halo. The row registers lie
-# in their region.
+# Every macro has its halo, and no standard cell overlaps a macro or its halo. The row registers of
+# each tile row lie in their region.
 set halo [expr {round($macro_halo * $units)}]
 set keep_outs {}
 foreach inst [$block getInsts] {
@@ -207,10 +207,12 @@ foreach inst [$block getInsts] {
 dict for {name cells} $intruders {
   lappend failures "the halo of $name holds [llength $cells] cells, such as [lindex $cells 0]"
 }
-set region [$block findRegion row_registers]
-if {$region eq "NULL"} {
-  lappend failures "the row register region is missing"
-} else {
+for {set row 0} {$row < 4} {incr row} {
+  set region [$block findRegion row_registers_$row]
+  if {$region eq "NULL"} {
+    lappend failures "the region of the row registers of tile row $row is missing"
+    continue
+  }
   set area [lindex [$region getBoundaries] 0]
   set members 0
   foreach inst [$region getRegionInsts] {
@@ -221,7 +223,7 @@ if {$region eq "NULL"} {
     }
   }
   if {$members == 0} {
-    lappend failures "the row register region is empty"
+    lappend failures "the region of the row registers of tile row $row is empty"
   }
 }
 

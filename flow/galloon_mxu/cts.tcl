@@ -6,6 +6,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 hook place
 hook coupling
+hook ports
 
 set block [ord::get_db_block]
 
@@ -63,11 +64,9 @@ report_stage_timing cts_tree
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival once the tree is built, so the constraints are
-# read again before any repair.
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# read again before any repair. They are read on estimated wires, because the register that stands
+# for the mean arrival is picked as they are read.
+read_constraints
 report_tile_clocks cts_tree
 
 # REPAIR
@@ -77,6 +76,7 @@ check_placement
 
 # TIMING
 estimate_parasitics -placement
+read_constraints
 report_stage_timing cts
 report_tile_clocks cts
 

@@ -8,6 +8,7 @@ hook place
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+hook ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

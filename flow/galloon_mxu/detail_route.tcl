@@ -1,12 +1,8 @@
 source flow/galloon_mxu/setup.tcl
 read_db $build/global_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set_propagated_clock [all_clocks]
+read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-hook place
-hook coupling
 
 # ROUTE
 # The report holds the violations left at the end of the route.
@@ -24,6 +20,7 @@ write_db $build/detail_route.odb
 # TIMING ON EXTRACTED WIRES
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
 source flow/common/report_timing.tcl
 source flow/galloon_mxu/report_clock.tcl
 report_stage_timing detail_route

@@ -1,11 +1,7 @@
 source flow/galloon_mxu/setup.tcl
 read_db $build/detail_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set_propagated_clock [all_clocks]
+read_constraints
 source $platform/setRC.tcl
-hook place
-hook coupling
 
 # FILL
 # Fillers and decaps go in after routing. They have no signal pins, and the check below shows any that
@@ -45,6 +41,7 @@ exec -ignorestderr klayout -zz -rd design_def=$build/final.def -rd out=$build/fi
 # TIMING ON EXTRACTED WIRES
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
 write_spef $build/final.spef
 source flow/common/report_timing.tcl
 source flow/galloon_mxu/report_clock.tcl

@@ -1,13 +1,9 @@
 source flow/galloon_mxu/setup.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set_propagated_clock [all_clocks]
+read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
-hook place
-hook coupling
 
 # LAYERS
 # Signals and the clock route on M2 to M7. M8 and M9 carry only the power mesh, and M1 the rails and
@@ -27,8 +23,11 @@ global_route -congestion_report_file $build/reports/global_route_congestion.rpt 
 
 # REPAIR ON ROUTED ESTIMATES
 # Timing only. repair_design here took 17 minutes to buffer 99,000 nets for edges over the tiles that
-# no limit asks for, and setup repair then took 94,000 of the buffers out again.
+# no limit asks for, and setup repair then took 94,000 of the buffers out again. The constraints are
+# read again on the routed estimates, so that the register that stands for the mean clock arrival is
+# picked on them.
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
@@ -50,6 +49,7 @@ puts "global_route: [congested_edges $build/reports/global_route_congestion.rpt]
 
 # TIMING
 estimate_parasitics -global_routing
+read_constraints
 source flow/common/report_timing.tcl
 source flow/galloon_mxu/report_clock.tcl
 report_stage_timing global_route

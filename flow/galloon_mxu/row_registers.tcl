@@ -3,25 +3,41 @@ set units [$block getDbUnitsPerMicron]
 source flow/galloon_mxu/tiles.tcl
 
 # The row registers of the activation broadcast, of the row weight buses and of the reset each drive
-# the four tiles of their row, so they stay in the channel between tile columns 1 and 2, over the
-# whole array height.
-set region [$block findRegion row_registers]
-if {$region eq "NULL"} {
-  set west_tile [[tile 2] getBBox]
-  set east_tile [[tile 1] getBBox]
-  set south_tile [[tile 14] getBBox]
-  set halo [expr {round($macro_halo * $units)}]
-  set region [odb::dbRegion_create $block row_registers]
+# the four tiles of their row, so they stay in the channel between tile columns 1 and 2. Each row's
+# registers keep to the part of the channel beside that row, from the middle of the channel above it
+# to the middle of the one below. With one region over the whole channel they spread over its height,
+# and their wires ran up and down over the tiles on M7 to reach their row.
+set halo [expr {round($macro_halo * $units)}]
+set west_tile [[tile 2] getBBox]
+set east_tile [[tile 1] getBBox]
+set x_low [expr {[$west_tile xMax] + $halo}]
+set x_high [expr {[$east_tile xMin] - $halo}]
+set bottom [[[tile 12] getBBox] yMin]
+set top [[[tile 0] getBBox] yMax]
+for {set row 0} {$row < 4} {incr row} {
+  set name row_registers_$row
+  if {[$block findRegion $name] ne "NULL"} continue
+  set box [[tile [expr {4 * $row}]] getBBox]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
+  if {$row < 3} {
+    set y_low [expr {([$box yMin] + [[[tile [expr {4 * $row + 4}]] getBBox] yMax]) / 2}]
+  }
+  if {$row > 0} {
+    set y_high [expr {([$box yMax] + [[[tile [expr {4 * $row - 4}]] getBBox] yMin]) / 2}]
+  }
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$west_tile xMax] + $halo}] [$south_tile yMin] \
-    [expr {[$east_tile xMin] - $halo}] [$west_tile yMax]
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
 }
 
+# Each register's row comes from the first index in its name, divided by the bits that a row takes.
 set members 0
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-  foreach pattern $row_register_patterns {
-    if {[string match $pattern [$inst getName]]} {
+  foreach {pattern bits} $row_register_rows {
+    if {[regexp $pattern [$inst getName] -> index]} {
+      set region [$block findRegion row_registers_[expr {$index / $bits}]]
       if {[$inst getRegion] eq "NULL"} {
         $region addInst $inst
       }
@@ -31,6 +47,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {$members == 0} {
-  error "no instance matches $row_register_patterns"
+  error "no instance matches the row register names in row_register_rows"
 }
-puts "row register region: $members instances"
+puts "row register regions: $members instances"

@@ -18,7 +18,15 @@ set macro_halo 1.08
 # Tiles are tiles[N].u_tile or u_tile_N, depending on how the RTL names its instances.
 set tile_index_pattern {^(?:tiles\\?\[([0-9]+)\\?\]\.u_tile|u_tile_([0-9]+))$}
 set sram_index_pattern {^planes\\?\[([0-7])\\?\]\.}
-set row_register_patterns {u_broadcast.row_* u_weight_reader.row_* reset_row*}
+# Row registers by name, with the bits that each tile row takes of the indexed vector.
+set row_register_rows {
+  {^u_broadcast\.row_[a-z_]+\\?\[([0-9]+)\\?\]} 1
+  {^u_weight_reader\.row_data\\?\[([0-9]+)\\?\]} 256
+  {^u_weight_reader\.row_scale\\?\[([0-9]+)\\?\]} 8
+  {^u_weight_reader\.row_format\\?\[([0-9]+)\\?\]} 2
+  {^u_weight_reader\.row_load\\?\[([0-9]+)\\?\]} 4
+  {^reset_row\\?\[([0-9]+)\\?\]} 1
+}
 
 # SCAN
 set scan_chains 16

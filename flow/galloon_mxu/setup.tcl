@@ -28,3 +28,16 @@ foreach each $corners {
   }
   read_liberty -corner $each [dict get $block_views $each]
 }
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, and the register that stands for it is picked as
+# the constraints are read, so they are read again whenever the wires are estimated or extracted anew.
+# The hooks follow, since the tool's aim at sign-off is given after the constraints.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/${::level}_flow.sdc
+  set_propagated_clock [all_clocks]
+  hook place
+  hook coupling
+  hook ports
+}
