@@ -22,9 +22,12 @@ back end of commit d077856 gave `SIGNOFF PASS mxu_tile` with every check passed,
 recorded in [runs/signoff.csv](runs/signoff.csv) (report lines in
 [runs/mxu_tile_signoff_excerpt.txt](runs/mxu_tile_signoff_excerpt.txt)).
 
-**The top, and so the unit, is not signed off.** The top is routed to GDS, but its timing is not
-closed and its last whole sign-off run was made on a snapshot that was older than the tile it
-merged; every open item is listed with its figure in [signoff/pending](signoff/pending). The
+**The top, and so the unit, is not signed off.** The top is routed to GDS. Its latest route (commit
+33bfa93) reads +46.6 ps setup at SS and +3.4 ps hold at FF on extracted wires in the flow's own
+report, but leaves 48,159 router violations at the tile edges. Its last whole sign-off run was made
+on an earlier snapshot, older than the tile it merged and the frozen RTL. Every open item is listed
+with its figure in [signoff/pending](signoff/pending), and the runs are recorded in
+[runs/runs.rst](runs/runs.rst). The
 layout picture above is of the top after detailed placement.
 
 The RTL is frozen at commit 35f7fe5 with L = 16 in all sixteen tiles. The tile is
