@@ -28,3 +28,13 @@ signoff-top: galloon_mxu-final
 runs/galloon_mxu_layout.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl
 	PICTURE=placed PICTURE_RESOLUTION=0.7 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl \
 	  > build/galloon_mxu/logs/readme_picture.log 2>&1 || { tail -n 20 build/galloon_mxu/logs/readme_picture.log; exit 1; }
+
+# ROUTED PICTURES
+# Small copies of each level's routed picture for the run records.
+runs/mxu_tile_routed.png: build/mxu_tile/final.odb flow/mxu_tile/picture.tcl
+	PICTURE_RESOLUTION=0.12 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/mxu_tile/picture.tcl \
+	  > build/mxu_tile/logs/runs_picture.log 2>&1 || { tail -n 20 build/mxu_tile/logs/runs_picture.log; exit 1; }
+
+runs/galloon_mxu_routed.png: build/galloon_mxu/final.odb flow/galloon_mxu/picture.tcl
+	PICTURE=routed PICTURE_RESOLUTION=0.6 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl \
+	  > build/galloon_mxu/logs/runs_picture.log 2>&1 || { tail -n 20 build/galloon_mxu/logs/runs_picture.log; exit 1; }

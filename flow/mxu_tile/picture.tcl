@@ -7,4 +7,13 @@ foreach lef $cell_lefs {
 read_def build/mxu_tile/final.def
 
 # Signal layers only: the M5 straps would cover the routing below them.
-save_image -resolution 0.04 -display_option {Layers/M5 false} -display_option {Layers/V4 false} build/mxu_tile/routed.png
+# The run records take a smaller copy, at PICTURE_RESOLUTION um a pixel into PICTURE_FILE.
+set resolution 0.04
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set file build/mxu_tile/routed.png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set file $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution -display_option {Layers/M5 false} -display_option {Layers/V4 false} $file
