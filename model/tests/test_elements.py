@@ -9,7 +9,7 @@ from reference import NAN, element_value
 FORMATS = (E4M3, E3M2, E2M3, E2M1)
 TWO = Fraction(2)
 
-# Contract table, one formula per format and field kind
+# Format table, one formula per format and field kind
 NORMAL = {
     E4M3: lambda e, m: (8 + m) * TWO ** (e - 10),
     E3M2: lambda e, m: (4 + m) * TWO ** (e - 5),
