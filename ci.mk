@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
 
-CI_STEPS := ci-model ci-vectors ci-bench-top ci-bench-tile ci-flow ci-eqcheck ci-floorplan-check ci-early-tile \
+CI_STEPS := ci-model ci-vectors ci-bench-top ci-bench-tile ci-flow ci-equivalence ci-floorplan-check ci-early-tile \
 	ci-early-top ci-top-floorplan-check
 CI_LOG := build/ci
 
