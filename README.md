@@ -22,10 +22,12 @@ back end of commit d077856 gave `SIGNOFF PASS mxu_tile` with every check passed,
 recorded in [runs/signoff.csv](runs/signoff.csv) (report lines in
 [runs/mxu_tile_signoff_excerpt.txt](runs/mxu_tile_signoff_excerpt.txt)).
 
-**The top, and so the unit, is not signed off.** The top is routed to GDS. Its latest route (commit
-33bfa93) reads +46.6 ps setup at SS and +3.4 ps hold at FF on extracted wires in the flow's own
-report, but leaves 48,159 router violations at the tile edges. Its last whole sign-off run was made
-on an earlier snapshot, older than the tile it merged and the frozen RTL. Every open item is listed
+**The top, and so the unit, is not signed off.** The top is routed to GDS. Its latest route (the
+top flow at commit 33bfa93, built at 03:53) reads +16.4 ps setup at SS and +6.3 ps hold at FF on
+extracted wires in the flow's own report, and the sign-off command's slack run on it misses setup by
+0.36 ps on one path, with clock slew and eight slew pins open. It leaves 145,150 router violations
+over the tile edges next to the row register channel. Its last whole sign-off run was made on an
+earlier snapshot, older than the tile it merged and the frozen RTL. Every open item is listed
 with its figure in [signoff/pending](signoff/pending), and the runs are recorded in
 [runs/runs.rst](runs/runs.rst). The
 layout picture above is of the top after detailed placement.
@@ -55,8 +57,8 @@ Figures name the run that made them. "Tile sign-off" is the whole run on RTL 35f
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +41.8 ps; top -63.8 ps (scan_out ports); flat -55.4 ps | tile sign-off; top snapshot; flat timing check |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +9.9 ps (FF); top -40.9 ps (weight input ports) | tile sign-off; top snapshot |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +41.8 ps; top -0.36 ps (res_tready); flat -55.4 ps | tile sign-off; top slack run of 04:17; flat timing check |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +9.9 ps (FF); top +6.1 ps | tile sign-off; top slack run of 04:17 |
 | latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | testbench `latency` run |
 | sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | testbench `workload` run |
 | SLVT share of cells | <= 25% | tile 7.4% (1,569 of 21,095); top 4.2% | tile final database; targets preview |
