@@ -63,7 +63,7 @@ module mxu_accumulator (
   reg        last_13;
   reg        last_14;
   reg  [7:0] write_token_15;
-  reg [31:0] copy_select_15; // one copy per 8 shadow bits
+  reg [63:0] copy_select_15; // one copy per 4 shadow bits
   reg        copy_gate_15;   // shadow gate enable, apart from the selects
   reg        shift_16;
 
@@ -301,12 +301,12 @@ module mxu_accumulator (
   always @(posedge clk)
     if (!rst_n) begin
       write_token_15 <= 8'd0;
-      copy_select_15 <= 32'd0;
+      copy_select_15 <= 64'd0;
       copy_gate_15 <= 1'b0;
     end else begin
       for (write_index = 0; write_index < 8; write_index = write_index + 1)
         write_token_15[write_index] <= valid_14 && (token_14 == write_index);
-      for (select_copy = 0; select_copy < 32; select_copy = select_copy + 1)
+      for (select_copy = 0; select_copy < 64; select_copy = select_copy + 1)
         copy_select_15[select_copy] <= last_14;
       copy_gate_15 <= last_14;
     end
@@ -375,8 +375,8 @@ module mxu_accumulator (
   integer part;
 
   always @(posedge clk_shadow)
-    for (part = 0; part < 32; part = part + 1)
-      shadow[8*part +: 8] <= copy_select_15[part] ? accumulator_all[8*part +: 8] : res_in[8*part +: 8];
+    for (part = 0; part < 64; part = part + 1)
+      shadow[4*part +: 4] <= copy_select_15[part] ? accumulator_all[4*part +: 4] : res_in[4*part +: 4];
 
   assign res_out = shadow;
 
