@@ -3,9 +3,9 @@
 # first and then end in the tiles' chains, which the netlist already joins. Its detailed placement
 # repairs timing once more after legalizing, because buffers over the tiles move far. The tile enters
 # by the views of its routed database.
-TOP_STAGES := floorplan scan_swap pins pdn global_place
+TOP_STAGES := floorplan scan_swap pins pdn
 TILE_VIEWS := build/mxu_tile/mxu_tile.lef build/mxu_tile/mxu_tile_SS.lib
-TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl
+TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl flow/galloon_mxu/bus_drivers.tcl
 
 # SYNTHESIS
 build/galloon_mxu/stamps/synth: $(RTL) tools/synth.tcl flow/common/kit.tcl flow/galloon_mxu/settings.tcl \
@@ -22,9 +22,18 @@ build/galloon_mxu/stamps/floorplan: build/galloon_mxu/synth.v $(TILE_VIEWS) $(TO
 build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb
 build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS)
 build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS)
-build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,galloon_mxu,$(stage))))
+
+# GLOBAL PLACEMENT
+build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb flow/galloon_mxu/global_place.tcl $(FLOW_COMMON) \
+		flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc constraints/galloon_mxu_flow.sdc
+	$(hash_inputs)
+
+build/galloon_mxu/global_place.odb: build/galloon_mxu/stamps/global_place
+	@mkdir -p build/galloon_mxu/logs
+	$(call run_script,galloon_mxu,flow/galloon_mxu/global_place.tcl) > build/galloon_mxu/logs/global_place.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/global_place.log; exit 1; }
 
 # SCAN STITCHING
 build/galloon_mxu/stamps/scan_stitch: build/galloon_mxu/global_place.odb flow/galloon_mxu/scan_stitch.tcl \

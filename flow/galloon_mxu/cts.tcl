@@ -31,8 +31,10 @@ hook clock_tree
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM joins the leaf net of the register nearest to its clock pin, which is one of its own
-# capture or address registers.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the leaf
+# buffer of the register nearest to the pin, one of its own capture or address registers. The SRAM then
+# sits at the same depth of the tree as those registers. Hung on the leaf nets themselves, three SRAMs
+# shared one leaf with 47 registers, whose clock slew reached 99 ps at TT.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -42,6 +44,8 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
   lappend flop_clocks [list [$pin getNet] {*}[centre [$pin getBBox]]]
 }
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set sram_index 0
 foreach pin $sram_clocks {
   lassign [centre [$pin getBBox]] pin_x pin_y
   set best ""
@@ -53,10 +57,29 @@ foreach pin $sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "clock tree: %s on %s, %.1f um from the nearest register" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [[$leaf_driver getMaster] getName] ne $clock_buffer} {
+    error "the leaf net [$best getName] nearest to [[$pin getInst] getName] has no $clock_buffer driver"
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on its own buffer from %s, beside the register %.1f um away" \
+    [[$pin getInst] getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+  incr sram_index
 }
+detailed_placement
 estimate_parasitics -placement
 source flow/common/report_timing.tcl
 source flow/galloon_mxu/report_clock.tcl

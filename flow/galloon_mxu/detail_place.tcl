@@ -5,6 +5,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 hook place
+hook coupling
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

@@ -1,6 +1,7 @@
 # The scan swap rebuilds every flop, which drops it from its region, so the row registers join theirs
 # again here.
 source flow/galloon_mxu/row_registers.tcl
+source flow/galloon_mxu/bus_drivers.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

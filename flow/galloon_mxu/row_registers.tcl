@@ -50,3 +50,45 @@ if {$members == 0} {
   error "no instance matches the row register names in row_register_rows"
 }
 puts "row register regions: $members instances"
+
+# MID REGISTERS
+# The mid registers of the activation broadcast and the half-array weight registers each feed the row
+# registers of two tile rows. They stand in the channel between tile columns 3 and 2, halfway between
+# the feeder and the row registers, beside the channel between their two rows. Left free, the placer
+# drew them to the crossing of the row register channel with the channel between rows 0 and 1, where
+# the buffers of their long input nets then overflowed the global route.
+set west_tile [[tile 3] getBBox]
+set east_tile [[tile 2] getBBox]
+set x_low [expr {[$west_tile xMax] + $halo}]
+set x_high [expr {[$east_tile xMin] - $halo}]
+foreach half {0 1} {
+  set name mid_registers_$half
+  if {[$block findRegion $name] ne "NULL"} continue
+  set upper [[tile [expr {8 * $half}]] getBBox]
+  set lower [[tile [expr {8 * $half + 4}]] getBBox]
+  set y_low [expr {([$lower yMin] + [$lower yMax]) / 2}]
+  set y_high [expr {([$upper yMin] + [$upper yMax]) / 2}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+}
+
+set members 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  foreach {pattern half} $mid_register_halves {
+    if {![regexp $pattern [$inst getName] -> index]} continue
+    if {$half ne ""} {
+      set index $half
+    }
+    if {[$inst getRegion] eq "NULL"} {
+      [$block findRegion mid_registers_$index] addInst $inst
+    }
+    incr members
+    break
+  }
+}
+if {$members == 0} {
+  error "no instance matches the mid register names in mid_register_halves"
+}
+puts "mid register regions: $members instances"

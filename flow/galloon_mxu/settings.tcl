@@ -27,6 +27,16 @@ set row_register_rows {
   {^u_weight_reader\.row_load\\?\[([0-9]+)\\?\]} 4
   {^reset_row\\?\[([0-9]+)\\?\]} 1
 }
+# Mid registers by name, with the half that each serves: from the first index, or as given.
+set mid_register_halves {
+  {^u_broadcast\.mid_[a-z_]+\\?\[([0-9]+)\\?\]} ""
+  {^u_weight_reader\.north\\?\[} 0
+  {^u_weight_reader\.south\\?\[} 1
+}
+
+# Registers whose QN inverters drive the buses over the tiles, and the inverter they get.
+set bus_register_pattern {^(u_sequencer\.issue_|u_broadcast\.|u_weight_reader\.(north|south|half_|row_)|reset_row)}
+set bus_inverter INVx11
 
 # SCAN
 set scan_chains 16
