@@ -51,6 +51,7 @@
       "+test=sets",
       "+test=gaps",
       "+test=backpressure",
+      "+test=withheld_load",
       "+test=reset",
       "+test=latency",
       "+test=idle",

@@ -133,7 +133,11 @@ module galloon_mxu (
   wire         unload_last;
   wire [15:0]  tile_enable;
 
-  mxu_sequencer u_sequencer (
+  localparam integer RESULT_ENTRIES = 16;   // collector buffer depth
+
+  mxu_sequencer #(
+    .CREDITS (RESULT_ENTRIES + 1)
+  ) u_sequencer (
     .clk                   (clk),
     .rst_n                 (reset_port),
     .row_rst_n             (reset_row),
@@ -846,7 +850,9 @@ module galloon_mxu (
   // RESULT COLLECTOR
   wire [1023:0] chain_out = {tile_res_out[12], tile_res_out[8], tile_res_out[4], tile_res_out[0]};
 
-  mxu_result_collector u_result_collector (
+  mxu_result_collector #(
+    .ENTRIES (RESULT_ENTRIES)
+  ) u_result_collector (
     .clk           (clk),
     .rst_n         (reset_port),
     .ready_block   (ready_block),

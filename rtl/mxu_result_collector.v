@@ -1,5 +1,7 @@
 // Result collector taking the row shadow chains to the result port.
-module mxu_result_collector (
+module mxu_result_collector #(
+  parameter integer ENTRIES = 16        // result buffer depth, set by the top
+) (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          ready_block,     // reset in flight anywhere
@@ -19,6 +21,13 @@ module mxu_result_collector (
 );
 
   localparam integer SELECT_COPIES = 11;   // 257 port bits, 24 per copy
+  localparam integer POINTER_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
+  localparam integer COUNT_BITS = $clog2(ENTRIES + 1);
+
+  localparam [POINTER_BITS-1:0] LAST_ENTRY = ENTRIES - 1;
+  localparam [ENTRIES-1:0] FIRST_ENTRY = 1;
+  localparam [COUNT_BITS-1:0] FULL_COUNT = ENTRIES;
+  localparam [COUNT_BITS-1:0] ONE = 1;
 
   // CAPTURE CONTROL
   // The beat is captured one edge after unload_valid, when its row's shadow holds it.
@@ -36,13 +45,12 @@ module mxu_result_collector (
     capture_last <= unload_last;
 
   // BUFFER
-  reg [256:0]             entries [0:3];
-  reg [1:0]               read_pointer;
-  reg [1:0]               write_pointer;
-  reg [2:0]               count;
+  reg [256:0]             entries [0:ENTRIES-1];
+  reg [POINTER_BITS-1:0]  write_pointer;
+  reg [COUNT_BITS-1:0]    count;
   reg                     buffer_empty;
   reg [SELECT_COPIES-1:0] empty_select;                     // copies of buffer_empty
-  reg [1:0]               read_select [0:SELECT_COPIES-1];  // copies of read_pointer
+  reg [ENTRIES-1:0]       read_select [0:SELECT_COPIES-1];  // one-hot read pointer, one copy per 24 bits
 
   wire [255:0] chain_selected;
   wire [256:0] incoming = {capture_last, chain_selected};
@@ -51,13 +59,13 @@ module mxu_result_collector (
   wire take_buffer = port_free && !buffer_empty;
   wire take_incoming = port_free && buffer_empty && capture_valid;
   wire push = capture_valid && !take_incoming;
-  wire [2:0] count_if_free = buffer_empty ? 3'd0 : (count + {2'b00, capture_valid} - 3'd1);
-  wire [2:0] count_if_held = count + {2'b00, capture_valid};
-  wire [2:0] count_next = port_free ? count_if_free : count_if_held;
-  wire empty_if_free = buffer_empty || ((count == 3'd1) && !capture_valid);
+  wire [COUNT_BITS-1:0] count_if_free = buffer_empty ? {COUNT_BITS{1'b0}} : (count + {{(COUNT_BITS-1){1'b0}}, capture_valid} - ONE);
+  wire [COUNT_BITS-1:0] count_if_held = count + {{(COUNT_BITS-1){1'b0}}, capture_valid};
+  wire [COUNT_BITS-1:0] count_next = port_free ? count_if_free : count_if_held;
+  wire empty_if_free = buffer_empty || ((count == ONE) && !capture_valid);
   wire empty_if_held = buffer_empty && !capture_valid;
   wire empty_next = port_free ? empty_if_free : empty_if_held;
-  wire [1:0] read_pointer_next = take_buffer ? (read_pointer + 2'd1) : read_pointer;
+  wire [POINTER_BITS-1:0] write_pointer_step = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : (write_pointer + 1'b1);
 
   assign result_sent = res_tvalid && res_tready;
 
@@ -69,15 +77,13 @@ module mxu_result_collector (
 
   always @(posedge clk)
     if (!rst_n) begin
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      count <= 3'd0;
+      write_pointer <= {POINTER_BITS{1'b0}};
+      count <= {COUNT_BITS{1'b0}};
       buffer_empty <= 1'b1;
       empty_select <= {SELECT_COPIES{1'b1}};
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
-      read_pointer <= read_pointer_next;
+        write_pointer <= write_pointer_step;
       count <= count_next;
       buffer_empty <= empty_next;
       empty_select <= {SELECT_COPIES{empty_next}};
@@ -90,11 +96,12 @@ module mxu_result_collector (
       always @(posedge clk)
         row_select[copy] <= unload_row;
 
+      // Each copy steps on its own, so that a select bit reaches one gate per port bit.
       always @(posedge clk)
         if (!rst_n)
-          read_select[copy] <= 2'd0;
-        else
-          read_select[copy] <= read_pointer_next;
+          read_select[copy] <= FIRST_ENTRY;
+        else if (take_buffer)
+          read_select[copy] <= {read_select[copy][ENTRIES-2:0], read_select[copy][ENTRIES-1]};
     end
   endgenerate
 
@@ -103,16 +110,29 @@ module mxu_result_collector (
   // chosen from registers alone.
   wire [256:0] port_next;
 
+  wire [256:0] buffer_head;
+
   genvar bit_index;
+  genvar entry;
 
   generate
+    for (bit_index = 0; bit_index < 257; bit_index = bit_index + 1) begin : head_bits
+      wire [ENTRIES-1:0] column;
+
+      for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : head_entries
+        assign column[entry] = read_select[bit_index / 24][entry] && entries[entry][bit_index];
+      end
+
+      assign buffer_head[bit_index] = |column;
+    end
+
     for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin : port_bits
       assign chain_selected[bit_index] = chain_out[256*row_select[bit_index / 24] + bit_index];
-      assign port_next[bit_index] = empty_select[bit_index / 24] ? chain_selected[bit_index] : entries[read_select[bit_index / 24]][bit_index];
+      assign port_next[bit_index] = empty_select[bit_index / 24] ? chain_selected[bit_index] : buffer_head[bit_index];
     end
   endgenerate
 
-  assign port_next[256] = buffer_empty ? capture_last : entries[read_pointer][256];
+  assign port_next[256] = buffer_empty ? capture_last : buffer_head[256];
 
   always @(posedge clk)
     if (port_free)
@@ -141,6 +161,6 @@ module mxu_result_collector (
 
   always @(posedge clk)
     if (rst_n && checks_armed)
-      assert (!(push && !take_buffer && (count == 3'd4)));
+      assert (!(push && !take_buffer && (count == FULL_COUNT)));
 
 endmodule

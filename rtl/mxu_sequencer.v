@@ -1,7 +1,9 @@
 // Issue, weight read schedule, set arbiter, shadow unload and tile clock enables.
 `include "mxu_params.vh"
 
-module mxu_sequencer (
+module mxu_sequencer #(
+  parameter integer CREDITS = 17       // result buffer entries and the port register, set by the top
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire [3:0]   row_rst_n,
@@ -70,11 +72,12 @@ module mxu_sequencer (
   localparam [1:0] SET_FULL = 2'd2;
   localparam [1:0] SET_IN_USE = 2'd3;
 
-  localparam [2:0] CREDITS = 3'd5;           // collector buffer and result port register
+  localparam integer CREDIT_BITS = $clog2(CREDITS + 1);
   localparam [3:0] UNLOAD_DELAY = 4'd13;     // copy issue to first unload decision, less one
   localparam [4:0] ACTIVITY_EDGES = 5'd17;   // issue register to accumulator write, with margin
   localparam [2:0] LANDING_EDGES = 3'd6;     // read launch to tile next register, with margin
   localparam [2:0] RELEASE_LEAD = 3'd2;      // issue slots by which a release is foreseen
+  localparam [4:0] LAST_REMAINING = 5'd14;   // undecided beats that still leave before a copy lands
 
   // GROUP STATE
   reg       in_group;
@@ -102,7 +105,7 @@ module mxu_sequencer (
   reg [3:0] unload_beat;
   reg       unload_waiting;
   reg [3:0] unload_countdown;
-  reg [2:0] credits;
+  reg [CREDIT_BITS-1:0] credits;
 
   // HEAD
   wire        head_config = head_beat[264];
@@ -119,7 +122,8 @@ module mxu_sequencer (
 
   // RESULT HOLD
   // A copy is committed only when every beat still in the shadows has a free collector
-  // entry waiting, because res_tready may fall after the copy is issued.
+  // entry waiting, because res_tready may fall after the copy is issued, and when those
+  // beats leave the shadows before the copy lands there.
   reg hold_ok;
 
   // ISSUE DECISION
@@ -305,7 +309,7 @@ module mxu_sequencer (
   // is set (one register inside the tile), in the same edge as the collector's capture, which
   // follows unload_valid by one more register.
   wire unload_start = (unload_remaining == 5'd0) && unload_waiting && (unload_countdown == 4'd0);
-  wire decide = (credits != 3'd0) && ((unload_remaining != 5'd0) || unload_start);
+  wire decide = (credits != {CREDIT_BITS{1'b0}}) && ((unload_remaining != 5'd0) || unload_start);
   wire [3:0] decide_beat = unload_start ? 4'd0 : unload_beat;
   wire [1:0] decide_row = decide_beat[3:2];
   wire decide_shift = decide && (decide_beat[1:0] != 2'd3);
@@ -327,8 +331,14 @@ module mxu_sequencer (
   wire [4:0] remaining_next = (decide && unload_start) ? 5'd15
                              : (decide ? (unload_remaining - 5'd1) : unload_remaining);
   wire waiting_next = copy_issue || (unload_waiting && !(decide && unload_start));
-  wire [2:0] credits_next = credits - {2'b00, decide} + {2'b00, result_sent};
-  wire [5:0] undecided_next = {1'b0, remaining_next} + (waiting_next ? 6'd16 : 6'd0);
+
+  // Both outcomes of result_sent are formed first, because res_tready comes from the east
+  // edge and may only pick one of them.
+  wire [CREDIT_BITS-1:0] credits_kept = credits - {{(CREDIT_BITS-1){1'b0}}, decide};
+  wire [CREDIT_BITS-1:0] credits_returned = credits_kept + {{(CREDIT_BITS-1){1'b0}}, 1'b1};
+  wire hold_in_time = !waiting_next && (remaining_next <= LAST_REMAINING);
+  wire hold_if_kept = hold_in_time && ({{(CREDIT_BITS){1'b0}}, remaining_next} <= {5'd0, credits_kept});
+  wire hold_if_returned = hold_in_time && ({{(CREDIT_BITS){1'b0}}, remaining_next} <= {5'd0, credits_returned});
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -352,8 +362,8 @@ module mxu_sequencer (
       else if (unload_countdown != 4'd0)
         unload_countdown <= unload_countdown - 4'd1;
 
-      credits <= credits_next;
-      hold_ok <= (undecided_next <= {3'b000, credits_next});
+      credits <= result_sent ? credits_returned : credits_kept;
+      hold_ok <= result_sent ? hold_if_returned : hold_if_kept;
     end
 
   // TILE CLOCK ENABLES
@@ -411,11 +421,23 @@ module mxu_sequencer (
     if (!rst_n)
       checks_armed <= 1'b1;
 
+  // A copy lands 15 edges after its issue register, and a beat leaves its shadow two edges
+  // after its decision, so every beat of the group before must be decided two edges ahead.
+  reg [13:0] copy_flight;
+
+  always @(posedge clk)
+    if (!rst_n)
+      copy_flight <= 14'd0;
+    else
+      copy_flight <= {copy_flight[12:0], copy_issue};
+
   always @(posedge clk)
     if (rst_n && checks_armed) begin
       assert (!(unload_waiting && (unload_countdown == 4'd0) && (unload_remaining != 5'd0)));
       assert (!(group_burst && prefetch_start));
-      assert ({1'b0, credits} + {3'b000, result_sent} <= {1'b0, CREDITS} + {3'b000, decide});
+      assert (credits + result_sent <= CREDITS + decide);
+      assert (!(copy_issue && unload_waiting));
+      assert (!(copy_flight[13] && (unload_remaining != 5'd0)));
     end
 
 endmodule

@@ -12,7 +12,7 @@ package galloon_mxu_bench;
   localparam int STORE_BEATS = 32768;
   localparam int MAX_LOADS = 64;
   localparam int WATCHDOG_CYCLES = 3000;
-  localparam int SHORTEST_GROUP_PERIOD = 28;   // result path limit, in cycles
+  localparam int RESULT_BEATS = 16;            // per group, one per cycle at the port
   localparam int MAX_ERRORS = 5;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC00000;
@@ -772,6 +772,7 @@ package galloon_mxu_bench;
     int tag_edge [int];
     int release_edge [int];
     int wgt_load_index;            // loads taken whole since reset
+    int withheld_load;             // load not offered until cleared, or -1
 
     int mark_edge [int];
     int mark_data [int];
@@ -833,6 +834,7 @@ package galloon_mxu_bench;
       ready_percent = 100;
       held_after_tag = 0;
       wgt_load_index = 0;
+      withheld_load = -1;
       result_count = 0;
       head_first_valid = -1;
       result_stalled = 0;
@@ -1029,7 +1031,7 @@ package galloon_mxu_bench;
         end
       end
 
-      if (!wgt_tvalid && wgt_queue.size() > 0 && rst_n) begin
+      if (!wgt_tvalid && wgt_queue.size() > 0 && rst_n && wgt_load_index != withheld_load) begin
         if (wgt_queue[0].wait_tag != 0) begin
           if (act_tvalid && act_queue[0].tag == wgt_queue[0].wait_tag)
             wgt_tvalid = 1'b1;
@@ -1596,6 +1598,19 @@ package galloon_mxu_bench;
       end
     endfunction
 
+    // nb = 2 at full issue rate, res_tready random and low for long stretches
+    function void build_backpressure_nb2();
+      act_gap_percent = 0;
+      ready_percent = 50;
+      push_config(2, 0, 2, 0);
+      for (int group = 0; group < 24; group++) begin
+        push_data(1, 2, STYLE_RANDOM);
+        if (group % 6 == 2)
+          set_drop(random_below(16), 20 + random_below(40));
+        push_data(15, 2, STYLE_RANDOM);
+      end
+    endfunction
+
     // RESET
 
     function void build_reset_traffic();
@@ -1667,23 +1682,31 @@ package galloon_mxu_bench;
       end
     endfunction
 
+    // A group takes its blocks' issue cycles, and at least the 16 cycles that its results need at
+    // the port. Configuration beats count as lost slots.
     function void report_rate(int blocks, int mark, int products);
       int lost;
+      int edges;
+      int data;
+      int configs;
+      int groups;
+      int shortest;
       real rate;
-      real bound;
 
       rate = period_rate(mark, mark + 1, lost);
+      edges = mark_edge[mark + 1] - mark_edge[mark];
+      data = mark_data[mark + 1] - mark_data[mark];
+      configs = mark_config[mark + 1] - mark_config[mark];
+      groups = data / (8 * blocks);
+      shortest = data * 32 / products + configs;
+      if (shortest < RESULT_BEATS * groups)
+        shortest = RESULT_BEATS * groups;
       $display("FIGURE rate_nb%0d_pct %.2f", blocks, rate);
-      if (blocks >= 4 && products == 32) begin
-        if (lost != 0)
-          fail($sformatf("nb = %0d: %0d issue slots lost beyond the configuration beats", blocks, lost));
-      end else begin
-        bound = 100.0 * 8 * blocks / SHORTEST_GROUP_PERIOD * products / 32;
-        if (bound > 100.0 * products / 32)
-          bound = 100.0 * products / 32;
-        if (rate < bound - 0.05)
-          fail($sformatf("nb = %0d: rate %.2f%% below the specified %.2f%%", blocks, rate, bound));
-      end
+      $display("BENCH note: nb = %0d took %0d cycles for %0d groups with %0d configuration beats, %0d expected (%.2f%%)",
+               blocks, edges, groups, configs, shortest, 100.0 * data / shortest);
+      if (edges > shortest)
+        fail($sformatf("nb = %0d: rate %.2f%% below the specified %.2f%%, %0d cycles lost", blocks, rate,
+                       100.0 * data / shortest, edges - shortest));
     endfunction
 
   endclass
@@ -1752,6 +1775,7 @@ module galloon_mxu_tb;
   localparam int RESULT_DELAY = 18;          // D, from the last data beat to result beat 0
   localparam int IDLE_CYCLES = 400;
   localparam int DEADLOCK_CYCLES = 300;
+  localparam int WITHHELD_BOUND = RESULT_DELAY + 16 + 8;   // last beat of a group to its last result
 
   bench state;
 
@@ -1875,6 +1899,39 @@ module galloon_mxu_tb;
     run_traffic(6000);
     state.build_backpressure_random();
     run_traffic(6000);
+    state.build_backpressure_nb2();
+    run_traffic(6000);
+  endtask
+
+  // Group B selects set 1, which stays empty until every result of group A has been taken, as a
+  // cluster may load set 1 only after it has them. B's packet and first blocks wait at the head.
+  task automatic test_withheld_load();
+    int results;
+
+    state.push_random_load(0, 2, 0);
+    state.push_random_load(3, 2, 0);
+    state.withheld_load = 1;
+    state.push_config(0, 0, 2, 0);
+    state.push_data(16, 0, STYLE_RANDOM);
+    state.set_mark(1);
+    state.push_config(1, 3, 2, 1);
+    state.push_data(16, 1, STYLE_RANDOM);
+
+    while (!state.mark_edge.exists(1))
+      step();
+    results = state.result_count;
+    while (state.result_count < results + 16 && state.cycle <= state.mark_edge[1] + WITHHELD_BOUND)
+      step();
+    if (state.result_count < results + 16)
+      state.fail($sformatf("group A gave %0d of its 16 results within %0d cycles of its last beat while set 1 was held empty",
+                           state.result_count - results, WITHHELD_BOUND));
+    if (state.act_config_count != 2 || !state.act_tvalid || state.act_queue.size() == 0)
+      state.fail("group B's packet and first blocks were not offered while set 1 was held empty");
+    if (state.wgt_beat_count != 64)
+      state.fail($sformatf("%0d weight beats taken, only the 64 of set 0 were offered", state.wgt_beat_count));
+
+    state.withheld_load = -1;
+    run_traffic(2000);
   endtask
 
   // The first access after each reset is offered from the cycle after it ends, so it must be taken
@@ -2011,15 +2068,14 @@ module galloon_mxu_tb;
   endtask
 
   task automatic test_rates();
-    state.build_rates(1, 3, 20);
-    state.build_rates(3, 4, 30);
-    state.build_rates(4, 5, 40);
-    state.build_rates(5, 0, 50);
+    state.build_rates(1, 2, 20);
+    state.build_rates(2, 3, 30);
+    state.build_rates(3, 4, 40);
+    state.build_rates(4, 5, 50);
+    state.build_rates(5, 0, 60);
     run_traffic(9000);
-    state.report_rate(1, 20, PRODUCTS);
-    state.report_rate(3, 30, PRODUCTS);
-    state.report_rate(4, 40, PRODUCTS);
-    state.report_rate(5, 50, PRODUCTS);
+    for (int blocks = 1; blocks <= 5; blocks++)
+      state.report_rate(blocks, 10 + 10 * blocks, PRODUCTS);
   endtask
 
   task automatic test_workload();
@@ -2131,6 +2187,7 @@ module galloon_mxu_tb;
       "sets": test_sets();
       "gaps": test_gaps();
       "backpressure": test_backpressure();
+      "withheld_load": test_withheld_load();
       "reset": test_reset();
       "latency": test_latency();
       "idle": test_idle();
