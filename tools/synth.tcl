@@ -16,6 +16,9 @@ read_lef $tech_lef {*}$cell_lefs
 flow_source $platform/setRC.tcl
 
 # DESIGN
+# The result collector holds a whole group of 16 beats of 257 bits in registers, 4,112 bits, just over
+# the default limit for a memory built from registers.
+set_memory_limit 8192
 set boxes {}
 foreach box $blackboxes {
   lappend boxes -blackbox $box
