@@ -6,6 +6,8 @@ The first plan was reviewed against the requirements before any design work.
 Each fault below was shown with a concrete failing case worked by hand, and no
 tools were run for the review. The plan was corrected for every fault except
 where a reason is given. The specification states the corrected design.
+Rows 13 and 14 come from a second review of the result path at RTL freeze, and
+row 14 replaces the decline in row 4.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +156,38 @@ where a reason is given. The specification states the corrected design.
        between tile columns 1 and 2 was checked.
      - flops per top module from the top's synthesis, against the list in the
        specification
+   * - 13
+     - Group A ends on set 0 while the packet of group B, which selects the
+       still empty set 1, and B's first blocks wait at the queue head. Had the
+       copy strobe been sent only with B's first token or when no group
+       follows, A's 16 results would stay in the shadows until set 1 is
+       loaded, and a cluster that loads set 1 only after it has A's results
+       would hang.
+     - serious
+     - No change. The sequencer issues the strobe as soon as the hold allows,
+       whatever the next group does, and the specification and interface now
+       state that results never wait for later traffic.
+     - ``+test=withheld_load``, which keeps set 1's load back until all 16
+       beats of A have arrived and fails if they are not there 42 cycles after
+       A's last beat, then checks B's results. It passed on the RTL before
+       and after row 14's change.
+   * - 14
+     - The requirements give full rate from four groups per set with no
+       minimum nb, but with a four-beat buffer (five credits) groups started
+       at least 28 cycles apart, so nb = 2 and 3 ran at 57.14% and 85.71% and
+       nb = 1 at 28.57%, where the port allows 50%. The copy decision is made
+       16 edges before the copy lands, and it must reserve room for every beat
+       still behind ``res_tready``.
+     - serious
+     - The buffer has 16 entries (17 credits), which gives full rate from
+       nb = 2 and 50% at nb = 1. The strobe also waits until the group ahead
+       has at most 14 beats left to move, so that its shadows are empty when
+       the copy lands. The specification derives the depth.
+     - ``+test=rates`` (nb = 1 to 5, failing on any slot lost beyond the
+       configuration beats and the port's 16 cycles per group),
+       ``+test=backpressure`` (nb = 2 at full issue rate with ``res_tready``
+       random and low for 20 to 60 cycles), and the sequencer's assertion that
+       the shadows are empty when a copy lands
 
 The review also recomputed these items and found them sound: the exactness of
 the 42-bit sum for every pair of formats, the scaling exponent and NaN rules,

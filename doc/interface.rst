@@ -276,6 +276,17 @@ sent.
 ``res_tvalid`` is high and ``res_tready`` is low. No result is lost or
 reordered, whatever ``res_tready`` does.
 
+A group's results never wait for later traffic. Once its last block has been
+issued, its 16 beats are offered at the port even when the next group waits for
+a weight set that is still empty, whatever the activation stream holds. A sender
+may therefore start the next set's load after it has received the results of
+the groups before.
+
+The port sends at most one beat per cycle, so with ``res_tready`` high groups
+start at least 16 cycles apart. The result path therefore lets groups of nb = 2
+or more issue at full rate and groups of nb = 1 at half rate (see the
+specification, section Throughput).
+
 Result timing
 -------------
 
@@ -326,10 +337,11 @@ Where requests meet
        Configuration packets.
    * - the shadow copy and the unload
      - The sequencer issues a copy strobe only when the previous group's beats
-       that have not yet been sent towards the collector fit into its free
-       entries, so a copy never overwrites an unsent beat. The next group's
-       first block waits for that strobe. A copy and a shift never happen in
-       one edge.
+       that have not yet been sent fit into the collector's free entries and
+       will all have left the shadows when the copy lands, so a copy never
+       overwrites an unsent beat. The next group's first block waits for that
+       strobe. A copy and a shift never happen in one edge, but a copy may land
+       in the edge in which the collector takes the previous group's last beat.
    * - reset and traffic
      - A transfer at the first reset edge E completes on the port, but an
        accepted input beat is discarded. Results of groups not fully sent are

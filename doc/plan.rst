@@ -381,15 +381,31 @@ collector, and the result port sends one beat per channel.
 
 The copy is committed at the issue register, 15 edges before it happens, and
 ``res_tready`` may fall in between. The sequencer therefore issues the strobe
-only when the previous group's beats that have not yet been sent towards the
-collector fit into its free entries. The collector has a four-beat buffer and
-the port register, and the sequencer counts them as five credits. The next
-group's first token waits for the strobe. No result is lost whatever
-``res_tready`` does.
+only when both of these hold:
+
+- The previous group's beats that have not yet been sent fit into the
+  collector's free room. The collector has a 16-beat buffer and the port
+  register, and the sequencer counts them as 17 credits.
+- The previous group's unload has begun and at most 14 of its beats are still
+  to be moved, so that its last beat has left the shadows by the edge in which
+  the copy lands.
+
+The next group's first token waits for the strobe, but the strobe never waits
+for the next group. A group's results therefore leave even while the next group
+waits for its weights. No result is lost whatever ``res_tready`` does.
 
 The unload of a group starts 14 cycles after its strobe is issued. The sequencer
 then moves one beat per cycle while a credit is free, and each beat holds its
-credit for three cycles until the port sends it.
+credit for three cycles until the port sends it. A beat leaves its shadow two
+edges after it is moved. The last beat of a row needs no shift, so the next copy
+may land in the edge in which the collector takes the group's last beat.
+
+The collector writes every beat that it takes at its write pointer, whether the
+beat goes on to the port register or stays, so ``res_tready`` never reaches the
+entries' load enables. It only picks between values formed from registers: the
+pointers, the count and the port register's load enable in the collector, and
+the credits and the hold flag in the sequencer. The read pointer is kept as
+eleven one-hot copies, each of which selects the 24 port bits that it serves.
 
 Throughput
 ----------
@@ -409,56 +425,99 @@ Configuration beats
    slot. At four groups of nb = 32 per set this is 1 cycle in 1,025 (99.90%).
    The sustained workload counts these beats as lost slots.
 
-Result path
-   With ``res_tready`` high, three credits are in flight and two are free while
-   a group unloads. The next strobe may issue when at most two beats of the
-   previous group remain, which is 14 + 14 = 28 cycles after its own strobe.
-   Consecutive groups therefore start at least 28 cycles apart.
+Result port
+   The port sends one beat per cycle, so a group takes at least 16 cycles. At
+   nb = 1 this limits the rate to 50%.
 
-The group period is the larger of 8nb and 28 cycles, so full rate holds from
-nb = 4 (32 cycles). Below that the rate is 8nb / 28.
+The rule that the unit meets is therefore full rate, less the configuration
+beats, whenever each loaded set serves four groups or more (two with four-bit
+weights) and nb is 2 or more. At nb = 1 the rate is 50%.
+
+The collector is sized from the copy decision. The hold register that allows a
+strobe is set 16 edges before the copy lands. With groups starting T cycles
+apart, the group ahead then still has 30 - T beats to move and three moved beats
+not yet sent. If ``res_tready`` falls at once, all of them must find room, and
+the port register holds one, so the buffer needs 32 - T entries. That is 16 at
+T = 16 (nb = 1 and 2) and 8 at T = 24 (nb = 3). From nb = 4 the group ahead has
+been moved before the decision. We keep 16 entries, the depth at which nb = 2
+reaches full rate.
 
 The testbench's ``+test=rates`` run measures whole group periods, from the
 first beat of the third group to the first beat of the last, with a set switch
-and its packet every four groups. We ran it with seed 1 on commit 21c9599.
+and its packet every four groups. It fails when the run takes more cycles than
+the larger of the issue slots (blocks and configuration beats) and 16 per
+group. We ran it with seed 1 on commit d2bf5ad, and on the RTL before it.
 
 .. list-table::
    :header-rows: 1
 
    * - nb
      - Group period
-     - Derived rate
+     - Expected
      - Measured
+     - Before (4 entries)
    * - 1
-     - 28
-     - 28.6%
+     - 16
+     - 50.00%
+     - 50.00%
      - 28.57%
    * - 2
-     - 28
-     - 57.1%
-     - not run
+     - 16
+     - 98.63%
+     - 98.63%
+     - 57.14%
    * - 3
-     - 28
-     - 85.7%
+     - 24
+     - 99.08%
+     - 99.08%
      - 85.71%
    * - 4
      - 32
-     - 100%
+     - 99.31%
+     - 99.31%
      - 99.31%
    * - 5
      - 40
-     - 100%
+     - 99.45%
+     - 99.45%
      - 99.45%
 
-At nb = 4 and 5 the shortfall is the configuration beats inside the window, and
+From nb = 2 the shortfall is the two configuration beats inside the window, and
 the run found no other lost slot. The ``+test=workload`` run (four groups per
-set at nb = 32, two E2M1 groups at nb = 64) gave 99.92% with no lost slot in
-the same session.
+set at nb = 32, two E2M1 groups at nb = 64) gave 99.92% with no lost slot on the
+same commit.
 
-The result port alone would allow 50% at nb = 1. Full rate at nb = 3 would need
-four more collector entries and at nb = 2 eleven more, or a second shadow copy.
-The requirements give each tile one shadow copy, so we keep the small collector
-and state these rates.
+To find the smallest depth we also ran ``+test=rates`` on copies of commit
+d2bf5ad that differ only in the top's ``RESULT_ENTRIES``. The measured rates
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - nb = 1
+     - nb = 2
+     - nb = 3
+   * - 7
+     - 32.00%
+     - 64.00%
+     - 96.00%
+   * - 8
+     - 33.33%
+     - 66.67%
+     - 99.08%
+   * - 14
+     - 44.44%
+     - 88.89%
+     - 99.08%
+   * - 15
+     - 48.65%
+     - 96.64%
+     - 99.08%
+   * - 16
+     - 50.00%
+     - 98.63%
+     - 99.08%
 
 Reset
 =====
@@ -635,6 +694,13 @@ routing grid, with channels of 11.934 and 11.904 um, and gives a die of
 The channel between tile columns 1 and 2 (11.9 x 286 um, about 3,400 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
 
+The east strip (14 x 300 um, about 4,200 um2) holds the collector and the result
+port registers. With the 16-entry buffer the collector has 4,112 buffer flops,
+256 data port flops and about 200 select and pointer flops. Yosys (``synth``
+with ``stat``, then mapped to the LVT cells at SS) gives the module alone about
+2,650 um2 on commit d2bf5ad, so the strip is about 63% full before buffering.
+The four-entry collector before it gave about 860 um2 in the same way.
+
 Size
 ====
 
@@ -681,6 +747,11 @@ The top synthesized to 22,008 cells against about 20,000 planned, and the tile
 to 16,202 cells and 2,497 um2 against about 24,000 cells planned. The loader's
 queue, staging buffer and write registers and the sequencer were missing from
 the planned list. Every listed unit came within 5% of its line.
+
+The table predates the 16-entry result buffer. Yosys counts 4,561 flops in the
+collector alone on commit d2bf5ad against 1,301 before (it merges the duplicated
+row and empty selects, which the flow keeps, so add 31 and 50), which brings the
+top to about 11,600 flops.
 
 Port budgets
 ============
@@ -862,7 +933,12 @@ the RTL differ from the model's (section 3.2 of the first reference).
      - packet timing, every order of loads and set selections, the stated
        deadlock
    * - ``+test=gaps``, ``+test=backpressure``
-     - stream gaps before every token position, result stalls and drops
+     - stream gaps before every token position, result stalls and drops, and
+       nb = 2 at full issue rate with ``res_tready`` random and low for long
+       stretches
+   * - ``+test=withheld_load``
+     - a group's results leave within a bound while the next group's packet
+       and blocks wait for a set that is loaded only after those results
    * - ``+test=reset``
      - reset pulses in mid-traffic and during an unload, and the first access
        after each
