@@ -40,6 +40,11 @@ set clock_max_slew 60
 # by the router's reading, which sign-off's extraction puts 1 to 2 ps lower.
 set hold_margin 8
 
+# REPAIR ON EXTRACTED WIRES
+# Sign-off read the accumulator's recurrence 23 ps slower than the router's extraction did (+18.2 ps
+# against -4.6 ps at SS, with the shadow select in 64 copies), so setup repair keeps 30 ps in hand.
+set setup_margin 30
+
 # GLOBAL ROUTE
 # The via stacks from the M2 rails to each M5 strap already take M2 to M4 tracks in the strap columns.
 # The platform's 25% cut on top of them left 12 gcell edges over capacity beside two straps in the
