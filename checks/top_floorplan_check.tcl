@@ -207,10 +207,10 @@ foreach inst [$block getInsts] {
 dict for {name cells} $intruders {
   lappend failures "the halo of $name holds [llength $cells] cells, such as [lindex $cells 0]"
 }
-for {set row 0} {$row < 4} {incr row} {
-  set region [$block findRegion row_registers_$row]
+foreach name [concat {*}[lmap row {0 1 2 3} {list row_registers_${row}_north row_registers_${row}_south}]] {
+  set region [$block findRegion $name]
   if {$region eq "NULL"} {
-    lappend failures "the region of the row registers of tile row $row is missing"
+    lappend failures "the region $name of row registers is missing"
     continue
   }
   set area [lindex [$region getBoundaries] 0]
@@ -223,7 +223,7 @@ for {set row 0} {$row < 4} {incr row} {
     }
   }
   if {$members == 0} {
-    lappend failures "the region of the row registers of tile row $row is empty"
+    lappend failures "the region $name of row registers is empty"
   }
 }
 

@@ -53,17 +53,18 @@ for {set channel_index 0} {$channel_index < 16} {incr channel_index} {
 
 # SRAM COLUMNS
 # Three columns of three between the port registers and the feeder. Column A is mirrored and column B
-# is not, so that both face the channel between them. Column C abuts B back to back and is mirrored
-# to face the feeder. Each weight SRAM of set 0 shares its capture register with its twin of set 1,
-# so twins face one channel side by side. SRAMs 0 and 1 feed tile rows 0 and 1 and sit north,
-# SRAMs 2 and 3 feed rows 2 and 3 and sit south, and the scale SRAM takes the short slot of column C.
+# is not, so that both face the channel between them. Column C stands back to back with B, two halos
+# from it, and is mirrored to face the feeder. Each weight SRAM of set 0 shares its capture register
+# with its twin of set 1, so twins face one channel side by side. SRAMs 0 and 1 feed tile rows 0 and 1
+# and sit north, SRAMs 2 and 3 feed rows 2 and 3 and sit south, and the scale SRAM takes the short slot
+# of column C.
 set port_strip 8.0
 set sram_channel 14.0
 set sram_width [microns [[$db findMaster fakeram_256x128] getWidth]]
 set column_x [dict create \
   A [snap [expr {$core_margin + $port_strip}] $site_width] \
   B [snap [expr {$core_margin + $port_strip + $sram_width + $sram_channel}] $site_width] \
-  C [snap [expr {$core_margin + $port_strip + 2 * $sram_width + $sram_channel}] $site_width]]
+  C [snap [expr {$core_margin + $port_strip + 2 * $sram_width + $sram_channel + 2 * $macro_halo}] $site_width]]
 set column_orient [dict create A MY B R0 C MY]
 set slots [dict create \
   weight_0 {A north} weight_4 {B north} \
@@ -101,8 +102,9 @@ if {[dict size $slots]} {
 }
 
 # KEEP-OUTS
-# Every macro gets a halo in the database, and the tap step cuts the rows by it. Columns B and C abut,
-# so no rows are left between them.
+# Every macro gets a halo in the database, and the tap step cuts the rows by it, so no rows are left
+# between columns B and C. Abutting, with 0.02 um between them, they had 275 M4 spacing violations
+# where the vias from the M5 straps to one column's supply stripes met the other's obstruction.
 set halo [expr {round($macro_halo * $units)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

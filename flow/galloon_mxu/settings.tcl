@@ -18,25 +18,31 @@ set macro_halo 1.08
 # Tiles are tiles[N].u_tile or u_tile_N, depending on how the RTL names its instances.
 set tile_index_pattern {^(?:tiles\\?\[([0-9]+)\\?\]\.u_tile|u_tile_([0-9]+))$}
 set sram_index_pattern {^planes\\?\[([0-7])\\?\]\.}
-# Row registers by name, with the bits that each tile row takes of the indexed vector.
+# Row registers by name, with the bits that each tile row takes of the indexed vector and the half of
+# the row's band that holds them: north beside the tiles' activation pins, south beside their weight pins.
 set row_register_rows {
-  {^u_broadcast\.row_[a-z_]+\\?\[([0-9]+)\\?\]} 1
-  {^u_weight_reader\.row_data\\?\[([0-9]+)\\?\]} 256
-  {^u_weight_reader\.row_scale\\?\[([0-9]+)\\?\]} 8
-  {^u_weight_reader\.row_format\\?\[([0-9]+)\\?\]} 2
-  {^u_weight_reader\.row_load\\?\[([0-9]+)\\?\]} 4
-  {^reset_row\\?\[([0-9]+)\\?\]} 1
+  {^u_broadcast\.row_[a-z_]+\\?\[([0-9]+)\\?\]} 1 north
+  {^u_weight_reader\.row_data\\?\[([0-9]+)\\?\]} 256 south
+  {^u_weight_reader\.row_scale\\?\[([0-9]+)\\?\]} 8 south
+  {^u_weight_reader\.row_format\\?\[([0-9]+)\\?\]} 2 south
+  {^u_weight_reader\.row_load\\?\[([0-9]+)\\?\]} 4 south
+  {^reset_row\\?\[([0-9]+)\\?\]} 1 north
 }
-# Mid registers by name, with the half that each serves: from the first index, or as given.
+# Mid registers by name, with the bits that each half of the array takes of the indexed vector, or the
+# half itself.
 set mid_register_halves {
-  {^u_broadcast\.mid_[a-z_]+\\?\[([0-9]+)\\?\]} ""
-  {^u_weight_reader\.north\\?\[} 0
-  {^u_weight_reader\.south\\?\[} 1
+  {^u_broadcast\.mid_[a-z_]+\\?\[([0-9]+)\\?\]} 1 {}
+  {^u_weight_reader\.half_scale\\?\[([0-9]+)\\?\]} 16 {}
+  {^u_weight_reader\.north\\?\[} 1 0
+  {^u_weight_reader\.south\\?\[} 1 1
 }
 
+set root_register_pattern {^u_broadcast\.root_}
 # Registers whose QN inverters drive the buses over the tiles, and the inverter they get.
 set bus_register_pattern {^(u_sequencer\.issue_|u_broadcast\.|u_weight_reader\.(north|south|half_|row_)|reset_row)}
 set bus_inverter INVx11
+set bus_repeater BUFx6f_ASAP7_75t_R
+set bus_register SDFHx3
 
 # SCAN
 set scan_chains 16
