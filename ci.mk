@@ -22,10 +22,10 @@ ci-model:
 	python3 -m pytest model/tests -q
 
 ci-bench-top:
-	signoff run signoff/galloon_mxu.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_top
+	signoff run signoff/galloon_mxu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_top
 
 ci-bench-tile:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_tile
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_tile
 
 ci-vectors:
 	python3 model/gen_cases.py --check
