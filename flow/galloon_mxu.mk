@@ -105,22 +105,25 @@ build/galloon_mxu/stamps/global_route: build/galloon_mxu/cts.odb flow/galloon_mx
 	$(hash_inputs)
 build/galloon_mxu/stamps/detail_route: build/galloon_mxu/global_route.odb flow/galloon_mxu/detail_route.tcl $(TOP_BACK_END)
 	$(hash_inputs)
+build/galloon_mxu/stamps/eco: build/galloon_mxu/detail_route.odb flow/galloon_mxu/eco.tcl $(TOP_BACK_END)
+	$(hash_inputs)
 
 build/galloon_mxu/%.odb: build/galloon_mxu/stamps/%
 	@mkdir -p build/galloon_mxu/logs
 	$(call run_script,galloon_mxu,flow/galloon_mxu/$*.tcl) > build/galloon_mxu/logs/$*.log 2>&1 \
 		|| { tail -n 40 build/galloon_mxu/logs/$*.log; exit 1; }
-	@grep -h -E '^(cts|global_route|detail_route)[a-z_]*( timing| clocks|:)' build/galloon_mxu/logs/$*.log || true
+	@grep -h -E '^(cts|global_route|detail_route|eco)[a-z_]*( timing| clocks|:)' build/galloon_mxu/logs/$*.log || true
 
 galloon_mxu-cts: build/galloon_mxu/cts.odb
 galloon_mxu-global-route: build/galloon_mxu/global_route.odb
 galloon_mxu-route: build/galloon_mxu/detail_route.odb
-.PHONY: galloon_mxu-cts galloon_mxu-global-route galloon_mxu-route
+galloon_mxu-eco: build/galloon_mxu/eco.odb
+.PHONY: galloon_mxu-cts galloon_mxu-global-route galloon_mxu-route galloon_mxu-eco
 
 # FILL, FINAL VIEWS AND GDS
 TOP_FINAL := $(addprefix build/galloon_mxu/final.,odb def v gds spef)
 
-build/galloon_mxu/stamps/finish: build/galloon_mxu/detail_route.odb flow/galloon_mxu/finish.tcl \
+build/galloon_mxu/stamps/finish: build/galloon_mxu/eco.odb flow/galloon_mxu/finish.tcl \
 		flow/galloon_mxu/stream_gds.py build/mxu_tile/final.gds $(TOP_BACK_END)
 	$(hash_inputs)
 

@@ -1,5 +1,5 @@
 source flow/galloon_mxu/setup.tcl
-read_db $build/detail_route.odb
+read_db $build/eco.odb
 read_constraints
 source $platform/setRC.tcl
 
