@@ -170,3 +170,24 @@ build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/final.odb flow/common/abstract.tcl
 
 mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)
 .PHONY: mxu_tile-abstract
+
+# HAND-OFF
+# The views that chip integration takes, gathered in one folder: GDS, LEF, netlist, SPEF and SDC of
+# both levels, and the tile's Liberty at each corner.
+HANDOFF := build/handoff
+HANDOFF_FILES := $(addprefix build/mxu_tile/,final.gds final.v final.spef mxu_tile.lef) \
+	$(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib) \
+	$(addprefix build/galloon_mxu/,final.gds final.v final.spef galloon_mxu.lef) \
+	$(foreach level,mxu_tile galloon_mxu,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
+	@for file in $(HANDOFF_FILES); do \
+	  case $$file in *mxu_tile*) level=mxu_tile;; *) level=galloon_mxu;; esac; \
+	  name=$$(basename $$file); \
+	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
+	  cp $$file $(HANDOFF)/$$level/$$name; \
+	done
+	@ls $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
+.PHONY: handoff

@@ -3,7 +3,7 @@
 # the project's own checks. It runs outside CI. Every step runs even after a failure, and the
 # last line counts them.
 
-SIGNOFF_STEPS := signoff-tile signoff-top check-all
+SIGNOFF_STEPS := signoff-tile signoff-top check-all handoff
 
 .PHONY: signoff signoff-tile signoff-top
 

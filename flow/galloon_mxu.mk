@@ -138,3 +138,11 @@ build/galloon_mxu/routed.png: build/galloon_mxu/final.def flow/galloon_mxu/pictu
 
 galloon_mxu-final: $(TOP_FINAL) build/galloon_mxu/routed.png
 .PHONY: galloon_mxu-final
+
+# ABSTRACT
+build/galloon_mxu/galloon_mxu.lef: build/galloon_mxu/final.odb flow/galloon_mxu/abstract.tcl
+	$(call run_script,galloon_mxu,flow/galloon_mxu/abstract.tcl) > build/galloon_mxu/logs/abstract.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/abstract.log; exit 1; }
+
+galloon_mxu-abstract: build/galloon_mxu/galloon_mxu.lef
+.PHONY: galloon_mxu-abstract
