@@ -18,8 +18,15 @@ set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_he
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "tile outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with scan flops" \
-  $die_width $die_height $core_width $core_height $cell_area]
+puts [format "tile outline from the cell area %.3f x %.3f um, cell area %.1f um2 with scan flops" \
+  $die_width $die_height $cell_area]
+
+# The outline is frozen with the RTL, so later changes keep it and show only as a utilization.
+lassign $frozen_outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "tile outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height [expr {100 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

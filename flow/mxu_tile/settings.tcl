@@ -9,6 +9,7 @@ set block_lefs {}
 set utilization 0.58
 set aspect [expr {84.0 / 64.0}]
 set core_margin 1.08
+set frozen_outline {81.918 62.910}   ;# um, at the RTL freeze
 set macro_orientations {}
 
 # PINS
