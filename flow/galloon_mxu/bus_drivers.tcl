@@ -1,8 +1,8 @@
 # Each register of the broadcast, the weight buses and the issue stage drives its bus through the
 # inverter after its QN, over the tiles to two or four sinks up to 140 um away. That inverter is made
-# strong, kept beside its register and left untouched by the repairs. Without this, the repairs cut the
-# 2,200 row bus nets into chains of small buffers, which only the channels could hold, and about 30,000
-# buffers overflowed the channel crossings beside the row registers.
+# strong, kept in its register's region and left untouched by the repairs. Without this, the repairs
+# cut the 2,200 row bus nets into chains of small buffers, which only the channels could hold, and
+# about 30,000 buffers overflowed the channel crossings beside the row registers.
 set block [ord::get_db_block]
 set db [ord::get_db]
 source flow/galloon_mxu/tiles.tcl
@@ -46,7 +46,7 @@ proc repeat_far_tile {bus region_name} {
   set far [expr {$distance_first > $distance_second ? $first : $second}]
   set column [expr {[[[$far getInst] getBBox] xMin] > $::middle ? "east" : "west"}]
   regexp {^row_registers_(.*)$} $region_name -> band
-  set repeater [odb::dbInst_create [ord::get_db_block] $::repeater_master [$bus getName]_far]
+  set repeater [odb::dbInst_create [ord::get_db_block] $::repeater_master [$bus getName]_repeater]
   set far_bus [odb::dbNet_create [ord::get_db_block] [$bus getName]_far]
   $far disconnect
   $far connect $far_bus
@@ -64,9 +64,11 @@ proc keep {inst region} {
   }
 }
 
-# A mid register's bus reaches the row registers of two tile rows, 75 um apart. The sinks of the
-# second row move to a twin inverter, so each half is one run from the west channel to one row.
-proc sink_row {pin} {
+# A bus from a register in the west channel reaches registers in two or more regions up to 150 um
+# apart: a mid register the row registers of two tile rows, a root register the mid registers of both
+# halves. Each region's sinks move to an inverter of their own beside the register, so that each
+# inverter drives one run. With one inverter for all, the far sinks saw up to 425 ps of slew at SS.
+proc sink_region {pin} {
   set inst [$pin getInst]
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
     set output ""
@@ -86,44 +88,44 @@ proc sink_row {pin} {
     }
   }
   set region [$inst getRegion]
-  if {$region eq "NULL" || ![regexp {^row_registers_([0-9])_} [$region getName] -> row]} {
+  if {$region eq "NULL"} {
     return ""
   }
-  return $row
+  return [$region getName]
 }
 
-proc split_rows {sink region} {
+proc split_regions {sink region} {
   set bus [[$sink findITerm Y] getNet]
-  set rows {}
+  set groups {}
   foreach pin [$bus getITerms] {
     if {[$pin isOutputSignal]} continue
-    set row [sink_row $pin]
-    if {$row eq ""} {
+    set name [sink_region $pin]
+    if {$name eq ""} {
       return 0
     }
-    dict lappend rows $row $pin
+    dict lappend groups $name $pin
   }
-  if {[dict size $rows] != 2} {
-    return 0
-  }
-  set second [lindex [lsort [dict keys $rows]] 1]
   set block [ord::get_db_block]
-  set twin [odb::dbInst_create $block [$sink getMaster] [$sink getName]_row$second]
-  set twin_bus [odb::dbNet_create $block [$bus getName]_row$second]
-  [$twin findITerm A] connect [[$sink findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_bus
-  foreach pin [dict get $rows $second] {
-    $pin disconnect
-    $pin connect $twin_bus
+  set made 0
+  foreach name [lrange [lsort [dict keys $groups]] 1 end] {
+    set twin [odb::dbInst_create $block [$sink getMaster] [$sink getName]_$name]
+    set twin_bus [odb::dbNet_create $block [$bus getName]_$name]
+    [$twin findITerm A] connect [[$sink findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_bus
+    foreach pin [dict get $groups $name] {
+      $pin disconnect
+      $pin connect $twin_bus
+    }
+    keep $twin $region
+    incr made
   }
-  keep $twin $region
-  return 1
+  return $made
 }
 
 set drivers 0
 set twins 0
 set repeaters 0
-set row_twins 0
+set region_twins 0
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
   if {![regexp $bus_register_pattern [$inst getName]]} continue
@@ -174,8 +176,8 @@ foreach inst [$block getInsts] {
       set bus $tiles_bus
     }
     if {$west_pins == 0 || [llength $east_pins] == 0 || $region eq "NULL"} {
-      if {$region ne "NULL" && [string match mid_registers_* [$region getName]]} {
-        incr row_twins [split_rows $sink $region]
+      if {$region ne "NULL"} {
+        incr region_twins [split_regions $sink $region]
       }
       keep $sink $region
       continue
@@ -200,4 +202,4 @@ if {$drivers == 0} {
   error "no bus register matches bus_register_pattern"
 }
 puts "bus drivers: $drivers inverters made $bus_inverter and kept, $twins of them with a twin for the eastern tiles,\
-  $repeaters repeaters for the farther tiles, $row_twins twins for the second row of a mid register"
+  $repeaters repeaters for the farther tiles, $region_twins twins for further regions"

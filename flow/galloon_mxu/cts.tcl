@@ -3,6 +3,7 @@ read_db $build/detail_place.odb
 read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 hook place
 hook coupling

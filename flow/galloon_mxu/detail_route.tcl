@@ -3,6 +3,7 @@ read_db $build/global_route.odb
 read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 
 # ROUTE
 # The report holds the violations left at the end of the route.

@@ -3,6 +3,7 @@ read_db $build/detail_route.odb
 read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 
 # NETS TO ROUTE AGAIN
 # Every net that the router's last report names loses its wires and is routed again from its guides.
@@ -39,6 +40,43 @@ if {[llength $names]} {
   detailed_route -output_drc $build/reports/eco_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 }
+
+# SLEW ON EXTRACTED WIRES
+# A kept bus net over its slew limit on extracted wires is released to the repair below, which buffers
+# it. Routed, a few bus nets from the mid registers to the row registers reached 330 to 420 ps at SS.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
+with_output_to_variable text {report_check_types -max_slew -violators}
+set block [ord::get_db_block]
+set released 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for the slew violation on its pin $pin_name"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      [$pin getInst] setDoNotTouch 0
+    }
+  }
+  incr released
+}
+puts "eco: $released kept nets over their slew limit released to the repair"
+
+# REPAIR ON EXTRACTED WIRES
+# Sign-off read hold at FF 4.1 ps lower than the router's extraction on a port path, so the routed top
+# keeps a larger hold margin than the stages before it.
+repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
 detailed_route -check_only -output_drc $build/reports/eco_check.rpt
 set report [open $build/reports/eco_check.rpt]
 set violations [regexp -all {violation type} [read $report]]

@@ -4,6 +4,7 @@ read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 
 # LAYERS
 # Signals and the clock route on M2 to M7. M8 and M9 carry only the power mesh, and M1 the rails and

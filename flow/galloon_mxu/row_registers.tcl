@@ -57,9 +57,10 @@ puts "row register regions: $members instances"
 # MID REGISTERS
 # The mid registers of the activation broadcast and the half-array weight registers each feed the row
 # registers of two tile rows. They stand in the channel between tile columns 3 and 2, halfway between
-# the feeder and the row registers: the northern half from a channel's height below tile row 1 to the
-# core's edge, the southern half from a channel's height above tile row 2, and the root registers,
-# which feed both, between them. They take the eastern two thirds of the channel, and the repeaters of
+# the feeder and the row registers: the northern half from three channels' height below tile row 1 to
+# the core's edge, the southern half from three channels' height above tile row 2, and the root
+# registers, which feed both, between them. With one channel's height the root registers and their
+# inverters filled 94% of their part, and hold repair of the scan paths there found no room. They take the eastern two thirds of the channel, and the repeaters of
 # the row buses to tile column 3 the western third. Left free, the placer drew the mid registers to the
 # crossing of the row register channel with the channel between rows 0 and 1, where the buffers of
 # their long input nets overflowed the global route. Between the middles of their two rows and in half
@@ -70,8 +71,8 @@ set x_high [expr {[$east_tile xMin] - $halo}]
 set x_low [expr {$x_high - 2 * ($x_high - [$west_tile xMax] - $halo) / 3}]
 set gap [expr {[[[tile 4] getBBox] yMin] - [[[tile 8] getBBox] yMax]}]
 set core [$block getCoreArea]
-set root_low [expr {[[[tile 8] getBBox] yMax] - $gap}]
-set root_high [expr {[[[tile 4] getBBox] yMin] + $gap}]
+set root_low [expr {[[[tile 8] getBBox] yMax] - 3 * $gap}]
+set root_high [expr {[[[tile 4] getBBox] yMin] + 3 * $gap}]
 foreach {name y_low y_high} [list mid_registers_0 $root_high [$core yMax] root_registers $root_low $root_high \
     mid_registers_1 [$core yMin] $root_low] {
   if {[$block findRegion $name] ne "NULL"} continue

@@ -33,11 +33,13 @@ set row_register_rows {
 set mid_register_halves {
   {^u_broadcast\.mid_[a-z_]+\\?\[([0-9]+)\\?\]} 1 {}
   {^u_weight_reader\.half_scale\\?\[([0-9]+)\\?\]} 16 {}
+  {^u_weight_reader\.half_fp4\\?\[([0-9]+)\\?\]} 16 {}
   {^u_weight_reader\.north\\?\[} 1 0
   {^u_weight_reader\.south\\?\[} 1 1
 }
 
-set root_register_pattern {^u_broadcast\.root_}
+# Registers that feed both halves stand between them.
+set root_register_pattern {^(u_broadcast\.root_|u_weight_reader\.half_(format|slot|valid|restart))}
 # Registers whose QN inverters drive the buses over the tiles, and the inverter they get.
 set bus_register_pattern {^(u_sequencer\.issue_|u_broadcast\.|u_weight_reader\.(north|south|half_|row_)|reset_row)}
 set bus_inverter INVx11
@@ -58,10 +60,17 @@ set place_density 0.60
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
-set clock_max_slew 60
+# Sign-off holds clock pins to 60 ps at TT on routed wires. Built to that bound, 570 of 11,618 clock pins
+# read up to 75 ps, most in the tall regions of the west channel, so the tree aims at two thirds of it.
+set clock_max_slew 40
 
 # REPAIR AFTER THE TREE
 set hold_margin 5
+set routed_hold_margin 8
+# The kit's delay cells, which the platform bars with every cell of fractional drive, serve hold repair
+# after the tree. With buffers alone the input ports took about 1,200 of them in the port strip, which
+# then had no room left, and one port path missed hold by 3.1 ps at FF.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
 # No capacity is held back: a 10% cut on M2 to M7 doubled the overflow at the channel crossings, and
