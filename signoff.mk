@@ -17,11 +17,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Each run records its main figures in runs/signoff.csv, which is committed after it.
 signoff-tile: mxu_tile-final mxu_tile-abstract
-	signoff run signoff/mxu_tile.toml --out build/signoff/mxu_tile
+	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml --out build/signoff/galloon_mxu
+	signoff run signoff/galloon_mxu.toml --record --out build/signoff/galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.

@@ -624,8 +624,10 @@ pitch is snapped to the routing tracks.
   chain 4r+q enters beside tile row r and leaves at the height of tile chain q
   of the row's easternmost tile.
 - The SRAMs have their signal pins on one edge (M4). Columns A (mirrored) and B
-  face each other across a 14 um channel, and column C abuts B back to back and
-  is mirrored to face the feeder.
+  face each other across a 14 um channel, and column C stands back to back with
+  B, two halos (2.16 um) from it, and is mirrored to face the feeder. Abutting,
+  the two columns had M4 spacing violations where the vias from the M5 straps
+  to one column's supply stripes met the other column's obstruction.
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +660,53 @@ pitch is snapped to the routing tracks.
 - Tiles route on M2 to M5 above their M1 rails. The top routes to M7. M8 and M9
   carry power.
 
+Buses over the array
+--------------------
+
+The broadcast and the row weight buses cross the array on M6 and M7, where no
+cell can stand, so every repeater of a bus must sit in a channel. We place the
+bus registers and their drivers by region and leave the tile buses out of the
+repairs, because the repairs otherwise cut the 2,200 row bus nets into chains
+of small buffers, which crowded the crossing of the row register channel with
+the channels beside tile row 1 until the global route overflowed (run
+*Top routing closure*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Region
+   * - root of the broadcast, half-array format, slot and valid
+     - channel between tile columns 3 and 2, eastern two thirds, between the
+       channels beside tile rows 1 and 2
+   * - mid of the broadcast, half-array planes and scales, for rows 0 and 1
+     - the same columns, from a channel's height below tile row 1 to the core's
+       north edge
+   * - the same for rows 2 and 3
+     - the same columns, from the core's south edge to a channel's height above
+       tile row 2
+   * - row registers of the broadcast and the row reset
+     - channel between tile columns 1 and 2, north half of the row's band
+   * - row registers of the weight bus
+     - the same channel, south half of the row's band
+   * - repeaters to tile columns 3 and 0
+     - western third of the channel between columns 3 and 2, and the channel
+       between columns 1 and 0, in the row's band
+
+- Each row register drives its tiles through the inverter after its QN (the
+  scan flop has QN only), made INVx11. A second inverter drives the two eastern
+  tiles, and each inverter reaches the farther of its two tiles through a
+  BUFx6f repeater in the next channel out, so no run is longer than about
+  95 um. With one inverter for four tiles a bus net carried 90 to 100 fF and
+  the far pins saw up to 900 ps of slew at SS, against the limit of 320 ps.
+- A root or mid register drives each region of its sinks through an inverter
+  of its own, placed beside the register. The registers that drive buses are
+  SDFHx3.
+- The row band of a tile row reaches from the middle of the channel above it
+  to the middle of the channel below. The activation pins are on the tiles'
+  north edges and the weight pins on their south edges, so each half of the
+  band sits beside its own pins.
+
 Tile outline
 ------------
 
@@ -686,10 +735,10 @@ height. The die is fixed at RTL freeze from the placed tile. At the freeze the t
 81.918 x 62.910 um and the die 489.834 x 301.590 um (1.62:1), as the tile's
 sign-off run and the top's routed DEF give them.
 
-For the tile of 81.702 x 62.640 um that the current RTL gives, the top's
-floorplan stage (back end of commit d9688d9) snaps the tile pitches to the
-routing grid, with channels of 11.934 and 11.904 um, and gives a die of
-488.538 x 300.510 um, a ratio of 1.63.
+The floorplan script derives the tile outline from the cell area and prints
+it, and then uses the frozen outline. The copy select in 64 copies (a change
+after the freeze, see Size) would have widened the tile to 82.242 um, so it
+shows only as a higher utilization.
 
 The channel between tile columns 1 and 2 (11.9 x 286 um, about 3,400 um2) holds
 the row registers of both buses, about 2,160 flops or 790 um2 (planned).
@@ -752,6 +801,14 @@ The table predates the 16-entry result buffer. Yosys counts 4,561 flops in the
 collector alone on commit d2bf5ad against 1,301 before (it merges the duplicated
 row and empty selects, which the flow keeps, so add 31 and 50), which brings the
 top to about 11,600 flops.
+
+Two RTL changes came after the freeze, each with its reason. The tile's shadow
+copy select went from 32 to 64 copies because the placed-sink check counted 25
+sinks on one copy against the limit of 24 (commit ae69020). The result buffer
+went from 4 to 16 entries for the full rate from nb = 2 (commit d2bf5ad, see
+Throughput). The flow's synthesis then gives the tile 16,229 cells and the top
+33,204 cells with 11,618 flops (synthesis at commit 0b0d0b5). L stays 16 and
+every port is unchanged.
 
 Port budgets
 ============
