@@ -136,7 +136,7 @@ if {$stage eq "floorplan"} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
           lappend sinks [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
           lappend nets [[$inst getFirstOutput] getNet]
         }
       }

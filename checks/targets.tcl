@@ -50,7 +50,7 @@ if {$step eq "layout"} {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       set output [$inst getFirstOutput]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         incr count [sinks [$output getNet]]
       } else {
         incr count

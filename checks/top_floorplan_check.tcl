@@ -229,8 +229,9 @@ foreach name [concat {*}[lmap row {0 1 2 3} {list row_registers_${row}_north row
 
 # SCAN CHAINS
 # Chain 4r+q runs from scan_in[4r+q] through SI pins, with buffers and inverters allowed between
-# flops, to chain q of tile 4r+3, and scan_out[4r+q] comes from chain q of tile 4r. Every top flop is
-# on exactly one chain, and the top's parts of the chains differ by one flop at most.
+# flops (the repairs also take the kit's clock inverters, CKINVDC, for data), to chain q of tile
+# 4r+3, and scan_out[4r+q] comes from chain q of tile 4r. Every top flop is on exactly one chain,
+# and the top's parts of the chains differ by one flop at most.
 proc scan_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -247,7 +248,7 @@ proc scan_sinks {net} {
         lappend sinks [list flop $inst]
       } elseif {$master eq "mxu_tile" && [string match scan_in* [[$pin getMTerm] getName]]} {
         lappend sinks [list tile "[$inst getName]/[[$pin getMTerm] getName]"]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [[$inst getFirstOutput] getNet] ne "NULL"} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
     }
@@ -266,7 +267,7 @@ proc scan_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {$master eq "mxu_tile"} { return "[$inst getName]/[[$driver getMTerm] getName]" }
-    if {![regexp {^(BUF|INV|HB)} $master]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
     set net [[lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
   }
 }
