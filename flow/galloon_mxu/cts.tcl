@@ -29,7 +29,8 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held apart"
 set_wire_rc -clock -layer M5
 set tree_options {}
 hook clock_tree
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the leaf

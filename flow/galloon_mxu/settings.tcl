@@ -63,9 +63,14 @@ set clock_max_skew 30
 # Sign-off holds clock pins to 60 ps at TT on routed wires. Built to that bound, 570 of 11,618 clock pins
 # read up to 75 ps, most in the tall regions of the west channel, so the tree aims at two thirds of it.
 set clock_max_slew 40
+# Leaf clusters are kept small and short, because the registers stand in tall, narrow regions: aimed at
+# 40 ps, 181 clock pins still read up to 69 ps at TT on routed wires, the worst on a row register.
+set clock_cluster_size 16
+set clock_cluster_diameter 30
 
 # REPAIR AFTER THE TREE
 set hold_margin 5
+set routed_setup_margin 40
 set routed_hold_margin 8
 # The kit's delay cells, which the platform bars with every cell of fractional drive, serve hold repair
 # after the tree. With buffers alone the input ports took about 1,200 of them in the port strip, which
