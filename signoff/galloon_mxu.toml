@@ -28,10 +28,10 @@ gds = "build/mxu_tile/final.gds"
 lib = { slow = "build/mxu_tile/mxu_tile_SS.lib", typical = "build/mxu_tile/mxu_tile_TT.lib", fast = "build/mxu_tile/mxu_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; scan_en is low in functional mode"
+reason = "scan chains are stitched after global placement, which rewires the scan inputs of the tiles at the west end of each row; scan_en is low in functional mode, where the tiles ignore their scan inputs"
 
 [power]
 workload = "test=workload"
