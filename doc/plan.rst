@@ -731,9 +731,11 @@ channel and the east strip, 86 + 11.9 + (4 x 84 + 3 x 11.9) + 11.9 + 14 =
 4 x 64 + 4 x 11.9 = 303.6 um. With the 1.08 um margin on every side the planned
 die is about 498 x 306 um, a ratio of 1.63. A column of three
 ``fakeram_256x128`` (16.72 x 84 um each) is 252 um high and fits the array
-height. The die is fixed at RTL freeze from the placed tile. At the freeze the tile is
-81.918 x 62.910 um and the die 489.834 x 301.590 um (1.62:1), as the tile's
-sign-off run and the top's routed DEF give them.
+height. The die is fixed at RTL freeze from the placed tile. At the freeze the
+tile is 81.918 x 62.910 um and the die 489.402 x 301.590 um (1.62:1), as the
+tile's sign-off run and the top's routed DEF (its DIEAREA) give them. An earlier
+version of this paragraph gave the die width as 489.834 um, which no layout
+had.
 
 The floorplan script derives the tile outline from the cell area and prints
 it, and then uses the frozen outline. The copy select in 64 copies (a change
@@ -807,8 +809,8 @@ copy select went from 32 to 64 copies because the placed-sink check counted 25
 sinks on one copy against the limit of 24 (commit ae69020). The result buffer
 went from 4 to 16 entries for the full rate from nb = 2 (commit d2bf5ad, see
 Throughput). The flow's synthesis then gives the tile 16,229 cells and the top
-33,204 cells with 11,618 flops (synthesis at commit 0b0d0b5). L stays 16 and
-every port is unchanged.
+33,299 cells with 11,618 flops (the run of ``make signoff`` at commit 1e8987d).
+L stays 16 and every port is unchanged.
 
 Port budgets
 ============
