@@ -21,8 +21,11 @@ signoff:
 signoff-tile: mxu_tile-final mxu_tile-abstract
 	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
+# The top's rtl check reads the whole unit in two processes of about 18 and 25 GB. With every core in
+# use the other checks beside them filled the machine's 47 GB and both were killed, so the top runs on
+# two cores.
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml --record --out build/signoff/galloon_mxu
+	signoff run signoff/galloon_mxu.toml -j 2 --record --out build/signoff/galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.

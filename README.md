@@ -17,62 +17,75 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behavio
 
 ## Status
 
-The tile is signed off: the whole sign-off run on the frozen RTL (commit 35f7fe5) and the tile's
-back end of commit d077856 gave `SIGNOFF PASS mxu_tile` with every check passed, and its figures are
-recorded in [runs/signoff.csv](runs/signoff.csv) (report lines in
-[runs/mxu_tile_signoff_excerpt.txt](runs/mxu_tile_signoff_excerpt.txt)).
+The tile is signed off. The whole run of `make signoff` from a clean checkout of commit 1e8987d
+gave `SIGNOFF PASS mxu_tile` with every check passed (setup +43.1 ps at SS, hold +8.3 ps, IR drop
+0.45% at the top's M8 landings), and its figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
-**The top, and so the unit, is not signed off.** The top is routed to GDS. Its latest route (the
-top flow at commit 33bfa93, built at 03:53) reads +16.4 ps setup at SS and +6.3 ps hold at FF on
-extracted wires in the flow's own report, and the sign-off command's slack run on it misses setup by
-0.36 ps on one path, with clock slew and eight slew pins open. It leaves 145,150 router violations
-over the tile edges next to the row register channel. Its last whole sign-off run was made on an
-earlier snapshot, older than the tile it merged and the frozen RTL. Every open item is listed
-with its figure in [signoff/pending](signoff/pending), and the runs are recorded in
-[runs/runs.rst](runs/runs.rst). The
-layout picture above is of the top after detailed placement.
+**The top, and so the unit, is not signed off.** The whole run of `make signoff` at commit 1e8987d
+failed the top on setup (-9.1 ps at SS on 28 paths), clock slew (69.4 ps at TT against 60) and two
+checks stopped by a configuration entry; the fixes are in commits b47bba3 and bc6eb7a. The top of
+commit bc6eb7a, rebuilt from that run's placed database (these commits do not change placement),
+passed 28 checks in its whole sign-off run, among them setup (+8.6 ps at SS), hold (+7.4 ps at FF),
+clock slew, electrical limits, routing, DRC, LVS and IR drop
+([runs/signoff_1e8987d.rst](runs/signoff_1e8987d.rst)). Its rtl check lost both readers of the
+whole unit to the machine's memory in that run and in a second whole run, and passed when run alone
+on the same layout. `make signoff` now runs the top on two cores for that reason, which no whole run
+has tried yet.
+
+**Flat timing of the whole unit misses setup by 106.7 ps at SS** on 835 paths from the tiles' shadow
+registers into the result collector. The tile's Liberty view gives the clock to `res_out` arc about
+90 ps shorter than the tile's own timing and the flat path do, so the top was placed and repaired
+against a view that is too fast on these paths. The exit criterion of flat timing is not met.
+
+Every open item is listed with its figure in [signoff/pending](signoff/pending), and the runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
 The RTL is frozen at commit 35f7fe5 with L = 16 in all sixteen tiles. The tile is
-81.918 x 62.910 um and the die 489.834 x 301.590 um (1.62:1), as the frozen RTL gives them. Each
-later RTL change needs a reason from a report, a review or a failing test.
+81.918 x 62.910 um and the die 489.402 x 301.590 um (1.62:1). Two RTL changes came after the freeze,
+each with its reason: the tile's shadow copy select in 64 copies (commit ae69020, the placed-sink
+check counted 25 against 24) and a result buffer of 16 entries (commit d2bf5ad, a second review of
+the result path found nb = 2 and 3 short of full rate). Neither moved L, a port or the outlines.
 
 Known weaknesses, found by runs or by reasoning:
 
-- The rate below nb = 4 is 8 nb / 28 (28.6% at nb = 1), not the plan's 50%, because a shadow copy is
-  committed 15 edges before it lands and waits for five collector credits. The testbench checks the
-  derived figure.
 - A second configuration packet in one group that switches back to the set in use, after the other
   set's reads have begun, finds that set already released; the group then waits for the next load
   into it. The reference model's run rule does not model this, and no generated case exercises it.
-- The shadow copy select drives 25 sink pins against 24 (listed in `signoff/pending`).
+- The 3,200 buffer flops added to the result collector have no clock gate, so they take clock power
+  at idle.
 - Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
-  `res_tvalid` is low, which the interface leaves free.
+  `res_tvalid` is low, which the interface leaves free. At the top, sign-off's equivalence proof of
+  the survivors ran out of memory, so they were not tried for equivalence.
+- Two of the layout's scripts call the router's own repair on extracted wires
+  (`flow/common/detail_route.tcl`, `flow/galloon_mxu/eco.tcl`) instead of a hook in `tools/`.
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
 
 ## Targets
 
-Figures name the run that made them. "Tile sign-off" is the whole run on RTL 35f7fe5 (recorded);
-"top snapshot" is the top's sign-off slack run of 02:31 on a routed top that is not final;
-"targets preview" is `make check-targets` on the detail-routed top of RTL 6b2272e before fill.
+Figures name the run that made them. "make signoff" is the whole run from a clean checkout of commit
+1e8987d; "top run" is the whole sign-off run of the top of commit bc6eb7a rebuilt from that run's
+placed database; "project checks" are the project's checks on that top. The recorded figures are
+in `runs/signoff.csv`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +41.8 ps; top -0.36 ps (res_tready); flat -55.4 ps | tile sign-off; top slack run of 04:17; flat timing check |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +9.9 ps (FF); top +6.1 ps | tile sign-off; top slack run of 04:17 |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +8.6 ps; flat -106.7 ps (835 endpoints) | make signoff; top run; project checks |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +7.4 ps (FF); flat +8.2 ps inside, +4.8 ps at the ports (FF) | make signoff; top run; project checks |
 | latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | testbench `latency` run |
 | sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | testbench `workload` run |
-| SLVT share of cells | <= 25% | tile 7.4% (1,569 of 21,095); top 4.2% | tile final database; targets preview |
-| idle standard-cell power against full load, SS | <= 15% | 7.0% (19.33 of 277.30 mW) | targets preview |
-| sinks per broadcast and stage-enable driver | <= 24 | tile 25 (open); top 17 | tile final database; targets preview |
-| static IR drop, tile share at the M8 landings | <= 0.5% | 0.44% (2.75 mV) | tile sign-off |
-| static IR drop, top share | <= 1.5% | not measured (run stopped on the SPEF) | top snapshot |
-| tile utilization at the floorplan | 58% | 58.0%; 67.4% when routed | CI floorplan check; tile sign-off |
-| die aspect | about 1.6:1 | 489.834 x 301.590 um, 1.62:1 | top final DEF |
-| channels between tiles | <= 12 um | 11.9 um | top floorplan check |
-| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | tile sign-off; top floorplan check |
-| cells per tile | about 24,000 | 16,244 logic, 21,095 placed | tile sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off |
-| top sign-off | SIGNOFF PASS | not signed off | `signoff/pending` |
+| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | testbench `rates` run |
+| SLVT share of cells | <= 25% | tile 3.5%, top 1.1%, unit 3.1% | project checks |
+| idle standard-cell power against full load, SS | <= 15% | 9.7% (28.01 of 287.31 mW) | project checks |
+| sinks per broadcast and stage-enable driver | <= 24 | tile 22, top 17 | project checks |
+| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | make signoff |
+| static IR drop, top share | <= 1.5% | 1.41% (8.86 mV on VDD) | top run |
+| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 67.0% routed; top 19.4% of the free rows | make signoff; project checks |
+| die aspect | about 1.6:1 | 489.402 x 301.590 um, 1.62:1 | top final DEF |
+| channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
+| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | make signoff |
+| cells | about 24,000 a tile | tile 16,224 logic, 20,604 placed; top 33,274 synthesized, 62,149 placed | make signoff; top run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
+| top sign-off | SIGNOFF PASS | not signed off: 28 checks passed, rtl killed for memory (passes alone); flat timing open | top run |
 
 ## Building and testing
 
@@ -81,7 +94,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, checks the committed vectors against their generator, runs
-the sign-off command's lock, design, bench and mutant checks at both levels, takes the tile through
+the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the tile through
 global placement and scan stitching with the flow's own checks, proves that netlist equal to the
 RTL, runs the floorplan and scan target checks (each also on a deliberately bad input), places the
 top, and runs the sign-off command's early checks on both levels. The last line counts the steps.
@@ -90,10 +103,11 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | every testbench run (about 25 s) |
+| `make sim` | every testbench run (about 30 s) |
 | `make mxu_tile-final` | the tile from RTL to GDS, with its LEF and Liberty views |
 | `make galloon_mxu-final` | the top from RTL to GDS, merged with the tile's GDS |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level with its figures recorded, the project's own checks and the hand-off views (outside CI) |
+| `make handoff` | the GDS, LEF, netlist, SPEF and SDC of both levels and the tile's Liberty at SS, TT and FF, in `build/handoff` |
 | `make check-all` | scan shift through every chain, the four-state reset check, flat timing, and the targets that sign-off does not measure |
 
 Make `build/` a link to a folder with room (a full build takes a few GB).
