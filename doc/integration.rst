@@ -19,16 +19,21 @@ Hand-off views
    * - layout (GDS), routed netlist and parasitics (SPEF)
      - ``make galloon_mxu-final``
      - ``make mxu_tile-final``
-   * - abstract (LEF), timing model (Liberty) at SS and FF
-     - no target yet
+   * - abstract (LEF)
+     - ``make galloon_mxu-abstract``
+     - ``make mxu_tile-abstract``
+   * - timing model (Liberty) at SS, TT and FF
+     - none: the top is timed from its netlist, SPEF and SDC
      - ``make mxu_tile-abstract``
    * - constraints (SDC) for ``func`` and ``shift``
      - ``constraints/``
      - ``constraints/``
 
-Each target writes its views under ``build/`` with the level's name. The top's
-abstract and timing model are part of the hand-off but are not yet built by the
-Makefile.
+Each target writes its views under ``build/`` with the level's name, and
+``make handoff`` gathers all of them in ``build/handoff``. The tile's Liberty
+view gives the clock to ``res_out`` arcs about 90 ps shorter than the tile's
+own timing does, so timing across the tile's result pins
+should be judged flat until that is mended.
 
 The reference model in ``model/`` is handed over with the views, so that the
 cluster's own tests can predict every result bit. The SRAM timing views of the
