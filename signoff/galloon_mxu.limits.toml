@@ -70,3 +70,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_rate_pct"
 min = 99.0
+
+# Die outline fixed at RTL freeze: 489.402 x 301.590 um (1.62:1)
+[[goal]]
+figure = "die_area_um2"
+max = 147600

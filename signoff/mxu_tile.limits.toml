@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Tile outline fixed at RTL freeze: 81.918 x 62.910 um, 58% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 5154
