@@ -13,8 +13,11 @@ close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The parasitics are the routed level's own extraction, as the flat timing and the hand-off read them.
+# Extraction in this session without timing annotation left the views on pin loads alone, and the
+# clock to res_out arcs came out about 90 ps short of the tile's own timing.
+read_spef $build/final.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
