@@ -18,10 +18,12 @@ detailed_route -output_drc $build/reports/detail_route_drc.rpt \
 # Hold loses 2 to 3 ps from the routed estimates to extraction, so it is repaired once more on
 # extracted wires, with the cells routed again.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
-detailed_route -check_only -output_drc $build/reports/detail_route_check.rpt
-set report [open $build/reports/detail_route_check.rpt]
+set repair_setup_margin $setup_margin
+set repair_hold_margin $hold_margin
+hook routed_repair
+set check_report $build/reports/detail_route_check.rpt
+hook route_check
+set report [open $check_report]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 set faults [check_wiring]

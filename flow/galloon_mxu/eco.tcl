@@ -75,11 +75,13 @@ puts "eco: $released kept nets over their slew limit released to the repair"
 # Sign-off read hold at FF 4.1 ps lower than the router's extraction on a port path, and setup 37 ps
 # lower on the paths from the tiles' shadows into the result port register, so the routed top keeps
 # larger margins than the stages before it.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+set repair_setup_margin $routed_setup_margin
+set repair_hold_margin $routed_hold_margin
+hook routed_repair
 
-detailed_route -check_only -output_drc $build/reports/eco_check.rpt
-set report [open $build/reports/eco_check.rpt]
+set check_report $build/reports/eco_check.rpt
+hook route_check
+set report [open $check_report]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 puts "eco: $violations router violations after the ECO"
