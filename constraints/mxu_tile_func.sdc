@@ -31,7 +31,7 @@ set south [get_ports {wgt_*}]
 set_input_delay {*}$outside -max 300 $south
 set_input_delay {*}$outside -min 0 $south
 
-# SHADOW AND SCAN CHAINS, west to east across a 10 um channel
+# SHADOW AND SCAN CHAINS, west to east across an 11.9 um channel
 set west [get_ports {res_in* scan_in*}]
 set_input_delay {*}$outside -max 430 $west
 set_input_delay {*}$outside -min 0 $west
