@@ -154,6 +154,34 @@ foreach corner {SS FF} {
   }
 }
 
+# ACROSS THE TILE BOUNDARY
+# Worst slack from the top's registers into the tiles' registers and from the tiles' registers into the
+# top's, which move in opposite directions as the tiles' clock pins move in the top's tree.
+set tile_clocks {}
+set top_clocks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[string match u_tile_* [get_full_name $pin]]} {
+    lappend tile_clocks $pin
+  } else {
+    lappend top_clocks $pin
+  }
+}
+set tile_data [get_pins -of_objects [get_cells -of_objects $tile_clocks] -filter "direction == input"]
+set top_data [get_pins -of_objects [get_cells -of_objects $top_clocks] -filter "direction == input"]
+foreach corner {SS FF} {
+  foreach {delay name} {max setup min hold} {
+    foreach {label from to} [list into_tiles $top_clocks $tile_data out_of_tiles $tile_clocks $top_data] {
+      set worst [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner -group_path_count 1]
+      if {[llength $worst] == 0} {
+        lappend failures "no $name path $label at $corner"
+        continue
+      }
+      puts [format "FIGURE flat_%s_%s_%s_%s_ps %.1f" $mode $corner $name $label [get_property [lindex $worst 0] slack]]
+    }
+  }
+}
+
 foreach failure $failures {
   puts "FAIL $failure"
 }
