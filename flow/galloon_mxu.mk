@@ -136,7 +136,18 @@ build/galloon_mxu/routed.png: build/galloon_mxu/final.def flow/galloon_mxu/pictu
 	PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit flow/galloon_mxu/picture.tcl \
 		> build/galloon_mxu/logs/routed_picture.log 2>&1 || { tail -n 20 build/galloon_mxu/logs/routed_picture.log; exit 1; }
 
-galloon_mxu-final: $(TOP_FINAL) build/galloon_mxu/routed.png
+# TILE CLOCKS
+# Arrival at each tile's registers, its clock pin plus the latency that its view gives, beside the top
+# registers' mean, at SS and at FF, each corner in a session of its own.
+TOP_TILE_CLOCKS := $(foreach corner,SS FF,build/galloon_mxu/reports/final_$(corner)_tile_clocks.txt)
+
+build/galloon_mxu/reports/final_%_tile_clocks.txt: $(TOP_FINAL) flow/galloon_mxu/tile_clocks.tcl \
+		flow/galloon_mxu/report_clock.tcl build/mxu_tile/mxu_tile_%.lib
+	CORNER=$* $(call run_script,galloon_mxu,flow/galloon_mxu/tile_clocks.tcl) > build/galloon_mxu/logs/tile_clocks_$*.log 2>&1 \
+		|| { tail -n 40 build/galloon_mxu/logs/tile_clocks_$*.log; exit 1; }
+	@tail -n 1 build/galloon_mxu/logs/tile_clocks_$*.log
+
+galloon_mxu-final: $(TOP_FINAL) build/galloon_mxu/routed.png $(TOP_TILE_CLOCKS)
 .PHONY: galloon_mxu-final
 
 # ABSTRACT

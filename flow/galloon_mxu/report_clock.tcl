@@ -1,17 +1,17 @@
 source flow/galloon_mxu/tiles.tcl
 
-# Latency inside a block from its Liberty view: the max_clock_tree_path table of its clock pin, rising,
-# read at the given input slew (ps).
-proc block_latency {view pin_name slew} {
+# Latency inside a block from its Liberty view: the max_clock_tree_path (or min_clock_tree_path) table
+# of its clock pin, rising, read at the given input slew (ps).
+proc block_latency {view pin_name slew {arc_type max_clock_tree_path}} {
   set file [open $view]
   set text [read $file]
   close $file
   set arc -1
   if {[regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)} $pin_name] $text place]} {
-    set arc [string first "max_clock_tree_path" $text [lindex $place 0]]
+    set arc [string first $arc_type $text [lindex $place 0]]
   }
   if {$arc < 0} {
-    error "$view has no max_clock_tree_path on pin $pin_name"
+    error "$view has no $arc_type on pin $pin_name"
   }
   regexp -start $arc {cell_rise\(([^)]+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
   set pattern [format {lu_table_template\s*\(%s\)\s*\{[^\}]*index_1\s*\("([^"]+)"\)} $template]
@@ -32,9 +32,10 @@ proc block_latency {view pin_name slew} {
   }
 }
 
-# Clock arrival at SS, late and rising, at the top's registers, at the SRAMs, and at the registers of
-# each tile: its clock pin plus the latency inside the tile. One line a tile, and a summary line.
-proc report_tile_clocks {stage} {
+# Clock arrival, late and rising, at the top's registers, at the SRAMs, and at the registers of each
+# tile: its clock pin plus the earliest and latest latency inside the tile from the view of the corner.
+# One line a tile, and a summary line. A session with one corner loaded gives that corner's arrivals.
+proc report_tile_clocks {stage {view_corner SS}} {
   set folder $::build/reports
   file mkdir $folder
   set report [open $folder/${stage}_tile_clocks.txt w]
@@ -60,21 +61,24 @@ proc report_tile_clocks {stage} {
   set srams [lsort -real $srams]
   puts $report [format "SRAM clock pins: %d, arrival %.1f to %.1f ps" [llength $srams] [lindex $srams 0] [lindex $srams end]]
 
-  puts $report [format "%-8s %10s %10s %10s %12s %14s" tile pin_ps slew_ps inside_ps registers_ps "against top mean"]
+  puts $report [format "%-8s %8s %8s %16s %20s %16s" tile pin_ps slew_ps inside_ps registers_ps "latest - top mean"]
   set tile_registers {}
   for {set channel_index 0} {$channel_index < 16} {incr channel_index} {
     set pin [get_pins -of_objects [get_cells [[tile $channel_index] getName]] -filter "name == clk"]
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max]
-    set inside [block_latency [dict get $::block_views SS] clk $slew]
+    set view [dict get $::block_views $view_corner]
+    set inside [block_latency $view clk $slew]
+    set inside_min [block_latency $view clk $slew min_clock_tree_path]
     set registers [expr {$arrival + $inside}]
     lappend tile_registers $registers
-    puts $report [format "%-8d %10.1f %10.1f %10.1f %12.1f %14.1f" $channel_index $arrival $slew $inside $registers \
-      [expr {$registers - $top_mean}]]
+    puts $report [format "%-8d %8.1f %8.1f %7.1f to %6.1f %9.1f to %8.1f %16.1f" $channel_index $arrival $slew \
+      $inside_min $inside [expr {$arrival + $inside_min}] $registers [expr {$registers - $top_mean}]]
   }
   set tile_registers [lsort -real $tile_registers]
-  set summary [format "%s clocks at SS: top registers %.1f to %.1f ps (mean %.1f), tile registers %.1f to %.1f ps" \
-    $stage [lindex $flops 0] [lindex $flops end] $top_mean [lindex $tile_registers 0] [lindex $tile_registers end]]
+  set summary [format "%s clocks at %s: top registers %.1f to %.1f ps (mean %.1f), tile registers %.1f to %.1f ps" \
+    $stage $view_corner [lindex $flops 0] [lindex $flops end] $top_mean [lindex $tile_registers 0] \
+    [lindex $tile_registers end]]
   puts $report $summary
   close $report
   puts $summary
