@@ -21,11 +21,11 @@ signoff:
 signoff-tile: mxu_tile-final mxu_tile-abstract
 	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
-# The top's rtl check reads the whole unit in two processes of about 18 and 25 GB. With every core in
-# use the other checks beside them filled the machine's 47 GB and both were killed, so the top runs on
-# two cores.
+# The top's rtl check reads the whole unit in two processes of about 18 and 25 GB, and its mutant proofs
+# take about 28 GB. Run beside the other checks, the rtl check was killed for memory in both whole runs
+# on this 47 GB machine, so the top's checks run one at a time.
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml -j 2 --record --out build/signoff/galloon_mxu
+	signoff run signoff/galloon_mxu.toml -j 1 --record --out build/signoff/galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.
