@@ -165,7 +165,8 @@ ci-early-tile: $(TILE)/scan_stitch.odb
 MODEL_CORNERS := SS TT FF
 
 build/mxu_tile/mxu_tile.lef: build/mxu_tile/mxu_tile_SS.lib
-build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/final.odb build/mxu_tile/final.spef flow/common/abstract.tcl constraints/mxu_tile_func.sdc
+build/mxu_tile/mxu_tile_%.lib: build/mxu_tile/final.odb build/mxu_tile/final.spef flow/common/abstract.tcl constraints/mxu_tile_func.sdc \
+		$(wildcard tools/hooks/*.tcl)
 	CORNER=$* $(call run_stage,mxu_tile,abstract)
 
 mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)

@@ -4,6 +4,9 @@ file mkdir $build/abstract
 
 # MODEL CONSTRAINTS
 # The port drivers leave the model's constraints, because a driving cell on clk would count into every arc.
+# The derates stay. The setup and hold arcs then carry the OCV of the paths inside the tile, which the top
+# does not put on check arcs, while the clock to output and clock tree arcs are written without it and
+# take the top's own derates.
 set source [open constraints/${level}_func.sdc]
 set model_sdc $build/abstract/${level}_model.sdc
 set target [open $model_sdc w]
@@ -13,6 +16,7 @@ close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+hook views
 
 # The parasitics are the routed level's own extraction, as the flat timing and the hand-off read them.
 # Extraction in this session without timing annotation left the views on pin loads alone, and the
