@@ -130,10 +130,9 @@ class Case:
         self.weight += [(int(index == len(beats) - 1), tuser, tdata) for index, (tuser, tdata) in enumerate(beats)]
 
     def results(self):
-        groups = model.run_groups(self.act, self.weight)
-        load_count = len(model.split_loads(self.weight))
-        if not model.schedule_completes([group.config.weight_set for group in groups], load_count):
-            raise model.ModelError(f"{self.name}: loads and groups would hang")
+        groups, loads_left = model.run_schedule(self.act, self.weight)
+        if loads_left:
+            raise model.ModelError(f"{self.name}: {loads_left} loads would wait forever")
         if sum(group.length for group in groups) != self.data_beats():
             raise model.ModelError(f"{self.name}: incomplete group")
         return [beat for group in groups for beat in group.result_beats()]

@@ -243,18 +243,66 @@ def split_loads(weight_beats):
     return loads
 
 
+def write_load(image, load):
+    image = dict(image)
+    for beat, word in enumerate(load[:LOAD_BEATS]):
+        image[beat] = word
+    return image
+
+
 def set_images(weight_beats):
     # Each load lands on top of the previous contents of its set, so short loads keep older words.
     images = ([], [])
     memory = [{}, {}]
     for index, load in enumerate(split_loads(weight_beats)):
         weight_set = index % 2
-        image = dict(memory[weight_set])
-        for beat, word in enumerate(load[:LOAD_BEATS]):
-            image[beat] = word
-        memory[weight_set] = image
-        images[weight_set].append(image)
+        memory[weight_set] = write_load(memory[weight_set], load)
+        images[weight_set].append(memory[weight_set])
     return images
+
+
+SET_EMPTY = "empty"
+SET_FULL = "full"
+SET_IN_USE = "in use"
+
+
+class SetArbiter:
+    # Loads are taken in order as soon as their set is empty, as if the weight stream were always
+    # ahead of the activations. A set that the RTL would still be loading therefore counts as full.
+    def __init__(self, weight_beats):
+        self.loads = split_loads(weight_beats)
+        self.taken = 0
+        self.state = [SET_EMPTY, SET_EMPTY]
+        self.memory = [{}, {}]
+        self.take_loads()
+
+    @property
+    def loads_left(self):
+        return len(self.loads) - self.taken
+
+    def take_loads(self):
+        while self.taken < len(self.loads) and self.state[self.taken % 2] == SET_EMPTY:
+            weight_set = self.taken % 2
+            self.memory[weight_set] = write_load(self.memory[weight_set], self.loads[self.taken])
+            self.state[weight_set] = SET_FULL
+            self.taken += 1
+
+    def begin_reads(self, weight_set):
+        # Reads of a full set for the next group empty the other set if it is in use, even when a
+        # later packet selects that set again.
+        if self.state[weight_set] == SET_EMPTY:
+            return
+        other = 1 - weight_set
+        if self.state[other] == SET_IN_USE:
+            self.state[other] = SET_EMPTY
+            self.take_loads()
+
+    def start_group(self, weight_set):
+        if self.state[weight_set] == SET_EMPTY:
+            raise ModelError(f"a group selects set {weight_set}, which no pending load can fill")
+        self.begin_reads(weight_set)
+        self.state[weight_set] = SET_IN_USE
+        return self.memory[weight_set]
 
 
 # TOKEN GROUPS
@@ -299,10 +347,10 @@ class Group:
 
 # STREAMS
 
-def run_groups(act_beats, weight_beats):
-    images = set_images(weight_beats)
-    runs = [0, 0]
-    previous_set = None
+def run_schedule(act_beats, weight_beats):
+    # The next group's block 0 is read from token 0 of the current group's last block on, or at
+    # once between groups, from the set that the latest packet selects.
+    sets = SetArbiter(weight_beats)
     latest = Config()
     group = None
     groups = []
@@ -310,59 +358,25 @@ def run_groups(act_beats, weight_beats):
     for tuser, tdata in act_beats:
         if tuser >> 8:
             latest = decode_config(tdata)
+            if group is None or group.beats > group.length - TOKENS:
+                sets.begin_reads(latest.weight_set)
             continue
 
         if group is None:
-            weight_set = latest.weight_set
-            if weight_set != previous_set:
-                runs[weight_set] += 1
-                previous_set = weight_set
-            if runs[weight_set] > len(images[weight_set]):
-                raise ModelError(f"run {runs[weight_set]} of set {weight_set} has no load")
-            group = Group(latest, images[weight_set][runs[weight_set] - 1])
+            group = Group(latest, sets.start_group(latest.weight_set))
 
         group.add(tuser & 0xFF, tdata)
+        if group.beats == group.length - TOKENS + 1:
+            sets.begin_reads(latest.weight_set)
         if group.done:
             groups.append(group)
             group = None
 
-    return groups
+    return groups, sets.loads_left
 
 
-def run_sets(group_sets):
-    return [weight_set for index, weight_set in enumerate(group_sets)
-            if index == 0 or weight_set != group_sets[index - 1]]
-
-
-def schedule_completes(group_sets, load_count):
-    # A load waits while its set is full or in use, so loads and runs taken in stream order can hang.
-    runs = run_sets(group_sets)
-    loads_done = 0
-    runs_started = 0
-
-    def run_position(weight_set, number):
-        return [index for index, run_set in enumerate(runs) if run_set == weight_set][number]
-
-    progress = True
-    while progress:
-        progress = False
-
-        if loads_done < load_count:
-            weight_set, number = loads_done % 2, loads_done // 2
-            previous_used = number == 0 or (
-                runs.count(weight_set) >= number and runs_started >= run_position(weight_set, number - 1) + 2)
-            if previous_used:
-                loads_done += 1
-                progress = True
-
-        if runs_started < len(runs):
-            weight_set = runs[runs_started]
-            number = runs[:runs_started].count(weight_set)
-            if (loads_done + 1 - weight_set) // 2 > number:
-                runs_started += 1
-                progress = True
-
-    return loads_done == load_count and runs_started == len(runs)
+def run_groups(act_beats, weight_beats):
+    return run_schedule(act_beats, weight_beats)[0]
 
 
 def run_streams(act_beats, weight_beats):

@@ -127,7 +127,74 @@ class TestWeightSets:
         ([0, 1], 1, False),
     ])
     def test_schedule(self, sets, loads, completes):
-        assert model.schedule_completes(sets, loads) == completes
+        act = []
+        for weight_set in sets:
+            act += [packet(E4M3, E4M3, 1, weight_set)] + [data()] * 8
+        weight = []
+        for marker in range(loads):
+            weight += load(32, marker)
+        try:
+            _, loads_left = model.run_schedule(act, weight)
+        except ModelError:
+            assert not completes
+        else:
+            assert (loads_left == 0) == completes
+
+
+class TestSwitchBack:
+    # Group A runs on set 0 with nb = 2, so token 0 of its last block is its ninth beat. Loads
+    # alternate: marker 1 on set 0, marker 2 on set 1, marker 3 on set 0.
+    def streams(self, away, back, loads=3):
+        group_a = [data()] * 16
+        group_a.insert(back, packet(E4M3, E4M3, 2, 0))
+        group_a.insert(away, packet(E4M3, E4M3, 1, 1))
+        act = [packet(E4M3, E4M3, 2, 0)] + group_a + [data()] * 16
+        act += [packet(E4M3, E4M3, 1, 1)] + [data()] * 8
+        weight = [load(64, 1), load(32, 2), load(64, 3)][:loads]
+        return act, sum(weight, [])
+
+    def markers(self, act, weight):
+        return [group.weight(0, 0)[1] for group in groups_of(act, weight)]
+
+    def test_back_before_last_block(self):
+        assert self.markers(*self.streams(3, 7)) == [1, 1, 2]
+
+    def test_back_after_reads_began(self):
+        assert self.markers(*self.streams(3, 10)) == [1, 3, 2]
+
+    def test_away_and_back_in_last_block(self):
+        assert self.markers(*self.streams(9, 12)) == [1, 3, 2]
+
+    def test_away_and_back_between_groups(self):
+        assert self.markers(*self.streams(16, 16)) == [1, 3, 2]
+
+    def test_away_before_token_zero_of_last_block(self):
+        # The packet sits ahead of the beat that begins the last block, so the reads start on set 1.
+        assert self.markers(*self.streams(8, 9)) == [1, 3, 2]
+
+    def test_other_set_empty(self):
+        act, _ = self.streams(3, 10)
+        act = act[:-9]
+        assert self.markers(act, load(64, 1)) == [1, 1]
+
+    def test_no_load_for_released_set(self):
+        with pytest.raises(ModelError, match="no pending load"):
+            groups_of(*self.streams(3, 10, loads=2))
+
+    def test_second_switch_waits(self):
+        # Set 1 keeps its first load, so the loads lag the sets by one and set 0 can't be filled again.
+        act, weight = self.streams(3, 10)
+        act += [packet(E4M3, E4M3, 1, 0)] + [data()] * 8
+        weight += load(32, 4) + load(64, 5)
+        with pytest.raises(ModelError, match="no pending load"):
+            groups_of(act, weight)
+
+    def test_next_load_targets_other_set(self):
+        # The groups run on set 1 while set 0 holds the first load, so the third load waits for set 0.
+        act = [packet(E4M3, E4M3, 2, 1)] + [data()] * 3 + [packet(E4M3, E4M3, 1, 0)] + [data()] * 7
+        act += [packet(E4M3, E4M3, 2, 1)] + [data()] * 6 + [data()] * 16
+        with pytest.raises(ModelError, match="no pending load"):
+            groups_of(act, load(64, 1) + load(64, 2) + load(64, 3))
 
 
 class TestBeatOrder:
