@@ -9,6 +9,10 @@ package galloon_mxu_bench;
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_EDGE = 1;
 
+  localparam int SET_EMPTY = 0;
+  localparam int SET_FULL = 1;
+  localparam int SET_IN_USE = 2;
+
   localparam int STORE_BEATS = 32768;
   localparam int MAX_LOADS = 64;
   localparam int WATCHDOG_CYCLES = 3000;
@@ -271,9 +275,9 @@ package galloon_mxu_bench;
     int load_length [0:MAX_LOADS-1];
     int load_count;
     int load_beats_open;
-    int set_load_count [2];
-    int set_loads [2][0:MAX_LOADS-1];
-    int set_run_count [2];
+    int loads_taken;
+    int set_state [2];
+    int set_load [2];              // load that the set holds
     int previous_set;
 
     int pending_act_format;
@@ -314,8 +318,8 @@ package galloon_mxu_bench;
       store_top = 0;
       load_count = 0;
       load_beats_open = 0;
-      set_load_count = '{0, 0};
-      set_run_count = '{0, 0};
+      loads_taken = 0;
+      set_state = '{SET_EMPTY, SET_EMPTY};
       previous_set = -1;
       pending_act_format = 0;
       pending_wgt_format = 0;
@@ -331,8 +335,6 @@ package galloon_mxu_bench;
     // LOAD ASSEMBLY
 
     function void model_weight_beat(logic last, logic [7:0] user, logic [127:0] data);
-      int set;
-
       if (load_beats_open == 0) begin
         if (load_count >= MAX_LOADS)
           $fatal(1, "bench: more than %0d loads", MAX_LOADS);
@@ -348,11 +350,32 @@ package galloon_mxu_bench;
       end
       load_beats_open++;
       if (last) begin
-        set = load_count % 2;
-        set_loads[set][set_load_count[set]] = load_count;
-        set_load_count[set]++;
         load_count++;
         load_beats_open = 0;
+        take_loads();
+      end
+    endfunction
+
+    // WEIGHT SETS
+
+    // A load is taken as soon as its set is empty, as if the weight stream ran ahead of the
+    // activations. The runs keep to that, because the outcome of a reversed set switch depends on it.
+    function void take_loads();
+      int set;
+      while (loads_taken < load_count && set_state[loads_taken % 2] == SET_EMPTY) begin
+        set = loads_taken % 2;
+        set_load[set] = loads_taken;
+        set_state[set] = SET_FULL;
+        loads_taken++;
+      end
+    endfunction
+
+    // Reads of a full set for the next group release the set in use, even if a later packet
+    // selects that set again.
+    function void begin_reads(int set);
+      if (set_state[set] != SET_EMPTY && set_state[1 - set] == SET_IN_USE) begin
+        set_state[1 - set] = SET_EMPTY;
+        take_loads();
       end
     endfunction
 
@@ -412,15 +435,17 @@ package galloon_mxu_bench;
         group_blocks = 32;
       group_set = pending_set;
 
-      // A run of groups on one set reads one load, the n-th run the n-th load into that set.
-      if (group_set != previous_set) begin
-        if (set_run_count[group_set] >= set_load_count[group_set])
-          $fatal(1, "bench: group %0d selects set %0d, which has no load left for it", group_number,
-                 group_set);
-        group_load = set_loads[group_set][set_run_count[group_set]];
-        set_run_count[group_set]++;
-        previous_set = group_set;
+      // An empty set here means that the next load into it waits behind a load into the other set.
+      // The group is given that load, and the run that builds this order checks that the unit waits.
+      if (set_state[group_set] == SET_EMPTY) begin
+        set_load[group_set] = loads_taken + (loads_taken % 2 != group_set ? 1 : 0);
+        if (set_load[group_set] >= load_count)
+          $fatal(1, "bench: group %0d selects set %0d, which has no load left for it", group_number, group_set);
       end
+      begin_reads(group_set);
+      set_state[group_set] = SET_IN_USE;
+      group_load = set_load[group_set];
+      previous_set = group_set;
 
       fetch_weights();
       for (int channel = 0; channel < 16; channel++)
@@ -479,6 +504,8 @@ package galloon_mxu_bench;
       end
 
       group_beat++;
+      if (group_beat == 8 * group_blocks - 7)
+        begin_reads(pending_set);
       if (group_beat == 8 * group_blocks)
         finish_group();
     endfunction
@@ -517,6 +544,8 @@ package galloon_mxu_bench;
         pending_wgt_format = int'(data[3:2]);
         pending_blocks = int'(data[13:8]) + 1;
         pending_set = int'(data[16]);
+        if (!group_active || group_beat > 8 * group_blocks - 8)
+          begin_reads(pending_set);
       end else begin
         model_data_beat(user[7:0], data);
       end
