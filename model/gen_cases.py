@@ -193,6 +193,20 @@ def config_set_change_in_group(case):
     case.group()
 
 
+def config_switch_back(case):
+    # The second packet is taken after the reads for set 1 began, so the third group waits for the
+    # third load and reads it, while set 1 keeps its load for the fourth group.
+    case.load(E2M1, 4)
+    case.load(E2M1, 1)
+    case.load(E3M2, 2)
+    case.configure(E4M3, E2M1, 4, 0)
+    case.group()
+    case.group(packets={5: (E2M3, E2M1, 1, 1), 27: (E4M3, E3M2, 2, 0)})
+    case.group()
+    case.configure(E3M2, E2M1, 1, 1)
+    case.group()
+
+
 def format_switch_back_to_back(case):
     case.load(E4M3, 2)
     case.load(E2M1, 2)
@@ -502,7 +516,7 @@ CASES = {f"pair_{model.FORMAT_NAMES[a].lower()}_{model.FORMAT_NAMES[w].lower()}"
          for a in FORMATS for w in FORMATS}
 CASES.update({builder.__name__: builder for builder in (
     default_config, config_between_groups, config_within_group, config_set_change_in_group,
-    format_switch_back_to_back, format_switch_same_set, nb_clamp,
+    config_switch_back, format_switch_back_to_back, format_switch_same_set, nb_clamp,
     set_switch_loads, first_group_set1, load_overlong,
     review_vectors, edge_min_normal, edge_overflow, edge_nan, edge_scales, edge_extremes,
     random_mix)})
