@@ -1529,6 +1529,28 @@ package galloon_mxu_bench;
       push_data(8, 2, STYLE_RANDOM);
     endfunction
 
+    // Group 1 on set 0 takes a packet to set 1 in its first block and one back to set 0 in its last
+    // block, after the reads for set 1 began. Group 2 then waits for load 2 into set 0 and reads it,
+    // and group 3 reads load 1 from set 1. The loads now lag the sets by one, so group 4 on set 0 must
+    // wait until reset: load 4, which it needs, queues behind load 3, which waits for set 1.
+    function void build_sets_switch_back();
+      push_random_load(3, 4, 0);
+      push_random_load(3, 1, 0);
+      push_random_load(1, 2, 0);
+      push_random_load(3, 1, 0);
+      push_random_load(3, 2, 0);
+      push_config(0, 3, 4, 0);
+      push_data(37, 0, STYLE_RANDOM);
+      push_config(2, 3, 1, 1);
+      push_data(22, 0, STYLE_RANDOM);
+      push_config(0, 1, 2, 0);
+      push_data(21, 0, STYLE_RANDOM);
+      push_config(1, 3, 1, 1);
+      push_data(8, 1, STYLE_RANDOM);
+      push_config(2, 3, 1, 0);
+      push_data(8, 2, STYLE_RANDOM);
+    endfunction
+
     // Both sets full and no group yet. The third load must wait until the packet that moves the
     // groups to set 1 has been taken, also when the second load ends after a gap.
     function void build_sets_held();
@@ -1906,6 +1928,15 @@ module galloon_mxu_tb;
     state.push_config(3, 3, 1, 0);
     state.push_data(8, 3, STYLE_RANDOM);
     run_traffic(1000);
+
+    // switch reversed after the reads began, then a wait cleared by reset
+    apply_reset(1);
+    state.build_sets_switch_back();
+    while (state.cycle - state.last_progress < DEADLOCK_CYCLES)
+      step();
+    if (state.expected.size() != 16 || state.wgt_queue.size() == 0)
+      state.fail($sformatf("expected group 4 to wait with loads 3 and 4 unsent, found %0d results and %0d weight beats outstanding",
+                           state.expected.size(), state.wgt_queue.size()));
 
     // third load behind two full sets
     apply_reset(1);
