@@ -113,10 +113,14 @@ row 14 replaces the decline in row 4.
        that needed different ones.
      - moderate
      - The later packet wins and reads already begun are redone. Each tile
-       keeps the weight format with its next register.
+       keeps the weight format with its next register. A packet that switches
+       back after the other set's reads began still finds the set in use
+       released, and the interface states that outcome and the order that the
+       stager must avoid.
      - ``+test=config`` (a second packet to set 1, two packets of which the
-       last wins, E2M1 then E4M3 weights on one set) and ``+test=vectors``
-       (cases ``config_set_change_in_group`` and
+       last wins, E2M1 then E4M3 weights on one set), ``+test=sets`` (a switch
+       reversed after the reads began) and ``+test=vectors`` (cases
+       ``config_set_change_in_group``, ``config_switch_back`` and
        ``format_switch_back_to_back``)
    * - 9
      - At P = 16 with the accumulator at 64.0 and a block of two 2^-18

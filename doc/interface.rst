@@ -254,8 +254,8 @@ Orders of loads and group selections
      - Each follows its own rule. The load writes only an empty set and the group
        reads only a full one, so they never share an SRAM.
    * - a second packet switches back to a set that has just been released
-     - The set became empty when the reads for the other set began, so the
-       group waits until a new load into it is complete.
+     - The group waits for the next load into the set and reads it (see
+       Reversed set switch below).
    * - a group selects a set that no pending load can fill
      - The unit waits until reset. For example, set 0 is full and unused, the
        next load targets set 0, and the groups select set 1. The sender must
@@ -263,6 +263,87 @@ Orders of loads and group selections
    * - a group needs a block that its set's last load did not carry
      - The tile reads the set's older contents, which are unspecified after
        reset.
+
+Reversed set switch
+-------------------
+
+The reads of the next group's block 0 begin on the set that the pending
+configuration selects, from token 0 of the current group's last block on (or
+at once between groups), in the first cycle in which that set is full or in
+use. When that set is not the set in use, the set in use is empty from the
+cycle after the first of these reads is launched. Later packets do not undo
+this. A packet that then selects the set in use again wins as usual, but the
+group that follows finds its set empty:
+
+- It waits until the next load into that set is complete and reads that load.
+  With no such load the unit waits until reset.
+- The other set is left full, and its load serves the next group that selects
+  it.
+- Loads still alternate, so after this group the loads are one behind the
+  sets. The next switch to the other set reads the load that the set already
+  holds, and the switch after it waits until reset, because the load that it
+  needs is queued behind a load into the set in use.
+
+In the order below, loads 0, 2 and 4 go to set 0 and loads 1 and 3 to set 1,
+and groups 0 and 1 run on set 0 with nb = 4. The first five rows are the
+generated case ``config_switch_back``, and the testbench's ``+test=sets`` run
+adds the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Event
+     - Set 0
+     - Set 1
+     - Group reads
+   * - group 1 starts, a packet in block 0 selects set 1
+     - in use (load 0)
+     - full (load 1)
+     - load 0
+   * - token 0 of block 3 issued, group 2's block 0 read from set 1
+     - empty, load 2 writes
+     - full (load 1)
+     -
+   * - a packet in block 3 selects set 0
+     - loading
+     - full (load 1)
+     -
+   * - group 2 on set 0 starts after load 2 is complete
+     - in use (load 2)
+     - full (load 1)
+     - load 2
+   * - group 3 on set 1
+     - empty
+     - in use (load 1)
+     - load 1
+   * - a group on set 0
+     - empty
+     - in use
+     - waits until reset, because load 4 queues behind load 3, which waits
+       for set 1
+
+The stager must not send this order. After token 0 of the current group's last
+block, and between groups, a packet that changes the weight set must select
+the set that the next group is to use, and no later packet may change it back
+before that group begins. Packets that change the set before that point cost
+nothing beyond their slots.
+
+If the order is sent all the same, the stager must send the next load into the
+released set with the weights that the waiting group is to read (usually that
+set's last load again). That load is the next one of the weight stream when
+the other set was loaded after the set in use, which is the normal order.
+Otherwise (for example when the first group ran on set 1) the next load goes
+to the other set, which is full, and the unit waits until reset. After the
+waiting group the stager must let the results leave and reset the unit before
+the second set switch that follows.
+
+If the other set is still loading when the reads could begin, they begin after
+its last write, and a packet that selects the set in use again before that
+releases nothing. The group then continues on the set in use with its load.
+The reference model and the testbench take every load as complete as soon as
+its set is empty, so their outcome is that of a weight stream kept ahead of the
+activations.
 
 Results
 =======
@@ -334,7 +415,8 @@ Where requests meet
    * - a second packet in one group
      - The later packet wins. If the reads of the next group's first block have
        already begun with other settings, they are restarted as stated under
-       Configuration packets.
+       Configuration packets. A set released by those reads stays empty (see
+       Reversed set switch).
    * - the shadow copy and the unload
      - The sequencer issues a copy strobe only when the previous group's beats
        that have not yet been sent fit into the collector's free entries and
