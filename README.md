@@ -48,9 +48,11 @@ the result path found nb = 2 and 3 short of full rate). Neither moved L, a port 
 
 Known weaknesses, found by runs or by reasoning:
 
-- A second configuration packet in one group that switches back to the set in use, after the other
-  set's reads have begun, finds that set already released; the group then waits for the next load
-  into it. The reference model's run rule does not model this, and no generated case exercises it.
+- A set switch that a second packet reverses after the other set's reads began leaves the loads one
+  behind the sets, so the second switch after it waits until reset. The stager must avoid that order
+  ([doc/interface.rst](doc/interface.rst), section Reversed set switch), and the model, the testbench
+  and the `config_switch_back` case follow the RTL. Changing it would need a review of the set
+  arbiter.
 - The 3,200 buffer flops added to the result collector have no clock gate, so they take clock power
   at idle.
 - Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
