@@ -130,10 +130,9 @@ class Case:
         self.weight += [(int(index == len(beats) - 1), tuser, tdata) for index, (tuser, tdata) in enumerate(beats)]
 
     def results(self):
-        groups = model.run_groups(self.act, self.weight)
-        load_count = len(model.split_loads(self.weight))
-        if not model.schedule_completes([group.config.weight_set for group in groups], load_count):
-            raise model.ModelError(f"{self.name}: loads and groups would hang")
+        groups, loads_left = model.run_schedule(self.act, self.weight)
+        if loads_left:
+            raise model.ModelError(f"{self.name}: {loads_left} loads would wait forever")
         if sum(group.length for group in groups) != self.data_beats():
             raise model.ModelError(f"{self.name}: incomplete group")
         return [beat for group in groups for beat in group.result_beats()]
@@ -191,6 +190,20 @@ def config_set_change_in_group(case):
     case.group(packets={4: (E2M3, E4M3, 2, 0), 9: (E2M1, E2M1, 2, 1)})
     case.group(packets={2: (E4M3, E2M1, 2, 1), 15: (E3M2, E3M2, 1, 0)})
     case.load(E3M2, 1)
+    case.group()
+
+
+def config_switch_back(case):
+    # The second packet is taken after the reads for set 1 began, so the third group waits for the
+    # third load and reads it, while set 1 keeps its load for the fourth group.
+    case.load(E2M1, 4)
+    case.load(E2M1, 1)
+    case.load(E3M2, 2)
+    case.configure(E4M3, E2M1, 4, 0)
+    case.group()
+    case.group(packets={5: (E2M3, E2M1, 1, 1), 27: (E4M3, E3M2, 2, 0)})
+    case.group()
+    case.configure(E3M2, E2M1, 1, 1)
     case.group()
 
 
@@ -503,7 +516,7 @@ CASES = {f"pair_{model.FORMAT_NAMES[a].lower()}_{model.FORMAT_NAMES[w].lower()}"
          for a in FORMATS for w in FORMATS}
 CASES.update({builder.__name__: builder for builder in (
     default_config, config_between_groups, config_within_group, config_set_change_in_group,
-    format_switch_back_to_back, format_switch_same_set, nb_clamp,
+    config_switch_back, format_switch_back_to_back, format_switch_same_set, nb_clamp,
     set_switch_loads, first_group_set1, load_overlong,
     review_vectors, edge_min_normal, edge_overflow, edge_nan, edge_scales, edge_extremes,
     random_mix)})
