@@ -172,22 +172,58 @@ mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS)
 .PHONY: mxu_tile-abstract
 
 # HAND-OFF
-# The views that chip integration takes, gathered in one folder: GDS, LEF, netlist, SPEF and SDC of
-# both levels, and the tile's Liberty at each corner.
+# The views that chip integration takes, gathered in build/handoff: GDS, LEF, netlists
+# with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at each corner, and the
+# reference model with its tests and vectors. The kit has one set of extraction rules, so each level has
+# one SPEF.
 HANDOFF := build/handoff
-HANDOFF_FILES := $(addprefix build/mxu_tile/,final.gds final.v final.spef mxu_tile.lef) \
-	$(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib) \
-	$(addprefix build/galloon_mxu/,final.gds final.v final.spef galloon_mxu.lef) \
-	$(foreach level,mxu_tile galloon_mxu,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+HANDOFF_LEVELS := mxu_tile galloon_mxu
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
-handoff: $(HANDOFF_FILES)
+# Plain names of a level's views in build/handoff/LEVEL, each with the file that it is copied from.
+# $(1) is the level.
+handoff_views = $(1).gds:build/$(1)/final.gds $(1).lef:build/$(1)/$(1).lef $(1).v:build/$(1)/final.v \
+	$(1)_powered.v:build/$(1)/handoff/powered.v $(1).spef:build/$(1)/final.spef \
+	$(foreach sdc,$(call HANDOFF_SDC,$(1)),$(sdc):build/$(1)/handoff/$(sdc))
+HANDOFF_PAIRS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_views,$(level)))) \
+	$(foreach corner,$(MODEL_CORNERS),mxu_tile/mxu_tile_$(corner).lib:build/mxu_tile/mxu_tile_$(corner).lib)
+HANDOFF_VIEWS := $(foreach pair,$(HANDOFF_PAIRS),$(word 1,$(subst :, ,$(pair)))) model/mxu_model.py model/tests tests/cases
+HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(word 2,$(subst :, ,$(pair))))
+
+# Supply pins and the port budgets as plain numbers, from each level's final database.
+# $(1) is the level, $(2) the views of other levels that its timing reads.
+define handoff_rules
+build/$(1)/handoff/powered.v: build/$(1)/final.odb flow/common/powered_netlist.tcl
+	@mkdir -p build/$(1)/logs
+	$$(call run_script,$(1),flow/common/powered_netlist.tcl) > build/$(1)/logs/powered_netlist.log 2>&1 \
+		|| { tail -n 20 build/$(1)/logs/powered_netlist.log; exit 1; }
+
+build/$(1)/handoff/clock_%.txt: build/$(1)/final.odb build/$(1)/final.spef flow/common/clock_arrival.tcl \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(2)
+	@mkdir -p build/$(1)/logs
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+		$$(call run_script,$(1),flow/common/clock_arrival.tcl) > build/$(1)/logs/clock_$$*.log 2>&1 \
+		|| { tail -n 20 build/$(1)/logs/clock_$$*.log; exit 1; }
+	@head -n 1 $$@
+
+build/$(1)/handoff/$(1)_%.sdc: build/$(1)/handoff/clock_%.txt flow/common/handoff_sdc.tcl \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)
+	tclsh flow/common/handoff_sdc.tcl $(1) $$(subst _, ,$$*) $$@
+endef
+
+$(eval $(call handoff_rules,mxu_tile,))
+$(eval $(call handoff_rules,galloon_mxu,$(foreach corner,$(HANDOFF_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)))
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	build/$(level)/handoff/clock_$(mode)_$(corner).txt)))
+
+handoff: $(HANDOFF_FILES) $(wildcard model/*.py model/tests/*.py tests/cases/*)
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
-	@for file in $(HANDOFF_FILES); do \
-	  case $$file in *mxu_tile*) level=mxu_tile;; *) level=galloon_mxu;; esac; \
-	  name=$$(basename $$file); \
-	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
-	  cp $$file $(HANDOFF)/$$level/$$name; \
-	done
-	@ls $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
+	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) model/tests tests)
+	@for pair in $(HANDOFF_PAIRS); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*}; done
+	@cp model/*.py $(HANDOFF)/model/
+	@cp model/tests/*.py $(HANDOFF)/model/tests/
+	@cp -r tests/cases $(HANDOFF)/tests/
+	@cd $(HANDOFF) && ls -l $(filter-out model/% tests/%,$(HANDOFF_VIEWS))
 .PHONY: handoff
