@@ -172,10 +172,10 @@ mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS)
 .PHONY: mxu_tile-abstract
 
 # HAND-OFF
-# The views that chip integration takes, gathered in build/handoff: GDS, LEF, netlists
-# with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at each corner, and the
-# reference model with its tests and vectors. The kit has one set of extraction rules, so each level has
-# one SPEF.
+# The views that chip integration takes, gathered in build/handoff and checked there: GDS, LEF,
+# netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at each
+# corner, and the reference model with its tests and vectors. The kit has one set of extraction rules,
+# so each level has one SPEF.
 HANDOFF := build/handoff
 HANDOFF_LEVELS := mxu_tile galloon_mxu
 HANDOFF_MODES := func shift
@@ -218,12 +218,38 @@ $(eval $(call handoff_rules,galloon_mxu,$(foreach corner,$(HANDOFF_CORNERS),buil
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	build/$(level)/handoff/clock_$(mode)_$(corner).txt)))
 
-handoff: $(HANDOFF_FILES) $(wildcard model/*.py model/tests/*.py tests/cases/*)
-	@rm -rf $(HANDOFF)
+# The gathered folder is checked, and then a spoiled copy of it, which must fail on each kind of fault:
+# a missing view, an empty one, an SDC that names the sign-off installation and one that a plain timer
+# cannot read for an unknown command or a missing file. The copy is made of hard links, so each spoiled
+# file is removed before it is replaced.
+SPOILED := build/handoff_spoiled
+SPOILED_SDC := galloon_mxu/galloon_mxu_func_SS.sdc mxu_tile/mxu_tile_shift_FF.sdc galloon_mxu/galloon_mxu_shift_FF.sdc
+
+handoff: $(HANDOFF_FILES) checks/handoff_check.sh checks/sdc_load.tcl $(wildcard model/*.py model/tests/*.py tests/cases/*)
+	@rm -rf $(HANDOFF) $(SPOILED)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) model/tests tests)
 	@for pair in $(HANDOFF_PAIRS); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*}; done
 	@cp model/*.py $(HANDOFF)/model/
 	@cp model/tests/*.py $(HANDOFF)/model/tests/
 	@cp -r tests/cases $(HANDOFF)/tests/
+	checks/handoff_check.sh $(HANDOFF) build/handoff_check $(HANDOFF_VIEWS) > build/handoff_check.log 2>&1 \
+		|| { cat build/handoff_check.log; exit 1; }
+	@cp -al $(HANDOFF) $(SPOILED)
+	@rm $(SPOILED)/mxu_tile/mxu_tile.lef $(SPOILED)/galloon_mxu/galloon_mxu.spef $(addprefix $(SPOILED)/,$(SPOILED_SDC))
+	@touch $(SPOILED)/galloon_mxu/galloon_mxu.spef
+	@cp constraints/galloon_mxu_func.sdc $(SPOILED)/galloon_mxu/galloon_mxu_func_SS.sdc
+	@{ cat $(HANDOFF)/mxu_tile/mxu_tile_shift_FF.sdc; echo "set_max_skew 10 [all_clocks]"; } > $(SPOILED)/mxu_tile/mxu_tile_shift_FF.sdc
+	@{ echo "source constraints/port_budgets.tcl"; cat $(HANDOFF)/galloon_mxu/galloon_mxu_shift_FF.sdc; } \
+		> $(SPOILED)/galloon_mxu/galloon_mxu_shift_FF.sdc
+	@if checks/handoff_check.sh $(SPOILED) build/handoff_spoiled_check $(filter-out %.sdc,$(HANDOFF_VIEWS)) $(SPOILED_SDC) \
+	    > build/handoff_spoiled_check.log 2>&1; then echo "the hand-off check passed a spoiled folder"; exit 1; fi
+	@for fault in 'mxu_tile/mxu_tile.lef is missing' 'galloon_mxu/galloon_mxu.spef is empty' \
+	    'galloon_mxu/galloon_mxu_func_SS.sdc names the sign-off' 'mxu_tile/mxu_tile_shift_FF.sdc does not load' \
+	    'galloon_mxu/galloon_mxu_shift_FF.sdc does not load'; do \
+	  grep -q "^FAIL $$fault" build/handoff_spoiled_check.log || { echo "the hand-off check missed: $$fault"; exit 1; }; \
+	done
+	@rm -rf $(SPOILED)
+	@tail -n 1 build/handoff_check.log
 	@cd $(HANDOFF) && ls -l $(filter-out model/% tests/%,$(HANDOFF_VIEWS))
+	@cd $(HANDOFF) && du -sh model tests
 .PHONY: handoff
