@@ -218,6 +218,10 @@ $(eval $(call handoff_rules,galloon_mxu,$(foreach corner,$(HANDOFF_CORNERS),buil
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	build/$(level)/handoff/clock_$(mode)_$(corner).txt)))
 
+mxu_tile-handoff: build/mxu_tile/handoff/powered.v $(addprefix build/mxu_tile/handoff/,$(call HANDOFF_SDC,mxu_tile))
+galloon_mxu-handoff: build/galloon_mxu/handoff/powered.v $(addprefix build/galloon_mxu/handoff/,$(call HANDOFF_SDC,galloon_mxu))
+.PHONY: mxu_tile-handoff galloon_mxu-handoff
+
 # The gathered folder is checked, and then a spoiled copy of it, which must fail on each kind of fault:
 # a missing view, an empty one, an SDC that names the sign-off installation and one that a plain timer
 # cannot read for an unknown command or a missing file. The copy is made of hard links, so each spoiled
