@@ -3,75 +3,319 @@ Galloon-MXU integration notes
 =============================
 
 Galloon-MXU is delivered as one hard macro, ``galloon_mxu``, which contains 16
-placed copies of the hard tile ``mxu_tile``. The cluster places one macro per
-cluster, fed by the operand stager and the weight fabric on its west edge and
-returning results to the vector register file on its east edge.
+placed copies of the hard tile ``mxu_tile`` and nine SRAMs. The chip places one
+macro per cluster, 32 in all. Each macro is fed by its cluster's operand stager
+and weight fabric on its west edge and returns results to the vector register
+file on its east edge. Its ports, beat formats and ordering rules are specified
+in *Galloon-MXU interface*, and its architecture and budgets in *Galloon-MXU
+specification*.
+
+These notes are for the engineer who places the macro. Figures name the run
+that made them:
+
+- *layout 6e7a448*: the layouts of both levels built at commit 6e7a448, with
+  the top placed against the tile's timing views written on its extracted
+  parasitics (commit a07115c), the hand-off views that ``make handoff`` made
+  from them, and the project's flat timing check on them.
+- *sign-off 1e8987d*: the whole ``make signoff`` run at commit 1e8987d, which
+  signed off the tile.
+- *sign-off bc6eb7a*: the whole sign-off run of the top of commit bc6eb7a. That
+  top was placed against the tile views of before commit a07115c, so its
+  figures will change with the closing sign-off run of the current top.
 
 Hand-off views
 ==============
 
+``make handoff`` gathers every view in ``build/handoff``, one folder per level,
+and checks the folder before it ends. It fails when a view is missing or empty,
+when an SDC names a file of the sign-off installation, when OpenSTA reads an
+SDC on the level's netlist with a warning or an error, or when the copied
+reference model fails its own tests. It then spoils a copy of the folder and
+must see each of these faults reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - View
+     - File in ``build/handoff``
+     - Target that builds it
+   * - layout (GDS), top with the tile merged
+     - ``galloon_mxu/galloon_mxu.gds``
+     - ``make galloon_mxu-final``
+   * - layout (GDS) of the tile
+     - ``mxu_tile/mxu_tile.gds``
+     - ``make mxu_tile-final``
+   * - abstract (LEF)
+     - ``LEVEL/LEVEL.lef``
+     - ``make LEVEL-abstract``
+   * - gate netlist without supply pins
+     - ``LEVEL/LEVEL.v``
+     - ``make LEVEL-final``
+   * - gate netlist with ``VDD`` and ``VSS``
+     - ``LEVEL/LEVEL_powered.v``
+     - ``make LEVEL-handoff``
+   * - parasitics (SPEF)
+     - ``LEVEL/LEVEL.spef``
+     - ``make LEVEL-final``
+   * - tile timing model (Liberty) at SS, TT and FF
+     - ``mxu_tile/mxu_tile_CORNER.lib``
+     - ``make mxu_tile-abstract``
+   * - constraints (SDC), ``func`` and ``shift`` at SS and FF
+     - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - ``make LEVEL-handoff``
+   * - reference model, its tests and the vectors they read
+     - ``model/``, ``tests/cases/``
+     - ``make handoff``
+
+LEVEL is ``galloon_mxu`` or ``mxu_tile``. Every view comes from the level's
+final database. Both netlists hold the same cells, without tap and filler cells.
+The kit's platform has one set of extraction rules (``rcx_patterns.rules``), so
+each level has one SPEF, extracted from the final layout with those rules and
+used at every corner.
+
+The copied model runs from the hand-off folder with ``python3 -m pytest
+model/tests``. Its tests read ``tests/cases`` beside it.
+
+Outline and pins
+================
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``galloon_mxu``
-     - ``mxu_tile``
-   * - layout (GDS), routed netlist and parasitics (SPEF)
-     - ``make galloon_mxu-final``
-     - ``make mxu_tile-final``
-   * - abstract (LEF)
-     - ``make galloon_mxu-abstract``
-     - ``make mxu_tile-abstract``
-   * - timing model (Liberty) at SS, TT and FF
-     - none: the top is timed from its netlist, SPEF and SDC
-     - ``make mxu_tile-abstract``
-   * - constraints (SDC) for ``func`` and ``shift``
-     - ``constraints/``
-     - ``constraints/``
+   * - Level
+     - Outline
+     - Signal pin layers
+     - Supply pins
+   * - ``galloon_mxu``
+     - 489.402 x 301.590 um
+     - M4, scan pins M6
+     - M9
+   * - ``mxu_tile``
+     - 81.918 x 62.910 um
+     - M3 (north, south), M4 (west, east)
+     - M5
 
-Each target writes its views under ``build/`` with the level's name, and
-``make handoff`` gathers all of them in ``build/handoff``. The tile's Liberty
-view gives the clock to ``res_out`` arcs about 90 ps shorter than the tile's
-own timing does, so timing across the tile's result pins
-should be judged flat until that is mended.
+The macro routes signals on M1 to M7 and keeps M8 and M9 for its supply grid.
+Its LEF obstructs M1 to M9 over the whole outline, so no wire of the chip
+crosses it. Pins stand on the macro edge, 0.084 um deep on M4 and 0.070 um deep
+on M6. Heights are from the macro's lower edge (layout 6e7a448).
 
-The reference model in ``model/`` is handed over with the views, so that the
-cluster's own tests can predict every result bit. The SRAM timing views of the
-kit are typical-only abstract models, so every timing figure that depends on
-them is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Height
+   * - ``act_tdata``, ``act_tuser``, ``act_tvalid``, ``act_tready``
+     - west
+     - M4
+     - 156.720 to 220.728 um
+   * - ``clk``
+     - west
+     - M4
+     - 153.696 um
+   * - ``rst_n``
+     - west
+     - M4
+     - 150.720 um
+   * - ``scan_en``
+     - west
+     - M4
+     - 147.696 um
+   * - ``wgt_tdata``, ``wgt_tuser``, ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``
+     - west
+     - M4
+     - 80.688 to 144.744 um
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - east
+     - M4
+     - 118.704 to 182.712 um
+   * - ``scan_in[15:0]``
+     - west
+     - M6
+     - 16.256 to 285.152 um, one beside each tile row's chain
+   * - ``scan_out[15:0]``
+     - east
+     - M6
+     - the same heights as ``scan_in``
+
+The exact pin shapes are in the LEF. Every port is one register from its pin.
+The budgets below assume an input driver of the strength of
+``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
 
 Clock
 =====
 
-The macro has one clock pin, ``clk``. The cluster delivers it at 833.3 ps in
-``func`` and 10 ns in ``shift``, from the same source as the memory-side fabric.
-Every port register of the macro is on ``clk``, so there is no crossing at the
-boundary. The port budgets in *Galloon-MXU specification* are stated at the mean
-clock arrival at the port registers, and the cluster balances its own clock to
-that point.
+The macro has one clock pin, ``clk``, on the west edge between the activation
+and the weight pins. The chip delivers it at 833.3 ps in ``func`` and at 10 ns
+in ``shift``, from the same source as the memory-side fabric. Every port
+register is on ``clk``, so nothing crosses a clock domain at the boundary. The
+top's tree drives the clock pins of the 16 tiles (tile ``clk`` is at the middle
+of the tile's south edge) through one clock gate per tile, and each tile has a
+tree of its own.
+
+Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
+the level, on its final layout with its extracted parasitics (layout 6e7a448).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - SS
+     - FF
+   * - top flops, range (mean)
+     - 513.6 to 574.7 ps (538.5)
+     - 311.4 to 355.3 ps (326.8)
+   * - SRAM clock pins
+     - 547.3 to 559.3 ps
+     - 328.2 to 342.4 ps
+   * - tile ``clk`` pins
+     - 322.4 to 354.7 ps
+     - 192.7 to 218.3 ps
+   * - flops inside a tile, from the tile's ``clk``, range (mean)
+     - 199.3 to 226.9 ps (214.7)
+     - 117.1 to 135.5 ps (126.0)
+   * - port budget reference, top
+     - 505.9 ps
+     - 307.4 ps
+   * - port budget reference, tile
+     - 198.0 ps
+     - 116.8 ps
+
+The port budgets count from the mean clock arrival at the level's registers.
+The reference in the table is that mean as the project's constraints compute
+it. It lies between the early and the late arrival of the register at the mean,
+which is why it is lower than the late mean above. At SS the tiles' flops are
+clocked 537.2 to 569.5 ps after the macro's ``clk`` pin (layout 6e7a448, from
+the tile's Liberty view).
+
+Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
+and both levels' parasitics, passes at the frozen latency: setup +2.9 ps at SS
+between registers and +24.1 ps on port paths, hold +8.9 ps at FF and +11.7 ps on
+port paths, and ``shift`` passes (layout 6e7a448, ``make check-flat-timing``).
+The top of sign-off bc6eb7a, placed against the earlier tile views, had missed
+setup by 106.7 ps in the same check.
+
+Port budgets
+============
+
+The budgets are the specification's, in *Galloon-MXU specification*, section
+Port budgets. Minimum delays are 0. Each interface's handshake signal that flows
+the other way takes the interface's budget.
+
+The hand-off SDC gives each budget as a plain delay against the edge at the
+``clk`` pin, with the clock propagated through the macro: an input delay is the
+budget plus the reference of the corner, and an output delay is the budget less
+it. There is one file for each mode and corner, written by
+``flow/common/handoff_sdc.tcl`` from the project's own constraints and the
+reference of that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``galloon_mxu``
+     - Mode
+     - Budget, in and out
+     - Input delay, SS / FF
+     - Output delay, SS / FF
+   * - ``act_*``
+     - ``func``
+     - 330 ps
+     - 835.9 / 637.4 ps
+     - -175.9 / 22.6 ps
+   * - ``wgt_*``
+     - ``func``
+     - 420 ps
+     - 925.9 / 727.4 ps
+     - -85.9 / 112.6 ps
+   * - ``res_*``
+     - ``func``
+     - 375 ps
+     - 880.9 / 682.4 ps
+     - -130.9 / 67.6 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 420 ps
+     - 925.9 / 727.4 ps
+     - -85.9 / 112.6 ps
+   * - every port but ``clk``
+     - ``shift``
+     - 2.0 ns
+     - 2505.9 / 2307.4 ps
+     - 1494.1 / 1692.6 ps
+   * - every port, minimum
+     - both
+     - 0
+     - 505.9 / 307.4 ps
+     - -505.9 / -307.4 ps
+
+The tile's files follow the same rule from 198.0 ps at SS and 116.8 ps at FF,
+with 300 ps on the north and south inputs and 430 ps on the west inputs and
+east outputs in ``func``, and 2.0 ns in ``shift``.
+
+The project's own constraints count each budget from one register at the mean,
+on the macro's own tree, so the timer credits the clock path that this register
+shares with the register at the port. The plain delays count from a fixed time,
+and the macro's tree then carries its full 5% derate against the chip's clock,
+which the chip must model on its own side. We timed both on the final layouts
+in ``func`` (layout 6e7a448). The worst port slacks of the top are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths of ``galloon_mxu``
+     - Project's SDC, SS
+     - Hand-off SDC, SS
+     - Project's SDC, FF
+     - Hand-off SDC, FF
+   * - inputs, setup
+     - 55.4 ps
+     - 87.0 ps
+     - 210.4 ps
+     - 229.7 ps
+   * - inputs, hold
+     - 38.6 ps
+     - 70.8 ps
+     - 10.4 ps
+     - 29.6 ps
+   * - outputs, setup
+     - 97.3 ps
+     - 95.9 ps
+     - 222.1 ps
+     - 230.8 ps
+   * - outputs, hold
+     - 62.3 ps
+     - 77.0 ps
+     - 30.0 ps
+     - 32.4 ps
+
+On the inputs the hand-off files read about 32 ps more slack at SS and 19 ps at
+FF than sign-off does. At the tile the gap is at most 16.7 ps. Sign-off judges
+the project's constraints, so the signed-off margins are the smaller ones.
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and the cluster must drive it from a
-register on ``clk``. The specification gives the shortest pulse, and
-*Galloon-MXU interface* gives the cycles for which the ports stay closed and
-what a reset drops.
+``rst_n`` is synchronous and active low, timed as a port with the 420 ps
+budget, so the chip must drive it from a register on ``clk``. One cycle is the
+shortest pulse. When ``rst_n`` is sampled low at edges E to E+N-1,
+``act_tready``, ``wgt_tready`` and ``res_tvalid`` stay low after every edge
+from E through E+N+1, and the first transfer can take place at edge E+N+3.
+Reset clears the configuration, both weight sets, the queues and every block
+and result in flight. *Galloon-MXU interface*, section Reset, gives the full
+rule, including what happens to a transfer at edge E.
 
-Ports
-=====
+The tiles leave reset one edge after the top, and the tile clock gates stay
+open until they have, so a one-cycle pulse resets every register.
 
-- The activation pins take about 64 um of the west edge above its middle and
-  the weight pins the same below it, with ``clk``, ``rst_n`` and ``scan_en``
-  between them. Results leave the middle of the east edge over about 64 um.
-  These pins are on M4.
-- Each ``scan_in`` pin stands on the west edge and each ``scan_out`` pin on the
-  east edge at the height of its tile row's chain, on M6.
-- Every port is one register from its pin, and the budgets assume an input
-  driver of the strength of ``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
+Streams
+=======
+
 - At full rate with the fewest groups per set, the weight fabric must keep
-  ``wgt_tvalid`` high on every load cycle (see the specification, section
-  Throughput).
+  ``wgt_tvalid`` high on every load cycle (*Galloon-MXU specification*,
+  section Throughput).
 - The stager must not select a set that no pending load can fill, because the
   unit then waits until reset.
 
@@ -79,20 +323,94 @@ Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
-straps, and the cluster's grid connects to them from above. The whole static IR
-drop limit of the requirements is spent inside the macro, as the specification
-shares it between the tiles and the top, so the cluster's own drop to the M9
-pins must be budgeted by the cluster on top of it. The planned full-load power
-at SS is about 160 mW in the tiles and 43 mW in the SRAMs, plus the top's
-logic.
+straps, which run nearly the full height of the macro: 31 straps per net,
+1.6 um wide, one net every 15.642 um (a sixth of the tile column pitch) with the
+two nets interleaved. The chip's supply reaches them from above, through V9 from
+the pad layer, because the LEF obstructs M9 around them. Below them the macro has an M8 mesh, four VDD and VSS pairs of
+0.48 um straps per tile row pitch (18.7 um apart) over the tiles, and via
+stacks from M8 to the M5 straps of the tiles and the SRAMs (layout 6e7a448).
+
+The static IR drop limit of 2% per rail at SS (12.6 mV of 0.63 V) is shared between the
+levels, and the drops add. The SRAMs are counted at 5 mW per
+``fakeram_256x128`` and 3 mW per ``fakeram_256x64``, 43 mW for the nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Fed at
+     - Measured (VDD)
+     - Run
+   * - ``mxu_tile``
+     - 0.5% (3.15 mV)
+     - the M8 landings on its M5 straps
+     - 0.45% (2.84 mV)
+     - sign-off 1e8987d
+   * - ``galloon_mxu``
+     - 1.5% (9.45 mV)
+     - every M9 strap of the macro
+     - 1.41% (8.86 mV)
+     - sign-off bc6eb7a
+
+The whole 2% is spent inside the macro. The chip's drop from its bumps to the
+macro's M9 straps is not in either share, and the chip must budget it on top.
+The macro takes 288.5 mW at SS in the sustained workload (sign-off bc6eb7a),
+which the chip's grid must carry for each of the 32 macros.
 
 Test
 ====
 
-The macro has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-shifted at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of
-every clock gate. It must be low in functional operation.
+The macro has full scan with 16 chains from ``scan_in[15:0]`` on the west edge
+to ``scan_out[15:0]`` on the east edge. ``scan_en`` selects shift, at 10 ns
+(100 MHz), and is also the test enable of every clock gate. It must be low in
+``func``. Chain 4r+q passes about 726 of the top's own flops and then tile chain
+q of the four tiles of tile row r, from west to east.
 
-The kit's scan flop has only an inverted output, so every flop passes its data
-on inverted. A chain of n flops delivers its input inverted when n is odd, and
-the chain lists written by the flow give each n.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops (layout 6e7a448)
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - 4,814
+   * - 1, 5, 7, 9, 13, 15
+     - 4,818
+   * - 3, 11
+     - 4,819
+
+The longest chain takes 4,819 shift cycles, 48.2 us at 100 MHz. The kit's scan
+flop has only an inverted output, so every flop passes its data on inverted,
+and a chain with an odd number of flops delivers its input inverted. The chain
+lists are written by the flow in ``build/LEVEL/scan_chains.txt``.
+
+The tile's Liberty views are written in ``func``, with ``scan_en`` held low, so
+they have no arcs from ``scan_in`` or to ``scan_out``. In ``shift`` a timer that
+takes the tiles by these views leaves the tile scan pins and the top's
+``scan_out`` unconstrained. Shift timing through the tiles is covered by the
+flat timing above, which passes in ``shift``.
+
+Estimates
+=========
+
+The kit's SRAM views are typical-only abstract models, with no layout. These
+figures rest on them and are therefore estimates:
+
+- every timing figure of the top on paths into or out of an SRAM, which take
+  10% derates instead of 5%, and the SRAM clock arrivals above
+- the top's power and its IR drop, in which the SRAMs count at their fixed
+  figures
+- the flat timing, which takes the same SRAM views
+
+The top's GDS holds the SRAMs as empty cells named ``fakeram_256x128`` and
+``fakeram_256x64``, and the chip must merge the memories' own layouts into them.
+
+Not provided
+============
+
+- A timing model of the top. The chip times the macro from its netlist, SPEF and
+  SDC, with the tiles by their Liberty views or flat by their netlists and SPEF.
+- A build at P = 16 products per tile per cycle. The requirements accept it, but
+  the RTL stops elaboration when it is selected.
+- SPEF at more than one extraction corner, because the kit has one set of rules.
+- Scan arcs in the tile's Liberty views (see Test).

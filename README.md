@@ -107,7 +107,7 @@ Other targets:
 | `make mxu_tile-final` | the tile from RTL to GDS, with its LEF and Liberty views |
 | `make galloon_mxu-final` | the top from RTL to GDS, merged with the tile's GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level with its figures recorded, the project's own checks and the hand-off views (outside CI) |
-| `make handoff` | the GDS, LEF, netlist, SPEF and SDC of both levels and the tile's Liberty at SS, TT and FF, in `build/handoff` |
+| `make handoff` | the GDS, LEF, netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at SS, TT and FF and the reference model, gathered and checked in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
 | `make check-all` | scan shift through every chain, the four-state reset check, flat timing, and the targets that sign-off does not measure |
 
 Make `build/` a link to a folder with room (a full build takes a few GB).
