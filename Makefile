@@ -173,22 +173,88 @@ mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS)
 .PHONY: mxu_tile-abstract
 
 # HAND-OFF
-# The views that chip integration takes, gathered in one folder: GDS, LEF, netlist, SPEF and SDC of
-# both levels, and the tile's Liberty at each corner.
+# The views that chip integration takes, gathered in build/handoff and checked there: GDS, LEF,
+# netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at each
+# corner, and the reference model with its tests and vectors. The kit has one set of extraction rules,
+# so each level has one SPEF.
 HANDOFF := build/handoff
-HANDOFF_FILES := $(addprefix build/mxu_tile/,final.gds final.v final.spef mxu_tile.lef) \
-	$(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib) \
-	$(addprefix build/galloon_mxu/,final.gds final.v final.spef galloon_mxu.lef) \
-	$(foreach level,mxu_tile galloon_mxu,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+HANDOFF_LEVELS := mxu_tile galloon_mxu
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
-	@for file in $(HANDOFF_FILES); do \
-	  case $$file in *mxu_tile*) level=mxu_tile;; *) level=galloon_mxu;; esac; \
-	  name=$$(basename $$file); \
-	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
-	  cp $$file $(HANDOFF)/$$level/$$name; \
+# Plain names of a level's views in build/handoff/LEVEL, each with the file that it is copied from.
+# $(1) is the level.
+handoff_views = $(1).gds:build/$(1)/final.gds $(1).lef:build/$(1)/$(1).lef $(1).v:build/$(1)/final.v \
+	$(1)_powered.v:build/$(1)/handoff/powered.v $(1).spef:build/$(1)/final.spef \
+	$(foreach sdc,$(call HANDOFF_SDC,$(1)),$(sdc):build/$(1)/handoff/$(sdc))
+HANDOFF_PAIRS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_views,$(level)))) \
+	$(foreach corner,$(MODEL_CORNERS),mxu_tile/mxu_tile_$(corner).lib:build/mxu_tile/mxu_tile_$(corner).lib)
+HANDOFF_VIEWS := $(foreach pair,$(HANDOFF_PAIRS),$(word 1,$(subst :, ,$(pair)))) model/mxu_model.py model/tests tests/cases
+HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(word 2,$(subst :, ,$(pair))))
+
+# Supply pins and the port budgets as plain numbers, from each level's final database.
+# $(1) is the level, $(2) the views of other levels that its timing reads.
+define handoff_rules
+build/$(1)/handoff/powered.v: build/$(1)/final.odb flow/common/powered_netlist.tcl
+	@mkdir -p build/$(1)/logs
+	$$(call run_script,$(1),flow/common/powered_netlist.tcl) > build/$(1)/logs/powered_netlist.log 2>&1 \
+		|| { tail -n 20 build/$(1)/logs/powered_netlist.log; exit 1; }
+
+build/$(1)/handoff/clock_%.txt: build/$(1)/final.odb build/$(1)/final.spef flow/common/clock_arrival.tcl \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(2)
+	@mkdir -p build/$(1)/logs
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+		$$(call run_script,$(1),flow/common/clock_arrival.tcl) > build/$(1)/logs/clock_$$*.log 2>&1 \
+		|| { tail -n 20 build/$(1)/logs/clock_$$*.log; exit 1; }
+	@head -n 1 $$@
+
+build/$(1)/handoff/$(1)_%.sdc: build/$(1)/handoff/clock_%.txt flow/common/handoff_sdc.tcl \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)
+	tclsh flow/common/handoff_sdc.tcl $(1) $$(subst _, ,$$*) $$@
+endef
+
+$(eval $(call handoff_rules,mxu_tile,))
+$(eval $(call handoff_rules,galloon_mxu,$(foreach corner,$(HANDOFF_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib)))
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	build/$(level)/handoff/clock_$(mode)_$(corner).txt)))
+
+mxu_tile-handoff: build/mxu_tile/handoff/powered.v $(addprefix build/mxu_tile/handoff/,$(call HANDOFF_SDC,mxu_tile))
+galloon_mxu-handoff: build/galloon_mxu/handoff/powered.v $(addprefix build/galloon_mxu/handoff/,$(call HANDOFF_SDC,galloon_mxu))
+.PHONY: mxu_tile-handoff galloon_mxu-handoff
+
+# The gathered folder is checked, and then a spoiled copy of it, which must fail on each kind of fault:
+# a missing view, an empty one, an SDC that names the sign-off installation and one that a plain timer
+# cannot read for an unknown command or a missing file. The copy is made of hard links, so each spoiled
+# file is removed before it is replaced.
+SPOILED := build/handoff_spoiled
+SPOILED_SDC := galloon_mxu/galloon_mxu_func_SS.sdc mxu_tile/mxu_tile_shift_FF.sdc galloon_mxu/galloon_mxu_shift_FF.sdc
+
+handoff: $(HANDOFF_FILES) checks/handoff_check.sh checks/sdc_load.tcl $(wildcard model/*.py model/tests/*.py tests/cases/*)
+	@rm -rf $(HANDOFF) $(SPOILED)
+	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) model/tests tests)
+	@for pair in $(HANDOFF_PAIRS); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*}; done
+	@cp model/*.py $(HANDOFF)/model/
+	@cp model/tests/*.py $(HANDOFF)/model/tests/
+	@cp -r tests/cases $(HANDOFF)/tests/
+	checks/handoff_check.sh $(HANDOFF) build/handoff_check $(HANDOFF_VIEWS) > build/handoff_check.log 2>&1 \
+		|| { cat build/handoff_check.log; exit 1; }
+	@cp -al $(HANDOFF) $(SPOILED)
+	@rm $(SPOILED)/mxu_tile/mxu_tile.lef $(SPOILED)/galloon_mxu/galloon_mxu.spef $(addprefix $(SPOILED)/,$(SPOILED_SDC))
+	@touch $(SPOILED)/galloon_mxu/galloon_mxu.spef
+	@cp constraints/galloon_mxu_func.sdc $(SPOILED)/galloon_mxu/galloon_mxu_func_SS.sdc
+	@{ cat $(HANDOFF)/mxu_tile/mxu_tile_shift_FF.sdc; echo "set_max_skew 10 [all_clocks]"; } > $(SPOILED)/mxu_tile/mxu_tile_shift_FF.sdc
+	@{ echo "source constraints/port_budgets.tcl"; cat $(HANDOFF)/galloon_mxu/galloon_mxu_shift_FF.sdc; } \
+		> $(SPOILED)/galloon_mxu/galloon_mxu_shift_FF.sdc
+	@if checks/handoff_check.sh $(SPOILED) build/handoff_spoiled_check $(filter-out %.sdc,$(HANDOFF_VIEWS)) $(SPOILED_SDC) \
+	    > build/handoff_spoiled_check.log 2>&1; then echo "the hand-off check passed a spoiled folder"; exit 1; fi
+	@for fault in 'mxu_tile/mxu_tile.lef is missing' 'galloon_mxu/galloon_mxu.spef is empty' \
+	    'galloon_mxu/galloon_mxu_func_SS.sdc names the sign-off' 'mxu_tile/mxu_tile_shift_FF.sdc does not load' \
+	    'galloon_mxu/galloon_mxu_shift_FF.sdc does not load'; do \
+	  grep -q "^FAIL $$fault" build/handoff_spoiled_check.log || { echo "the hand-off check missed: $$fault"; exit 1; }; \
 	done
-	@ls $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
+	@rm -rf $(SPOILED)
+	@tail -n 1 build/handoff_check.log
+	@cd $(HANDOFF) && ls -l $(filter-out model/% tests/%,$(HANDOFF_VIEWS))
+	@cd $(HANDOFF) && du -sh model tests
 .PHONY: handoff
