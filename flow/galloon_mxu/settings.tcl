@@ -57,6 +57,12 @@ set max_routing_layer M7
 # PLACEMENT
 set place_density 0.60
 
+# TIMING READING
+# Every stage reads late data by the cells' own tables, as sign-off does. The router's default reading
+# at this supply is 6% faster, and put the routed top's setup 53 ps above sign-off's on the paths from
+# the tiles' shadows into the result collector (+55.2 against +2.0 ps).
+set late_data_share 1.0
+
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
