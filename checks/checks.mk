@@ -213,9 +213,70 @@ check-targets: $(TARGET_FIGURES) checks/targets.tcl
 	echo "check-targets $$(tail -n 1 $(TARGETS)/judge.log | sed 's/^TARGETS //') on the $(CHECK_TOP) top"; \
 	exit $$status
 
+# TILE VIEWS
+# The tile's Liberty view of each corner against the tile's own timing, at the worst slew and load that
+# the routed top gives each tile pin. The top, the routed tile netlist with its parasitics and a wrapper
+# of the view's cell are timed in sessions of their own, from netlists, so that no setting that the
+# router keeps in its databases enters. The bad input is a copy of the SS view with the clock to output
+# tables of res_out[255] scaled by 1.1.
+# VIEW_FOLDER may name another folder of views, whose files then go to a folder of their own.
+VIEW_FOLDER ?= build/mxu_tile
+VIEWS_AGREED := $(CHECKS)/tile_views/agreement.txt
+VIEWS := $(CHECKS)/tile_views$(if $(filter-out build/mxu_tile,$(VIEW_FOLDER)),/$(notdir $(VIEW_FOLDER)))
+VIEW_CORNERS := SS TT FF
+VIEW_TOP := build/galloon_mxu/final.v build/galloon_mxu/final.spef
+VIEW_TILE := $(TILE_NETLIST) $(TILE_SPEF)
+VIEW_INPUTS := $(VIEW_TOP) $(VIEW_TILE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/mxu_tile_$(corner).lib) \
+	checks/tile_views.tcl constraints/galloon_mxu_func.sdc flow/common/kit.tcl
+
+# $(1) is the corner, $(2) the view, $(3) the log, $(4) the step and its files.
+view_session = { $(4) VIEW_CORNER=$(1) VIEW_LIB=$(2) $(call run_script,mxu_tile,checks/tile_views.tcl) > $(3) 2>&1 \
+	|| { grep -E '^(FAIL|Error)' $(3) || tail -n 5 $(3); false; }; }
+
+# $(1) is the corner, $(2) the view, $(3) the folder for the corner's files. Each session's faults are
+# printed, and the judgement's figures and verdicts.
+compare_views = mkdir -p $(3) \
+	&& $(call view_session,$(1),$(2),$(3)/top.log,VIEW_STEP=top VIEW_INPUTS="$(VIEW_TOP)" VIEW_FIGURES=$(3)/top.txt) \
+	&& $(call view_session,$(1),$(2),$(3)/tile.log,VIEW_STEP=tile VIEW_INPUTS="$(3)/top.txt $(VIEW_TILE)" \
+	  VIEW_FIGURES=$(3)/tile.txt VIEW_WRAPPER=$(3)/wrapper.v) \
+	&& $(call view_session,$(1),$(2),$(3)/view.log,VIEW_STEP=view VIEW_INPUTS="$(3)/top.txt $(3)/wrapper.v" \
+	  VIEW_FIGURES=$(3)/view.txt) \
+	&& { VIEW_STEP=judge VIEW_CORNER=$(1) VIEW_INPUTS="$(3)/top.txt $(3)/tile.txt $(3)/view.txt" VIEW_TABLE=$(3)/table.txt \
+	  tclsh checks/tile_views.tcl > $(3)/judge.log 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(3)/judge.log | sed 's/^/  /'; \
+	  tail -n 1 $(3)/judge.log; test $$status -eq 0; }
+
+$(VIEWS)/spoiled_SS.lib: $(VIEW_FOLDER)/mxu_tile_SS.lib
+	@mkdir -p $(@D)
+	awk 'pin && /^ *pin\(/ { pin = 0 } index($$0, "pin(\"res_out[255]\")") { pin = 1 } \
+	  pin && /cell_(rise|fall)\(/ { table = 1 } table && /}/ { table = 0 } \
+	  table && /"/ { out = ""; while (match($$0, /-?[0-9]+(\.[0-9]+)?/)) { \
+	    out = out substr($$0, 1, RSTART - 1) sprintf("%.2f", 1.1 * substr($$0, RSTART, RLENGTH)); \
+	    $$0 = substr($$0, RSTART + RLENGTH) } $$0 = out $$0 } { print }' $< > $@
+	@! cmp -s $< $@ || { echo "the spoiled view is unchanged"; exit 1; }
+
+# The summary is written only when every corner agrees and the spoiled view fails.
+$(VIEWS)/agreement.txt: $(VIEW_INPUTS) $(VIEWS)/spoiled_SS.lib
+	@start=$$(date +%s); failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call compare_views,$$corner,$(VIEW_FOLDER)/mxu_tile_$$corner.lib,$(VIEWS)/$$corner) || failed=1; \
+	done; \
+	if $(call compare_views,SS,$(VIEWS)/spoiled_SS.lib,$(VIEWS)/spoiled) > $(VIEWS)/spoiled.log 2>&1; then \
+	  echo "check-tile-views FAIL: the spoiled view passed"; exit 1; fi; \
+	grep -q -E '^res_out\[255\] +output_max_(rise|fall) .* FAIL$$' $(VIEWS)/spoiled/table.txt \
+	  || { echo "check-tile-views FAIL: the spoiled arcs of res_out[255] were not found"; exit 1; }; \
+	echo "spoiled SS view: $$(grep -m 1 '^  FAIL SS output_max' $(VIEWS)/spoiled.log | sed 's/^ *//')"; \
+	if [ $$failed -ne 0 ]; then echo "check-tile-views FAIL: the views of $(VIEW_FOLDER) differ from the tile, $$(($$(date +%s) - start)) s"; exit 1; fi; \
+	grep -h '^FIGURE' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/judge.log) > $@.new; \
+	echo "check-tile-views PASS: the views of $(VIEW_FOLDER) agree with the tile at $(VIEW_CORNERS), the spoiled view fails," \
+	  "$$(($$(date +%s) - start)) s" >> $@.new; \
+	mv $@.new $@
+
+check-tile-views: $(VIEWS)/agreement.txt
+	@tail -n 1 $<
+
 # ALL
 # Every check runs even after a failure, and the last line counts them.
-CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets
+CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views
 
 check-all:
 	@passed=0; failed=0; \
@@ -226,4 +287,4 @@ check-all:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-all
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-all
