@@ -173,14 +173,15 @@ mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS)
 
 # HAND-OFF
 # The views that chip integration takes, gathered in one folder: GDS, LEF, netlist, SPEF and SDC of
-# both levels, and the tile's Liberty at each corner.
+# both levels, and the tile's Liberty at each corner, once check-tile-views has found the Liberty in
+# agreement with the tile.
 HANDOFF := build/handoff
 HANDOFF_FILES := $(addprefix build/mxu_tile/,final.gds final.v final.spef mxu_tile.lef) \
 	$(foreach corner,$(MODEL_CORNERS),build/mxu_tile/mxu_tile_$(corner).lib) \
 	$(addprefix build/galloon_mxu/,final.gds final.v final.spef galloon_mxu.lef) \
 	$(foreach level,mxu_tile galloon_mxu,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(VIEWS_AGREED)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/mxu_tile $(HANDOFF)/galloon_mxu
 	@for file in $(HANDOFF_FILES); do \
