@@ -1012,6 +1012,9 @@ the RTL differ from the model's (section 3.2 of the first reference).
      - a shift through every tile and top chain of the stitched netlists
    * - ``make check-flat-timing``
      - timing of the top with sixteen tile netlists and their parasitics
+   * - ``make check-tile-views``
+     - the tile's Liberty view of each corner against the tile's own timing,
+       arc by arc, at the slews and loads of the routed top
    * - ``make check-targets``
      - SLVT share, utilization, sink counts and the idle ratio
 

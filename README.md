@@ -107,8 +107,9 @@ Other targets:
 | `make mxu_tile-final` | the tile from RTL to GDS, with its LEF and Liberty views |
 | `make galloon_mxu-final` | the top from RTL to GDS, merged with the tile's GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level with its figures recorded, the project's own checks and the hand-off views (outside CI) |
-| `make handoff` | the GDS, LEF, netlist, SPEF and SDC of both levels and the tile's Liberty at SS, TT and FF, in `build/handoff` |
-| `make check-all` | scan shift through every chain, the four-state reset check, flat timing, and the targets that sign-off does not measure |
+| `make handoff` | the GDS, LEF, netlist, SPEF and SDC of both levels and the tile's Liberty at SS, TT and FF, in `build/handoff`, once `make check-tile-views` passes |
+| `make check-all` | scan shift through every chain, the four-state reset check, flat timing, the tile's Liberty views against the tile, and the targets that sign-off does not measure |
+| `make check-tile-views` | each corner's Liberty view of the tile against the tile's own timing on its routed netlist and SPEF, at the routed top's worst slew and load on each tile pin: every clock to output, setup, hold and clock tree arc within 3 ps or 2% (a copy of the SS view with one output's arcs 10% slow must fail) |
 
 Make `build/` a link to a folder with room (a full build takes a few GB).
 
