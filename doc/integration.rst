@@ -30,10 +30,13 @@ Hand-off views
      - ``constraints/``
 
 Each target writes its views under ``build/`` with the level's name, and
-``make handoff`` gathers all of them in ``build/handoff``. The tile's Liberty
-view gives the clock to ``res_out`` arcs about 90 ps shorter than the tile's
-own timing does, so timing across the tile's result pins
-should be judged flat until that is mended.
+``make handoff`` gathers all of them in ``build/handoff`` once
+``make check-tile-views`` has compared each Liberty view with the tile's own
+timing. The views' clock to output arcs and clock tree agree with the tile
+within 0.5 ps. Their setup and hold arcs include the tile's 5% OCV derate, so
+they read up to 18 ps longer at SS than the tile's bare timing, and a top that
+derates timing checks would count it twice. The check fails on these arcs, and
+the item is open in ``signoff/pending``.
 
 The reference model in ``model/`` is handed over with the views, so that the
 cluster's own tests can predict every result bit. The SRAM timing views of the
