@@ -97,7 +97,9 @@ neither                             +0.1         +0.5         +0.3 / -0.5     PA
 ==================================  ===========  ===========  ==============  ===========
 
 So the views agree with the tile only when they are written from an SDC without the derates and with
-the share off. The derates inside the check arcs stand for the tile's own OCV at a top that derates
+the share off. Views written that way at all three corners, by the same scratch copy of the stage,
+passed the whole target on the present top, with the largest difference of any class 0.6 ps (hold
+at SS, act_fmt[1]), and the spoiled copy still failed on res_out[255]. The derates inside the check arcs stand for the tile's own OCV at a top that derates
 cell delays but not checks, so removing them moves that margin to the top's constraints. This is a
 choice of the view's use, not of the check's limits, and it is left open in ``signoff/pending``.
 
