@@ -34,7 +34,7 @@ Each target writes its views under ``build/`` with the level's name, and
 ``make check-tile-views`` has compared each Liberty view with the tile's own
 timing. The views' clock to output arcs and clock tree agree with the tile
 within 0.5 ps. Their setup and hold arcs include the tile's 5% OCV derate, so
-they read up to 18 ps longer at SS than the tile's bare timing, and a top that
+they read up to 23 ps longer at SS than the tile's bare timing, and a top that
 derates timing checks would count it twice. The check fails on these arcs, and
 the item is open in ``signoff/pending``.
 

@@ -1,11 +1,13 @@
 Tile views against the tile
 ===========================
 
-``make check-tile-views`` was run on the tile's routed database of commit 6e7a448 and the routed top
-built on that tile's views, first by hand on the views written before commit a07115c (saved from the
-earlier build, SS and FF only) and then on the views that the present ``flow/common/abstract.tcl``
-writes. Every figure is the view's arc less the tile's own, at the top's worst slew and load on each
-tile pin, with bare constraints.
+``make check-tile-views`` was run on the routed tile of commit 627932f, whose database is the same
+byte for byte as in the earlier build that wrote the saved views, and on the routed top built on the
+views of commit 6e7a448. It was run on three sets of views: those written before commit a07115c (saved from
+an earlier build, SS and FF only), those of commit 6e7a448 (written on the tile's SPEF), and those of
+commit 627932f (written with the router's sign-off aim off and the derates kept). Every figure is the
+view's arc less the tile's own, at the top's worst slew and load on each tile pin, with bare
+constraints.
 
 Views before commit a07115c
 ---------------------------
@@ -27,62 +29,70 @@ These views were written on pin loads alone. Their clock tree is about 40 ps sho
 clock to output arc is 60 to 114 ps short (26% at res_out[181] and res_out[138]), which is the
 optimism that flat timing found on the result path.
 
-Present views
--------------
+Later views
+-----------
 
-The clock to output arcs and the clock tree now agree at every corner. Setup and hold still fail on
-every input:
+Since commit a07115c the clock to output arcs and the clock tree agree at every corner. Setup and
+hold fail on every input:
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - before a07115c, SS
-     - present, SS
-     - present, TT
-     - present, FF
+     - 6e7a448, SS
+     - 627932f, SS
+     - 627932f, TT
+     - 627932f, FF
    * - clock to output, max
-     - -113.6 ps (res_out[181])
-     - +0.3 ps
-     - +0.3 ps
-     - +0.2 ps
+     - -113.6 (res_out[181])
+     - +0.3
+     - +0.3
+     - +0.3
+     - +0.2
    * - clock to output, min
-     - -113.2 ps (res_out[181])
-     - -0.5 ps
-     - -0.3 ps
-     - -0.2 ps
+     - -113.2 (res_out[181])
+     - -0.5
+     - -0.5
+     - -0.3
+     - -0.2
    * - setup
-     - +47.8 ps (act_data[24])
-     - +15.6 ps (act_last), 1,601 of 1,604 arcs fail
-     - +10.9 ps (act_last)
-     - +8.5 ps (act_last)
+     - +47.8 (act_data[24])
+     - +15.6 (act_last)
+     - +22.7 (act_fmt[1])
+     - +16.1 (act_fmt[1])
+     - +12.3 (act_fmt[1])
    * - hold
-     - +41.8 ps (wgt_load)
-     - +18.2 ps (act_data[105]), 1,604 of 1,604 arcs fail
-     - +13.2 ps (act_data[105])
-     - +10.1 ps (act_data[105])
+     - +41.8 (wgt_load)
+     - +18.2 (act_data[105])
+     - +18.2 (act_data[105])
+     - +13.2 (act_data[105])
+     - +10.1 (act_data[105])
    * - clock tree, max and min
-     - -40.3 and -40.8 ps
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - -40.3 and -40.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
 
-The spoiled copy of the SS view failed on res_out[255] alone (2 of 520 arcs, +41.4 ps), as the
-target asserts.
+Figures are in ps. With the views of commit 627932f all 1,604 setup and 1,604 hold arcs fail at
+each corner. The spoiled copy of the SS view failed on res_out[255] alone (2 of 520 arcs, +41.4 ps),
+as the target asserts.
 
 Diagnosis
 ---------
 
-The view's setup and hold requirements are the tile's own, read with the functional SDC's 5% derates
-and with the router's sign-off share on late data (0.94 at 0.63 V), which the router keeps in the
-tile's database and applies when ``abstract.tcl`` reads it. The tool that writes the views applies
-both to the check arcs but not to the clock to output and clock tree arcs. Two paths of the SS view
-reproduce exactly:
+The views' setup and hold requirements are the tile's own read with the functional SDC's 5% derates,
+which ``abstract.tcl`` keeps on purpose. The tool that writes the views puts them on the check arcs
+but not on the clock to output and clock tree arcs. The views of commit 6e7a448 also had the router's
+sign-off share of 0.94 on late data, which took 6% of the path inside the tile off each setup arc.
+Paths of the SS views reproduce to 0.05 ps:
 
 .. code-block:: text
 
-   act_last rise, setup      bare -61.27 ps   5% derates -47.04 ps   derates and share -45.71 ps   view -45.69 ps
-   act_data[50] fall, hold   bare +41.41 ps   5% derates +60.00 ps                                 view +59.96 ps
+   act_fmt[1] fall, setup      bare +88.66   5% derates +111.42   view of 627932f +111.39
+   act_data[105] fall, hold    bare +50.87   5% derates  +69.15   view of 627932f  +69.10
+   act_last rise, setup        bare -61.27   5% derates  -47.04   with the share -45.71   view of 6e7a448 -45.69
 
 Four SS views written from the same database by a copy of the stage, judged at the slews and loads
 of the top built on the earlier views, show each part:
@@ -90,17 +100,19 @@ of the top built on the earlier views, show each part:
 ==================================  ===========  ===========  ==============  ===========
 view written with                   setup (ps)   hold (ps)    clock to out    verdict
 ==================================  ===========  ===========  ==============  ===========
-derates and share (the stage)       +15.6        +18.5        +0.3 / -0.5     FAIL
+derates and share (6e7a448)         +15.6        +18.5        +0.3 / -0.5     FAIL
 share alone                         -15.7        +0.5         +0.3 / -0.5     FAIL
-derates alone                       +22.7        +18.5        +0.3 / -0.5     FAIL
+derates alone (627932f)             +22.7        +18.5        +0.3 / -0.5     FAIL
 neither                             +0.1         +0.5         +0.3 / -0.5     PASS
 ==================================  ===========  ===========  ==============  ===========
 
-So the views agree with the tile only when they are written from an SDC without the derates and with
-the share off. Views written that way at all three corners, by the same scratch copy of the stage,
-passed the whole target on the present top, with the largest difference of any class 0.6 ps (hold
-at SS, act_fmt[1]), and the spoiled copy still failed on res_out[255]. The derates inside the check arcs stand for the tile's own OCV at a top that derates
-cell delays but not checks, so removing them moves that margin to the top's constraints. This is a
-choice of the view's use, not of the check's limits, and it is left open in ``signoff/pending``.
+Views written with neither at all three corners, by the same copy of the stage, passed the whole
+target on the present top, with the largest difference of any class 0.6 ps (hold at SS,
+act_fmt[1]), and the spoiled copy still failed on res_out[255].
 
-Not run: the top's timing on views written without derates, and the sign-off command on either.
+The derates inside the check arcs stand for the OCV of the tile's own paths at a top that derates
+cell delays but not checks, so writing the views bare moves that margin to the top's constraints.
+This is a choice of how the views are used, not of the check's limits, and it stays open in
+``signoff/pending``.
+
+Not run: the top's timing on views written bare, and the sign-off command on any of these views.
