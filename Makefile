@@ -177,6 +177,7 @@ mxu_tile-abstract: build/mxu_tile/mxu_tile.lef $(foreach corner,$(MODEL_CORNERS)
 # netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at each
 # corner, and the reference model with its tests and vectors. The kit has one set of extraction rules,
 # so each level has one SPEF.
+# Hand-off runs once check-tile-views has found the tile's Liberty views in agreement with the tile.
 HANDOFF := build/handoff
 HANDOFF_LEVELS := mxu_tile galloon_mxu
 HANDOFF_MODES := func shift
@@ -230,7 +231,7 @@ galloon_mxu-handoff: build/galloon_mxu/handoff/powered.v $(addprefix build/gallo
 SPOILED := build/handoff_spoiled
 SPOILED_SDC := galloon_mxu/galloon_mxu_func_SS.sdc mxu_tile/mxu_tile_shift_FF.sdc galloon_mxu/galloon_mxu_shift_FF.sdc
 
-handoff: $(HANDOFF_FILES) checks/handoff_check.sh checks/sdc_load.tcl $(wildcard model/*.py model/tests/*.py tests/cases/*)
+handoff: $(HANDOFF_FILES) $(VIEWS_AGREED) checks/handoff_check.sh checks/sdc_load.tcl $(wildcard model/*.py model/tests/*.py tests/cases/*)
 	@rm -rf $(HANDOFF) $(SPOILED)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) model/tests tests)
 	@for pair in $(HANDOFF_PAIRS); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*}; done

@@ -68,6 +68,14 @@ must see each of these faults reported.
      - ``model/``, ``tests/cases/``
      - ``make handoff``
 
+The tile's Liberty views carry their clock to output arcs and clock tree latency
+without derates, so a top that derates cell delays puts its own OCV on them, as
+ours does at 5%. Their setup and hold arcs keep the tile's own 5% derates,
+because a top does not derate timing checks; a top that does would count the
+derate twice. ``make check-tile-views`` compares every arc of each view with
+the tile's own timing at the routed top's worst slew and load on each tile pin,
+and ``make handoff`` runs only after it passes.
+
 LEVEL is ``galloon_mxu`` or ``mxu_tile``. Every view comes from the level's
 final database. Both netlists hold the same cells, without tap and filler cells.
 The kit's platform has one set of extraction rules (``rcx_patterns.rules``), so
