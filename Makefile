@@ -12,11 +12,12 @@ include tools/tools.mk
 
 # CONTENT STAMPS
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
-# is redone when the content of its inputs changes, not their dates.
+# is redone when the content of its inputs changes, not their dates. A stamp left older than an
+# unchanged input is hashed again by every make that reads it, and the CI lanes can do so at once,
+# so each hashes into a file of its own and renames it.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(sort $^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(sort $^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
