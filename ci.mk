@@ -1,31 +1,25 @@
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the summary line counts them.
+# The steps run side by side in three lanes, each into a log of its own in build/ci. Every step runs
+# even when another has failed, the log of each failed step is printed at the end, and the last line
+# counts the steps.
 
 CI_STEPS := ci-model ci-vectors ci-bench-top ci-bench-tile ci-flow ci-equivalence ci-floorplan-check ci-early-tile \
 	ci-early-top ci-top-floorplan-check
 CI_LOG := build/ci
+SIGNOFF_CORES ?= $(THREADS)
 
 .PHONY: ci ci-model ci-vectors ci-bench-top ci-bench-tile ci-early-top ci-top-floorplan-check
-
-ci:
-	@mkdir -p $(CI_LOG)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 ci-model:
 	python3 -m pytest model/tests -q
 
 ci-bench-top:
-	signoff run signoff/galloon_mxu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_top
+	signoff run signoff/galloon_mxu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_bench_top
 
 ci-bench-tile:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_tile
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_bench_tile
 
 ci-vectors:
 	python3 model/gen_cases.py --check
@@ -33,6 +27,89 @@ ci-vectors:
 # The top is placed on the tile's routed views, and its early checks read the tile's Liberty at
 # every corner, so this step builds the tile to its views first.
 ci-early-top: mxu_tile-abstract build/galloon_mxu/detail_place.odb
-	signoff run signoff/galloon_mxu.toml --early build/galloon_mxu/detail_place.def --out build/signoff/ci_early_top
+	signoff run signoff/galloon_mxu.toml -j $(SIGNOFF_CORES) --early build/galloon_mxu/detail_place.def \
+		--out build/signoff/ci_early_top
 
 ci-top-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt
+
+# SHARED BUILDS
+# Builds that several steps read are made once, as jobs of their own that the count leaves out.
+CI_BUILDS := ci-tile-placed ci-tile-views ci-top-placed
+
+ci-tile-placed: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/floorplan.odb $(TILE)/bad/placed.odb
+ci-tile-views: mxu_tile-abstract
+ci-top-placed: build/galloon_mxu/detail_place.odb
+.PHONY: $(CI_BUILDS)
+
+ci_needs_ci-flow := ci-tile-placed
+ci_needs_ci-equivalence := ci-tile-placed
+ci_needs_ci-floorplan-check := ci-tile-placed
+ci_needs_ci-early-tile := ci-tile-placed
+ci_needs_ci-tile-views := ci-tile-placed
+ci_needs_ci-top-placed := ci-tile-views
+ci_needs_ci-early-top := ci-top-placed
+ci_needs_ci-top-floorplan-check := ci-top-placed
+
+# THREADS
+# The mutant check of the top is the longest step and mostly waits on one process, so it has a lane
+# and a few cores of its own from the start. The layout lane keeps the flow's thread count where the
+# machine has room for it, and the third lane takes the cores that are left.
+CI_CORES := $(shell nproc)
+CI_BENCH_CORES := $(shell echo $$(( $(CI_CORES) / 3 < 1 ? 1 : ($(CI_CORES) / 3 > 4 ? 4 : $(CI_CORES) / 3) )))
+CI_LAYOUT_THREADS := $(shell n=$$(( $(CI_CORES) - $(CI_BENCH_CORES) - 3 )); \
+	echo $$(( n < 1 ? 1 : (n > $(THREADS) ? $(THREADS) : n) )))
+CI_SIDE_THREADS := $(shell n=$$(( $(CI_CORES) - $(CI_BENCH_CORES) - $(CI_LAYOUT_THREADS) )); echo $$(( n < 1 ? 1 : n )))
+
+CI_LAYOUT_LANE := ci-tile-placed ci-tile-views ci-top-placed ci-early-top
+CI_SIDE_LANE := ci-model ci-vectors ci-bench-tile ci-flow ci-equivalence ci-floorplan-check ci-early-tile \
+	ci-top-floorplan-check
+
+ci_threads_ci-bench-top := $(CI_BENCH_CORES)
+$(foreach job,$(CI_LAYOUT_LANE),$(eval ci_threads_$(job) := $(CI_LAYOUT_THREADS)))
+$(foreach job,$(CI_SIDE_LANE),$(eval ci_threads_$(job) := $(CI_SIDE_THREADS)))
+
+# LANES
+# Each job waits for the one before it in its lane, and for the builds that it needs.
+ci_result = $(CI_LOG)/$(1).result
+ci_after = $(if $(word 2,$(1)),$(eval $(call ci_result,$(word 2,$(1))): | $(call ci_result,$(word 1,$(1)))) \
+	$(call ci_after,$(wordlist 2,$(words $(1)),$(1))))
+
+$(call ci_after,$(CI_LAYOUT_LANE))
+$(call ci_after,$(CI_SIDE_LANE))
+$(foreach job,$(CI_STEPS) $(CI_BUILDS),$(foreach build,$(ci_needs_$(job)), \
+	$(eval $(call ci_result,$(job)): | $(call ci_result,$(build)))))
+
+# JOBS
+# A job whose build failed fails at once, without building it again beside the lane that owns it.
+# The job's make is run without the jobserver, so that it never runs two recipes at once.
+$(CI_LOG)/%.result:
+	@start=$$(date +%s); status=0; \
+	for build in $(ci_needs_$*); do \
+	  grep -q '^passed' $(CI_LOG)/$$build.result 2>/dev/null || { echo "$$build failed, see $(CI_LOG)/$$build.log"; status=1; }; \
+	done > $(CI_LOG)/$*.log; \
+	if [ $$status -eq 0 ]; then \
+	  MAKEFLAGS= $(MAKE) --no-print-directory THREADS=$(ci_threads_$*) SIGNOFF_CORES=$(ci_threads_$*) $* \
+	    >> $(CI_LOG)/$*.log 2>&1 || status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "$$result $$seconds" > $@; \
+	echo "=== $* $$result, $$seconds s, done at $$(($$(date +%s) - $$(cat $(CI_LOG)/start))) s"
+
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@date +%s > $(CI_LOG)/start
+	@echo "lanes: top bench on $(CI_BENCH_CORES) cores, layout on $(CI_LAYOUT_THREADS) threads, the rest on $(CI_SIDE_THREADS), of $(CI_CORES)"
+	@$(MAKE) --no-print-directory -j 3 $(foreach job,$(CI_STEPS) $(CI_BUILDS),$(call ci_result,$(job))) || true
+	@passed=0; failed=0; \
+	for job in $(CI_BUILDS) $(CI_STEPS); do \
+	  if grep -q '^passed' $(CI_LOG)/$$job.result 2>/dev/null; then \
+	    case " $(CI_STEPS) " in *" $$job "*) passed=$$((passed + 1));; esac; \
+	  else \
+	    case " $(CI_STEPS) " in *" $$job "*) failed=$$((failed + 1));; esac; \
+	    echo "=== $$job FAILED, its log:"; cat $(CI_LOG)/$$job.log 2>/dev/null || echo "no log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
