@@ -33,7 +33,8 @@ ci-early-top: mxu_tile-abstract build/galloon_mxu/detail_place.odb
 ci-top-floorplan-check: build/galloon_mxu/reports/top_floorplan_check.txt
 
 # SHARED BUILDS
-# Builds that several steps read are made once, as jobs of their own that the count leaves out.
+# Builds that several steps read are made once, as jobs of their own that the count leaves out. They
+# start as prerequisites of the steps, not as goals.
 CI_BUILDS := ci-tile-placed ci-tile-views ci-top-placed
 
 ci-tile-placed: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/floorplan.odb $(TILE)/bad/placed.odb
@@ -65,8 +66,14 @@ CI_SIDE_LANE := ci-model ci-vectors ci-bench-tile ci-flow ci-equivalence ci-floo
 	ci-top-floorplan-check
 
 ci_threads_ci-bench-top := $(CI_BENCH_CORES)
+ci_nice_ci-bench-top := 0
 $(foreach job,$(CI_LAYOUT_LANE),$(eval ci_threads_$(job) := $(CI_LAYOUT_THREADS)))
 $(foreach job,$(CI_SIDE_LANE),$(eval ci_threads_$(job) := $(CI_SIDE_THREADS)))
+
+# The two other lanes run at a lower priority. With them at the same priority the top's mutant check
+# took 1,285 s against 1,170 s alone, because its one long process shared its core on a full machine.
+# They finish long before it.
+$(foreach job,$(CI_LAYOUT_LANE) $(CI_SIDE_LANE),$(eval ci_nice_$(job) := 10))
 
 # LANES
 # Each job waits for the one before it in its lane, and for the builds that it needs.
@@ -88,7 +95,7 @@ $(CI_LOG)/%.result:
 	  grep -q '^passed' $(CI_LOG)/$$build.result 2>/dev/null || { echo "$$build failed, see $(CI_LOG)/$$build.log"; status=1; }; \
 	done > $(CI_LOG)/$*.log; \
 	if [ $$status -eq 0 ]; then \
-	  MAKEFLAGS= $(MAKE) --no-print-directory THREADS=$(ci_threads_$*) SIGNOFF_CORES=$(ci_threads_$*) $* \
+	  MAKEFLAGS= nice -n $(ci_nice_$*) $(MAKE) --no-print-directory THREADS=$(ci_threads_$*) SIGNOFF_CORES=$(ci_threads_$*) $* \
 	    >> $(CI_LOG)/$*.log 2>&1 || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
@@ -100,15 +107,17 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	@date +%s > $(CI_LOG)/start
-	@echo "lanes: top bench on $(CI_BENCH_CORES) cores, layout on $(CI_LAYOUT_THREADS) threads, the rest on $(CI_SIDE_THREADS), of $(CI_CORES)"
-	@$(MAKE) --no-print-directory -j 3 $(foreach job,$(CI_STEPS) $(CI_BUILDS),$(call ci_result,$(job))) || true
+	@echo "lanes: top bench on $(CI_BENCH_CORES) cores, layout on $(CI_LAYOUT_THREADS) threads and the rest on $(CI_SIDE_THREADS) at nice 10, of $(CI_CORES)"
+	@$(MAKE) --no-print-directory -j 3 $(foreach step,$(CI_STEPS),$(call ci_result,$(step))) || true
+	@for build in $(CI_BUILDS); do \
+	  if [ -f $(CI_LOG)/$$build.result ] && ! grep -q '^passed' $(CI_LOG)/$$build.result; then \
+	    echo "=== $$build FAILED, its log:"; cat $(CI_LOG)/$$build.log; \
+	  fi; \
+	done
 	@passed=0; failed=0; \
-	for job in $(CI_BUILDS) $(CI_STEPS); do \
-	  if grep -q '^passed' $(CI_LOG)/$$job.result 2>/dev/null; then \
-	    case " $(CI_STEPS) " in *" $$job "*) passed=$$((passed + 1));; esac; \
-	  else \
-	    case " $(CI_STEPS) " in *" $$job "*) failed=$$((failed + 1));; esac; \
-	    echo "=== $$job FAILED, its log:"; cat $(CI_LOG)/$$job.log 2>/dev/null || echo "no log"; \
+	for step in $(CI_STEPS); do \
+	  if grep -q '^passed' $(CI_LOG)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED, its log:"; cat $(CI_LOG)/$$step.log 2>/dev/null || echo "no log"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
