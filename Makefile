@@ -151,7 +151,7 @@ ci-floorplan-check: $(TILE)/floorplan.odb $(TILE)/scan_stitch.odb $(TILE)/bad/fl
 	@echo "floorplan check fails its bad inputs on every kind of fault"
 
 ci-early-tile: $(TILE)/scan_stitch.odb
-	signoff run signoff/mxu_tile.toml --early $(TILE)/scan_stitch.def
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/scan_stitch.def
 
 .PHONY: ci-flow ci-equivalence ci-floorplan-check ci-early-tile
 

@@ -66,9 +66,15 @@ CI_SIDE_LANE := ci-model ci-vectors ci-bench-tile ci-flow ci-equivalence ci-floo
 	ci-top-floorplan-check
 
 ci_threads_ci-bench-top := $(CI_BENCH_CORES)
+ci_signoff_cores_ci-bench-top := $(CI_BENCH_CORES)
 ci_nice_ci-bench-top := 0
 $(foreach job,$(CI_LAYOUT_LANE),$(eval ci_threads_$(job) := $(CI_LAYOUT_THREADS)))
 $(foreach job,$(CI_SIDE_LANE),$(eval ci_threads_$(job) := $(CI_SIDE_THREADS)))
+
+# The top's mutant check grows two processes to about 17 and 23 GB, which the kernel can stop when
+# the machine runs out of memory. Sign-off beside it gets two cores, because each core holds a timing
+# session of about 0.8 GB.
+$(foreach job,$(CI_LAYOUT_LANE) $(CI_SIDE_LANE),$(eval ci_signoff_cores_$(job) := 2))
 
 # The two other lanes run at a lower priority. With them at the same priority the top's mutant check
 # took 1,285 s against 1,170 s alone, because its one long process shared its core on a full machine.
@@ -95,7 +101,7 @@ $(CI_LOG)/%.result:
 	  grep -q '^passed' $(CI_LOG)/$$build.result 2>/dev/null || { echo "$$build failed, see $(CI_LOG)/$$build.log"; status=1; }; \
 	done > $(CI_LOG)/$*.log; \
 	if [ $$status -eq 0 ]; then \
-	  MAKEFLAGS= nice -n $(ci_nice_$*) $(MAKE) --no-print-directory THREADS=$(ci_threads_$*) SIGNOFF_CORES=$(ci_threads_$*) $* \
+	  MAKEFLAGS= nice -n $(ci_nice_$*) $(MAKE) --no-print-directory THREADS=$(ci_threads_$*) SIGNOFF_CORES=$(ci_signoff_cores_$*) $* \
 	    >> $(CI_LOG)/$*.log 2>&1 || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
@@ -107,7 +113,8 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	@date +%s > $(CI_LOG)/start
-	@echo "lanes: top bench on $(CI_BENCH_CORES) cores, layout on $(CI_LAYOUT_THREADS) threads and the rest on $(CI_SIDE_THREADS) at nice 10, of $(CI_CORES)"
+	@echo "lanes: top bench on $(CI_BENCH_CORES) cores, layout on $(CI_LAYOUT_THREADS) threads and the rest on $(CI_SIDE_THREADS)," \
+	  "at nice 10 and with two cores for sign-off, of $(CI_CORES)"
 	@$(MAKE) --no-print-directory -j 3 $(foreach step,$(CI_STEPS),$(call ci_result,$(step))) || true
 	@for build in $(CI_BUILDS); do \
 	  if [ -f $(CI_LOG)/$$build.result ] && ! grep -q '^passed' $(CI_LOG)/$$build.result; then \
