@@ -1,0 +1,78 @@
+CI time
+=======
+
+Every run here is ``.ci/run`` on a fresh clone of the commit named, with an empty build folder and an
+empty HOME, timed with ``time env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run`` on the 15-core,
+47 GB machine. Other layout and sign-off runs shared the machine in every run (a top built to GDS
+with ``THREADS=8``, and in the last two runs a whole sign-off of the top), with a one-minute load
+average between 3 and 20.
+
+Cause
+-----
+
+At commit 6e7a448 the steps ran one after another in 1,795 s. The top's bench, coverage and mutant
+check alone took 1,170 s of it, and the nine other steps about 620 s:
+
+.. code-block:: text
+
+   ci-bench-top            1,170 s     ci-early-top (tile views, top placement, early checks)  341 s
+   ci-bench-tile             134 s     ci-early-tile          76 s
+   ci-equivalence             25 s     ci-flow (with the tile's placement)                   23 s
+
+The mutant check of the top is the long step, and most of it waits on one process. The whole unit is
+read into two Yosys processes at its start. One of them runs for about 13 minutes on one core, and
+the survivor proofs that follow it take another four. The other steps need neither its results nor
+its cores.
+
+Fix
+---
+
+``make ci`` now runs three lanes side by side, each step into a log of its own in ``build/ci``:
+
+- the top's bench check alone, from the start, on four cores
+- the layout chain: the tile through scan stitching, the tile to its views, the top's placement and
+  its early checks, on the flow's eight threads
+- the model, the vectors, the tile's bench check and the checks on the placed tile and top, on the
+  three cores left
+
+The two other lanes run at nice 10, and their sign-off runs take two cores. The tile's placement, its
+views and the top's placement are built once as jobs of their own, and a step whose build failed
+fails without building it again. Content stamps now hash into a temporary file of their own, because
+two lanes can hash the same stamp at once.
+
+Results
+-------
+
+=====================================  ========  ==========  ==========  ===================
+run                                    commit    wall time   top bench   top bench process
+                                                                         stopped for memory
+=====================================  ========  ==========  ==========  ===================
+steps one after another                6e7a448   1,795 s     1,170 s     the proof
+three lanes                            c9cf8a4   1,285 s     1,285 s     the proof
+three lanes, two at nice 10            788d80e   1,368 s     1,367 s     the other
+same, sign-off beside it on two cores  39a0813   1,389 s     1,388 s     the other
+=====================================  ========  ==========  ==========  ===================
+
+Every run passed all ten steps. The other lanes ended between 524 s and 813 s into each lane run,
+so the wall time is that of the top's bench check. The aim of 20 minutes is met only where that check
+itself stays under it.
+
+In every run the kernel stopped one of the two large Yosys processes of the top's mutant check when
+the machine ran out of memory:
+
+.. code-block:: text
+
+   Out of memory: Killed process 12478 (yosys.bin) ... anon-rss:22892292kB     (first run)
+   Out of memory: Killed process 29351 (yosys.bin) ... anon-rss:19162236kB     (second run)
+   Out of memory: Killed process 9487 (yosys.bin) ... anon-rss:15618976kB      (third run)
+   Out of memory: Killed process 16407 (yosys.bin) ... anon-rss:15846988kB     (fourth run)
+
+Where the survivor proof was stopped, the check noted that survivors were not tried for equivalence
+and left three. Where the other process was stopped, about four minutes in while both stood near
+16 GB, the proof ran to its end (24 GB at its peak), the survivor proofs took longer and the check
+noted that survivors were not tried for differences that no output uses, and left six. The check
+passed both ways. The lanes beside it add some GB to the machine in those minutes, so the second way
+is more likely than with the steps one after another.
+
+Not checked: a machine with fewer cores, where the thread shares shrink, and a run with the machine
+to itself.

@@ -54,8 +54,11 @@ Known weaknesses, found by runs or by reasoning:
 - The 3,200 buffer flops added to the result collector have no clock gate, so they take clock power
   at idle.
 - Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
-  `res_tvalid` is low, which the interface leaves free. At the top, sign-off's equivalence proof of
-  the survivors ran out of memory, so they were not tried for equivalence.
+  `res_tvalid` is low, which the interface leaves free. At the top, the mutant check's two largest
+  processes need about 40 GB together, and on the shared 47 GB machine the kernel stops one of them.
+  Where it stops the equivalence proof, the survivors are not tried for equivalence. Where it stops
+  the other, which happened in two of the three CI runs in lanes, the check leaves six survivors
+  instead of three ([runs/ci_time.rst](runs/ci_time.rst)).
 - Two of the layout's scripts call the router's own repair on extracted wires
   (`flow/common/detail_route.tcl`, `flow/galloon_mxu/eco.tcl`) instead of a hook in `tools/`.
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
@@ -98,6 +101,20 @@ the sign-off command's lock, design, bench, coverage and mutant checks at both l
 global placement and scan stitching with the flow's own checks, proves that netlist equal to the
 RTL, runs the floorplan and scan target checks (each also on a deliberately bad input), places the
 top, and runs the sign-off command's early checks on both levels. The last line counts the steps.
+
+The steps run in three lanes, each into a log of its own in `build/ci`: the top's bench and mutant
+check alone from the start, the layout chain from the tile's placement to the top's early checks,
+and the other steps beside them. A line is printed as each step ends, and the logs of failed steps
+are printed before the count. Thread counts are taken from `nproc` and add up to it (4, 8 and 3 on
+15 cores).
+
+A clean run of commit 39a0813 (a fresh clone, an empty build folder and an empty HOME, timed with
+`time env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run`) took 1,389 s (23.2 minutes) on the
+15-core, 47 GB machine, while other layout and sign-off runs shared it (one-minute load average 5 to
+17, up to 46 GB in use). The same run of commit 6e7a448, with the steps one after another, took
+1,795 s (29.9 minutes). The top's mutant check alone sets the time, at 1,170 to 1,388 s in these
+runs, so the aim of 20 minutes is not met. The other lanes end after 9 to 14 minutes. The runs are
+recorded in [runs/ci_time.rst](runs/ci_time.rst).
 
 Other targets:
 
