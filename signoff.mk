@@ -5,9 +5,6 @@
 
 SIGNOFF_STEPS := signoff-tile signoff-top check-all handoff
 
-# make signoff SIGNOFF_FLAGS=--release runs both levels against the release bars.
-SIGNOFF_FLAGS ?=
-
 .PHONY: signoff signoff-tile signoff-top
 
 signoff:
@@ -20,16 +17,17 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Each run records its main figures in runs/signoff.csv, which is committed after it.
+# Each run records its main figures in runs/signoff.csv, which is committed after it. A release run
+# (signoff run --release at each level) compares its figures with that record, so it runs on its own.
 signoff-tile: mxu_tile-final mxu_tile-abstract
-	signoff run signoff/mxu_tile.toml $(SIGNOFF_FLAGS) --record --out build/signoff/mxu_tile
+	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
 # The top's rtl check reads the whole unit in two processes of about 18 and 25 GB, and its mutant check
 # grows two of about 17 and 24 GB. Beside all the other checks the rtl check was killed for memory in
 # both whole runs on a 47 GB machine, so the top's checks run two at a time; the machine needs room
 # for about 50 GB, swap included.
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml -j 2 $(SIGNOFF_FLAGS) --record --out build/signoff/galloon_mxu
+	signoff run signoff/galloon_mxu.toml -j 2 --record --out build/signoff/galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.
