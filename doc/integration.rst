@@ -13,15 +13,14 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
-- *layout 6e7a448*: the layouts of both levels built at commit 6e7a448, with
-  the top placed against the tile's timing views written on its extracted
-  parasitics (commit a07115c), the hand-off views that ``make handoff`` made
-  from them, and the project's flat timing check on them.
-- *sign-off 1e8987d*: the whole ``make signoff`` run at commit 1e8987d, which
-  signed off the tile.
-- *sign-off bc6eb7a*: the whole sign-off run of the top of commit bc6eb7a. That
-  top was placed against the tile views of before commit a07115c, so its
-  figures will change with the closing sign-off run of the current top.
+- *sign-off 315ac70*: the whole ``make signoff`` run from a clean checkout of
+  commit 315ac70. It signed off the tile, and every check of the top that ended
+  in it passed; the top's DRC and mutant checks had not ended when it stopped.
+  The project's checks ran on the same checkout and layout beside it.
+- *layout 6e7a448*: the layouts of both levels built at commit 6e7a448, on
+  which the hand-off views and the comparison of the two kinds of SDC below
+  were first made. Its tile is the tile of sign-off 315ac70, and its top was
+  placed against tile views that still carried the router's share on late data.
 
 Hand-off views
 ==============
@@ -107,7 +106,7 @@ Outline and pins
 The macro routes signals on M1 to M7 and keeps M8 and M9 for its supply grid.
 Its LEF obstructs M1 to M9 over the whole outline, so no wire of the chip
 crosses it. Pins stand on the macro edge, 0.084 um deep on M4 and 0.070 um deep
-on M6. Heights are from the macro's lower edge (layout 6e7a448).
+on M6. Heights are from the macro's lower edge (sign-off 315ac70).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +164,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (layout 6e7a448).
+the level, on its final layout with its extracted parasitics (sign-off 315ac70).
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +173,20 @@ the level, on its final layout with its extracted parasitics (layout 6e7a448).
      - SS
      - FF
    * - top flops, range (mean)
-     - 513.6 to 574.7 ps (538.5)
-     - 311.4 to 355.3 ps (326.8)
+     - 651.5 to 712.7 ps (676.3)
+     - 396.5 to 439.0 ps (411.4)
    * - SRAM clock pins
-     - 547.3 to 559.3 ps
-     - 328.2 to 342.4 ps
+     - 673.9 to 702.9 ps
+     - 408.3 to 427.0 ps
    * - tile ``clk`` pins
-     - 322.4 to 354.7 ps
-     - 192.7 to 218.3 ps
+     - 460.2 to 484.9 ps
+     - 280.2 to 297.0 ps
    * - flops inside a tile, from the tile's ``clk``, range (mean)
      - 199.3 to 226.9 ps (214.7)
      - 117.1 to 135.5 ps (126.0)
    * - port budget reference, top
-     - 505.9 ps
-     - 307.4 ps
+     - 636.2 ps
+     - 387.4 ps
    * - port budget reference, tile
      - 198.0 ps
      - 116.8 ps
@@ -195,16 +194,18 @@ the level, on its final layout with its extracted parasitics (layout 6e7a448).
 The port budgets count from the mean clock arrival at the level's registers.
 The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
-which is why it is lower than the late mean above. At SS the tiles' flops are
-clocked 537.2 to 569.5 ps after the macro's ``clk`` pin (layout 6e7a448, from
-the tile's Liberty view).
+which is why it is lower than the late mean above. From the tiles' views, the
+tiles' flops are clocked 635.0 to 699.7 ps after the macro's ``clk`` pin at SS
+and 383.5 to 424.7 ps at FF (sign-off 315ac70), so the latest tile flop is at
+most 23.4 ps (SS) and 13.3 ps (FF) after the top's mean. The top's clock
+reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
+every tile.
 
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
-and both levels' parasitics, passes at the frozen latency: setup +2.9 ps at SS
-between registers and +24.1 ps on port paths, hold +8.9 ps at FF and +11.7 ps on
-port paths, and ``shift`` passes (layout 6e7a448, ``make check-flat-timing``).
-The top of sign-off bc6eb7a, placed against the earlier tile views, had missed
-setup by 106.7 ps in the same check.
+and both levels' parasitics, passes at the frozen latency: setup +37.8 ps at SS
+between registers and +32.2 ps on port paths, hold +8.7 ps at FF and
++13.6 ps on port paths, and ``shift`` passes (sign-off 315ac70,
+``make check-flat-timing``).
 
 Port budgets
 ============
@@ -231,33 +232,33 @@ reference of that corner.
    * - ``act_*``
      - ``func``
      - 330 ps
-     - 835.9 / 637.4 ps
-     - -175.9 / 22.6 ps
+     - 966.2 / 717.4 ps
+     - -306.2 / -57.4 ps
    * - ``wgt_*``
      - ``func``
      - 420 ps
-     - 925.9 / 727.4 ps
-     - -85.9 / 112.6 ps
+     - 1056.2 / 807.4 ps
+     - -216.2 / 32.6 ps
    * - ``res_*``
      - ``func``
      - 375 ps
-     - 880.9 / 682.4 ps
-     - -130.9 / 67.6 ps
+     - 1011.2 / 762.4 ps
+     - -261.2 / -12.4 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
      - 420 ps
-     - 925.9 / 727.4 ps
-     - -85.9 / 112.6 ps
+     - 1056.2 / 807.4 ps
+     - -216.2 / 32.6 ps
    * - every port but ``clk``
      - ``shift``
      - 2.0 ns
-     - 2505.9 / 2307.4 ps
-     - 1494.1 / 1692.6 ps
+     - 2636.2 / 2387.4 ps
+     - 1363.8 / 1612.6 ps
    * - every port, minimum
      - both
      - 0
-     - 505.9 / 307.4 ps
-     - -505.9 / -307.4 ps
+     - 636.2 / 387.4 ps
+     - -636.2 / -387.4 ps
 
 The tile's files follow the same rule from 198.0 ps at SS and 116.8 ps at FF,
 with 300 ps on the north and south inputs and 430 ps on the west inputs and
@@ -301,7 +302,8 @@ in ``func`` (layout 6e7a448). The worst port slacks of the top are:
 
 On the inputs the hand-off files read about 32 ps more slack at SS and 19 ps at
 FF than sign-off does. At the tile the gap is at most 16.7 ps. Sign-off judges
-the project's constraints, so the signed-off margins are the smaller ones.
+the project's constraints, so the signed-off margins are the smaller ones. This
+comparison was not repeated on the layout of sign-off 315ac70.
 
 Reset
 =====
@@ -336,7 +338,7 @@ straps, which run nearly the full height of the macro: 31 straps per net,
 two nets interleaved. The chip's supply reaches them from above, through V9 from
 the pad layer, because the LEF obstructs M9 around them. Below them the macro has an M8 mesh, four VDD and VSS pairs of
 0.48 um straps per tile row pitch (18.7 um apart) over the tiles, and via
-stacks from M8 to the M5 straps of the tiles and the SRAMs (layout 6e7a448).
+stacks from M8 to the M5 straps of the tiles and the SRAMs (sign-off 315ac70).
 
 The static IR drop limit of 2% per rail at SS (12.6 mV of 0.63 V) is shared between the
 levels, and the drops add. The SRAMs are counted at 5 mW per
@@ -354,17 +356,19 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
      - 0.45% (2.84 mV)
-     - sign-off 1e8987d
+     - sign-off 315ac70
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
-     - 1.41% (8.86 mV)
-     - sign-off bc6eb7a
+     - 1.43% (8.99 mV)
+     - sign-off 315ac70
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
-The macro takes 288.5 mW at SS in the sustained workload (sign-off bc6eb7a),
-which the chip's grid must carry for each of the 32 macros.
+The macro took 288.5 mW at SS in the sustained workload in the sign-off run of
+the top of commit bc6eb7a, which the chip's grid must carry for each of the 32
+macros. The power check of sign-off 315ac70 passed, but that run stopped before
+it wrote its figures.
 
 Test
 ====
@@ -379,7 +383,7 @@ q of the four tiles of tile row r, from west to east.
    :header-rows: 1
 
    * - Chains
-     - Flops (layout 6e7a448)
+     - Flops (sign-off 315ac70)
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - 4,814
    * - 1, 5, 7, 9, 13, 15

@@ -810,7 +810,59 @@ sinks on one copy against the limit of 24 (commit ae69020). The result buffer
 went from 4 to 16 entries for the full rate from nb = 2 (commit d2bf5ad, see
 Throughput). The flow's synthesis then gives the tile 16,229 cells and the top
 33,299 cells with 11,618 flops (the run of ``make signoff`` at commit 1e8987d).
-L stays 16 and every port is unchanged.
+L stays 16 and every port is unchanged. The top's count moves a little with the
+tile's timing views, which synthesis reads (see Built design).
+
+Built design
+============
+
+These are the figures of the closing run of ``make signoff`` from a clean
+checkout of commit 315ac70. It signed off the tile, and the top's checks that
+ended in it passed; its DRC and mutant checks had not ended when the run
+stopped. Clock arrivals are late, with the 5% derate, at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - outline
+     - 81.918 x 62.910 um
+     - 489.402 x 301.590 um
+   * - cells after synthesis
+     - 16,229 (4,090 flops)
+     - 33,204 (11,618 flops)
+   * - standard cells in the final netlist, without taps and fill
+     - 20,604
+     - 64,209
+   * - utilization
+     - 58.2% at the floorplan, 67.0% routed
+     - 19.6% of the free rows
+   * - clock insertion at SS, registers
+     - 166.0 to 226.9 ps
+     - 651.5 to 712.7 ps (mean 676.3 ps)
+   * - clock insertion at FF, registers
+     - 103.3 to 127.9 ps (view)
+     - 396.5 to 439.0 ps (mean 411.4 ps)
+   * - tile registers against the top's mean, SS
+     - n/a
+     - -41.3 to +23.4 ps
+   * - tile registers against the top's mean, FF
+     - n/a
+     - -27.9 to +13.3 ps
+   * - setup, sign-off at SS
+     - +43.1 ps
+     - +37.8 ps
+   * - hold, sign-off (FF)
+     - +8.3 ps
+     - +8.0 ps
+   * - static IR drop, share of the supply
+     - 0.45% (2.84 mV), at most 0.5%
+     - 1.43% (8.99 mV on VDD), at most 1.5%
+
+Flat timing of the whole unit (``make check-flat-timing``) reads setup +37.8 ps
+at SS and hold +8.7 ps at FF between registers.
 
 Port budgets
 ============

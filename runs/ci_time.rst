@@ -76,3 +76,8 @@ is more likely than with the steps one after another.
 
 Not checked: a machine with fewer cores, where the thread shares shrink, and a run with the machine
 to itself.
+
+A later run of commit 43d8ebf, from a clean clone with an empty HOME, passed all ten steps in
+2,622 s. It shared the machine with the tile's flow and sign-off of the closing ``make signoff`` run
+and the top's flow, so its time says little about CI's own. The machine had 47 GB of swap by then,
+and no process was stopped for memory. The top's mutant check took 2,616 s and left three survivors.

@@ -67,7 +67,7 @@ mxu_tile,bench_rate_nb4_pct,99.31
 mxu_tile,bench_rate_nb5_pct,99.45
 mxu_tile,bench_rate_pct,99.92
 mxu_tile,bench_result_delay,18
-mxu_tile,bench_vector_results,1472
+mxu_tile,bench_vector_results,1536
 mxu_tile,bench_wgt_ready_extra_stalls,0
 mxu_tile,cell_area_um2,3224.44
 mxu_tile,core_area_um2,4845.3

@@ -8,7 +8,7 @@ accumulators (512 multiply-accumulates a cycle). Elements are E4M3, E3M2, E2M3 o
 separately for activations and weights. The unit is hardened on ASAP7 at 1.2 GHz as a tile
 (`mxu_tile`, placed 16 times) and a top (`galloon_mxu`) with nine SRAMs.
 
-![Galloon-MXU top layout](runs/galloon_mxu_layout.png)
+![Galloon-MXU routed top](runs/galloon_mxu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behaviour are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -17,28 +17,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behavio
 
 ## Status
 
-The tile is signed off. The whole run of `make signoff` from a clean checkout of commit 1e8987d
-gave `SIGNOFF PASS mxu_tile` with every check passed (setup +43.1 ps at SS, hold +8.3 ps, IR drop
-0.45% at the top's M8 landings), and its figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+The tile is signed off. The top has passed every sign-off check that has run on its closing layout,
+but its DRC has not been checked on that layout and no whole run of it has ended, so the unit is not
+signed off.
 
-**The top, and so the unit, is not signed off.** The whole run of `make signoff` at commit 1e8987d
-failed the top on setup (-9.1 ps at SS on 28 paths), clock slew (69.4 ps at TT against 60) and two
-checks stopped by a configuration entry; the fixes are in commits b47bba3 and bc6eb7a. The top of
-commit bc6eb7a, rebuilt from that run's placed database (these commits do not change placement),
-passed 28 checks in its whole sign-off run, among them setup (+8.6 ps at SS), hold (+7.4 ps at FF),
-clock slew, electrical limits, routing, DRC, LVS and IR drop
-([runs/signoff_1e8987d.rst](runs/signoff_1e8987d.rst)). Its rtl check lost both readers of the
-whole unit to the machine's memory in that run and in a second whole run, and passed when run alone
-on the same layout. `make signoff` now runs the top on two cores for that reason, which no whole run
-has tried yet.
+The closing run of `make signoff`, from a clean checkout of commit 315ac70
+([runs/signoff_315ac70.rst](runs/signoff_315ac70.rst)), gave
 
-**Flat timing of the whole unit misses setup by 106.7 ps at SS** on 835 paths from the tiles' shadow
-registers into the result collector. The tile's Liberty view gives the clock to `res_out` arc about
-90 ps shorter than the tile's own timing and the flat path do, so the top was placed and repaired
-against a view that is too fast on these paths. The exit criterion of flat timing is not met.
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-Every open item is listed with its figure in [signoff/pending](signoff/pending), and the runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+and the tile's release run on the same checkout, which compares its figures with that record, gave
+`SIGNOFF PASS mxu_tile: 28 passed`. In the same run the top passed 25 of its checks, among them
+setup (+37.8 ps at SS), hold (+8.0 ps at FF), clock slew and skew, electrical limits, routing, LVS,
+equivalence, rtl and IR drop (1.43% against the top's 1.5%). Its DRC check, which runs 304 windows
+two at a time when the top's checks run two at a time, had done 91 of them, and its mutant check
+was in its survivor proofs, when the run had to stop about 2 h 30 min into the top's checks. So the
+run gave no verdict for the top and did not reach the project's checks and the hand-off. On the same
+checkout and layout, `make check-all` passed (scan shift, four-state reset, flat timing, targets,
+tile views), the top's mutant check passed in a local run of `.ci/run` at commit 43d8ebf (same RTL,
+bench and configuration), and a separate DRC run with twelve windows at a time had not ended by the stop. The
+top's DRC is therefore unchecked on this layout; the top of commit bc6eb7a passed it.
+
+Flat timing of the whole unit now passes: +37.8 ps setup at SS and +8.7 ps hold at FF between
+registers, in `func` and `shift`, where the top of commit bc6eb7a had missed setup by 106.7 ps. The
+causes were tile views written without parasitics, the router's share on late data in the views'
+check arcs, and the top's stages reading late data 6% faster than sign-off
+([runs/top_result_path.rst](runs/top_result_path.rst)). The tile's Liberty views now agree with the
+tile's own timing within 0.5 ps on every arc at SS, TT and FF (`make check-tile-views`).
+
+There is no release 1.0 yet: it needs one whole run that signs off both levels and the top's
+release run after it.
 
 The RTL is frozen at commit 35f7fe5 with L = 16 in all sixteen tiles. The tile is
 81.918 x 62.910 um and the die 489.402 x 301.590 um (1.62:1). Two RTL changes came after the freeze,
@@ -53,44 +61,52 @@ Known weaknesses, found by runs or by reasoning:
   ([doc/interface.rst](doc/interface.rst), section Reversed set switch), and the model, the testbench
   and the `config_switch_back` case follow the RTL. Changing it would need a review of the set
   arbiter.
-- The 3,200 buffer flops added to the result collector have no clock gate, so they take clock power
-  at idle.
+- The result collector's 4,112 buffer flops (16 entries of 257 bits) have no clock gate, so they
+  take clock power at idle.
+- The tile's clock tree takes 166 to 227 ps at SS, most of it in the two levels that the tree builder
+  puts behind each clock gate. Two builds with other buffers and larger clusters did not shorten it
+  by more than 8 ps ([runs/top_result_path.rst](runs/top_result_path.rst)).
+- The tile's stages still read late data at the router's default share, 6% faster than the tables,
+  which the tile's 30 ps setup margin on extracted wires covers (sign-off +43.1 ps against the
+  router's +62.7 ps). The top reads late data by the tables.
+- The tile's Liberty views are written in `func`, so they have no scan arcs; shift timing through
+  the tiles rests on flat timing. The hand-off SDC's plain port delays read up to 32 ps more input
+  slack than sign-off's constraints ([doc/integration.rst](doc/integration.rst)).
 - Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
   `res_tvalid` is low, which the interface leaves free. At the top, the mutant check's two largest
   processes need about 40 GB together, and on the shared 47 GB machine the kernel stops one of them.
   Where it stops the equivalence proof, the survivors are not tried for equivalence. Where it stops
   the other, which happened in two of the three CI runs in lanes, the check leaves six survivors
-  instead of three ([runs/ci_time.rst](runs/ci_time.rst)).
-- Two of the layout's scripts call the router's own repair on extracted wires
-  (`flow/common/detail_route.tcl`, `flow/galloon_mxu/eco.tcl`) instead of a hook in `tools/`.
+  instead of three ([runs/ci_time.rst](runs/ci_time.rst)). With 47 GB of swap added to the
+  machine, the closing `make signoff` run and the last CI run lost no process.
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
 
 ## Targets
 
 Figures name the run that made them. "make signoff" is the whole run from a clean checkout of commit
-1e8987d; "top run" is the whole sign-off run of the top of commit bc6eb7a rebuilt from that run's
-placed database; "project checks" are the project's checks on that top. The recorded figures are
-in `runs/signoff.csv`.
+315ac70, whose figures are recorded in `runs/signoff.csv`; "project checks" are the project's checks
+in that run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +8.6 ps; flat -106.7 ps (835 endpoints) | make signoff; top run; project checks |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +7.4 ps (FF); flat +8.2 ps inside, +4.8 ps at the ports (FF) | make signoff; top run; project checks |
-| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | testbench `latency` run |
-| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | testbench `workload` run |
-| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | testbench `rates` run |
-| SLVT share of cells | <= 25% | tile 3.5%, top 1.1%, unit 3.1% | project checks |
-| idle standard-cell power against full load, SS | <= 15% | 9.7% (28.01 of 287.31 mW) | project checks |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +37.8 ps; flat +37.8 ps | make signoff; project checks |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +8.0 ps (FF); flat +8.7 ps inside, +13.6 ps at the ports (FF) | make signoff; project checks |
+| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | make signoff (bench) |
+| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | make signoff (bench) |
+| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | make signoff (bench) |
+| SLVT share of cells | <= 25% | tile 3.5%, top 1.9%, unit 3.2% | project checks |
+| idle standard-cell power against full load, SS | <= 15% | 9.8% (28.20 of 287.91 mW) | project checks |
 | sinks per broadcast and stage-enable driver | <= 24 | tile 22, top 17 | project checks |
 | static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | make signoff |
-| static IR drop, top share | <= 1.5% | 1.41% (8.86 mV on VDD) | top run |
-| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 67.0% routed; top 19.4% of the free rows | make signoff; project checks |
-| die aspect | about 1.6:1 | 489.402 x 301.590 um, 1.62:1 | top final DEF |
+| static IR drop, top share | <= 1.5% | 1.43% (8.99 mV on VDD) | make signoff |
+| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 67.0% routed; top 19.6% of the free rows | make signoff; project checks |
+| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | make signoff |
 | channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
 | tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | make signoff |
-| cells | about 24,000 a tile | tile 16,224 logic, 20,604 placed; top 33,274 synthesized, 62,149 placed | make signoff; top run |
+| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | make signoff |
+| tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (hold of act_fmt[1] and clock to res_out[110] at SS) | project checks |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
-| top sign-off | SIGNOFF PASS | not signed off: 28 checks passed, rtl killed for memory (passes alone); flat timing open | top run |
+| top sign-off | SIGNOFF PASS | not yet: 25 checks passed in the whole run, drc and mutants had not ended | make signoff |
 
 ## Building and testing
 
@@ -115,8 +131,9 @@ A clean run of commit 39a0813 (a fresh clone, an empty build folder and an empty
 15-core, 47 GB machine, while other layout and sign-off runs shared it (one-minute load average 5 to
 17, up to 46 GB in use). The same run of commit 6e7a448, with the steps one after another, took
 1,795 s (29.9 minutes). The top's mutant check alone sets the time, at 1,170 to 1,388 s in these
-runs, so the aim of 20 minutes is not met. The other lanes end after 9 to 14 minutes. The runs are
-recorded in [runs/ci_time.rst](runs/ci_time.rst).
+runs, so the aim of 20 minutes is not met. The other lanes end after 9 to 14 minutes. A run of
+commit 43d8ebf passed all ten steps in 2,622 s beside the closing `make signoff` run, which says
+little about CI's own time. The runs are recorded in [runs/ci_time.rst](runs/ci_time.rst).
 
 Other targets:
 
