@@ -36,7 +36,8 @@ run gave no verdict for the top and did not reach the project's checks and the h
 checkout and layout, `make check-all` passed (scan shift, four-state reset, flat timing, targets,
 tile views), the top's mutant check passed in a local run of `.ci/run` at commit 43d8ebf (same RTL,
 bench and configuration), and a separate DRC run with twelve windows at a time had not ended by the stop. The
-top's DRC is therefore unchecked on this layout; the top of commit bc6eb7a passed it.
+top's DRC is therefore unchecked on this layout; the top of commit bc6eb7a passed it. It is listed in
+[signoff/pending](signoff/pending).
 
 Flat timing of the whole unit now passes: +37.8 ps setup at SS and +8.7 ps hold at FF between
 registers, in `func` and `shift`, where the top of commit bc6eb7a had missed setup by 106.7 ps. The
