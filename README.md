@@ -85,8 +85,9 @@ Known weaknesses, found by runs or by reasoning:
 ## Targets
 
 Figures name the run that made them. "make signoff" is the whole run from a clean checkout of commit
-315ac70, whose figures are recorded in `runs/signoff.csv`; "project checks" are the project's checks
-in that run.
+315ac70, whose tile figures are recorded in `runs/signoff.csv` (the top's run did not end, so its
+figures are read from that run's reports); "project checks" is `make check-all` on the same checkout
+and layout, run beside it.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -101,7 +102,7 @@ in that run.
 | static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | make signoff |
 | static IR drop, top share | <= 1.5% | 1.43% (8.99 mV on VDD) | make signoff |
 | utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 67.0% routed; top 19.6% of the free rows | make signoff; project checks |
-| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | make signoff |
+| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | make signoff; top outline |
 | channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
 | tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | make signoff |
 | cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | make signoff |
