@@ -14,7 +14,7 @@ The tile signed off:
 
 The top passed every check that ended in the run. Its DRC check cuts the top into 304 windows and
 ran them two at a time, about three minutes each, so about 2 h 30 min into the top's checks it had
-done 91 of them, and the mutant check was in its survivor proofs. The run had to stop there, so it
+done 95 of them, and the mutant check was in its survivor proofs. The run had to stop there, so it
 gave no verdict for the top and did not reach ``check-all`` or the hand-off.
 
 .. code-block:: text

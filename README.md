@@ -30,7 +30,7 @@ and the tile's release run on the same checkout, which compares its figures with
 `SIGNOFF PASS mxu_tile: 28 passed`. In the same run the top passed 25 of its checks, among them
 setup (+37.8 ps at SS), hold (+8.0 ps at FF), clock slew and skew, electrical limits, routing, LVS,
 equivalence, rtl and IR drop (1.43% against the top's 1.5%). Its DRC check, which runs 304 windows
-two at a time when the top's checks run two at a time, had done 91 of them, and its mutant check
+two at a time when the top's checks run two at a time, had done 95 of them, and its mutant check
 was in its survivor proofs, when the run had to stop about 2 h 30 min into the top's checks. So the
 run gave no verdict for the top and did not reach the project's checks and the hand-off. On the same
 checkout and layout, `make check-all` passed (scan shift, four-state reset, flat timing, targets,
