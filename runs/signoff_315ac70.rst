@@ -35,9 +35,10 @@ Checks on the same layout outside that run
 Every one of these ran on the checkout and build folder of the run above, while its sign-off of the
 top went on beside them.
 
-- ``signoff run signoff/galloon_mxu.toml -j 12 --only drc,levels,goals,faults``: its DRC had
-  written no window's result 10 minutes after it began, and it was stopped with the session. The
-  top's DRC is unchecked on this layout.
+- ``signoff run signoff/galloon_mxu.toml -j 12 --only drc,levels,goals,faults``, 45 minutes with
+  twelve DRC windows at a time: drc and levels passed (``PASS drc 3 of 3 items passed``); goals
+  stopped with an error, because the figures it judges come from the bench and size checks, which
+  that run left out.
 - ``make check-all``: 5 passed, 0 failed.
 
 .. code-block:: text
