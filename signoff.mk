@@ -24,10 +24,11 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 
 # The top's rtl check reads the whole unit in two processes of about 18 and 25 GB, and its mutant check
 # grows two of about 17 and 24 GB. Beside all the other checks the rtl check was killed for memory in
-# both whole runs on a 47 GB machine, so the top's checks run two at a time; the machine needs room
-# for about 50 GB, swap included.
+# two whole runs on a 47 GB machine without swap. With two cores the run kept its memory but its DRC
+# alone needed about seven hours (304 windows, two at a time), so the top's checks run on eight cores,
+# and the machine needs room for about 100 GB, swap included.
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml -j 2 --record --out build/signoff/galloon_mxu
+	signoff run signoff/galloon_mxu.toml -j 8 --record --out build/signoff/galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.
