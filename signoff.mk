@@ -25,10 +25,16 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 # The top's rtl check reads the whole unit in two processes of about 18 and 25 GB, and its mutant check
 # grows two of about 17 and 24 GB. Beside all the other checks the rtl check was killed for memory in
 # two whole runs on a 47 GB machine without swap. With two cores the run kept its memory but its DRC
-# alone needed about seven hours (304 windows, two at a time), so the top's checks run on eight cores,
-# and the machine needs room for about 100 GB, swap included.
+# alone needed about seven hours (304 windows, two at a time). With eight cores all four large
+# processes ran at once, the machine spent most of its time swapping, and the rtl check's readers hit
+# their time-out after 60 minutes. The top's checks now run on twelve cores beside flow/memory_gate.sh,
+# which holds the large processes to two at a time by stopping the newest until one ends; the machine
+# needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
 signoff-top: galloon_mxu-final
-	signoff run signoff/galloon_mxu.toml -j 8 --record --out build/signoff/galloon_mxu
+	mkdir -p build/signoff
+	flow/memory_gate.sh 2 > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; \
+	signoff run signoff/galloon_mxu.toml -j 12 --record --out build/signoff/galloon_mxu; status=$$?; \
+	kill $$gate; wait $$gate; exit $$status
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.

@@ -1,0 +1,32 @@
+#!/bin/bash
+# MEMORY GATE
+# Holds the large processes of a sign-off run to LIMIT at a time (default 2), so that they fit in the
+# machine's memory instead of swapping against each other. A yosys process over 3 GB of virtual
+# memory counts as large. Past the limit the newest is stopped (SIGSTOP) and continued, oldest first,
+# once one of the others has ended. Nothing else is touched. On exit every stopped process is
+# continued. Each stop and continue is logged with its time.
+limit=${1:-2}
+large=${MEMORY_GATE_KB:-3000000}   # kB of virtual memory
+release_all() {
+  for pid in $(ps -C yosys.bin -o pid=,stat= | awk '$2 ~ /^T/ {print $1}'); do
+    kill -CONT "$pid" && echo "$(date +%T) continued $pid on exit"
+  done
+  exit 0
+}
+trap release_all TERM INT EXIT
+while true; do
+  running=(); stopped=()
+  while read -r pid stat vsz; do
+    [ "$vsz" -gt $large ] || continue
+    case $stat in T*) stopped+=("$pid") ;; *) running+=("$pid") ;; esac
+  done < <(ps -C yosys.bin -o pid=,stat=,vsz= --sort=-etimes)
+  while [ ${#running[@]} -gt "$limit" ]; do
+    kill -STOP "${running[-1]}" && echo "$(date +%T) stopped ${running[-1]}"
+    unset 'running[-1]'
+  done
+  while [ ${#running[@]} -lt "$limit" ] && [ ${#stopped[@]} -gt 0 ]; do
+    kill -CONT "${stopped[0]}" && echo "$(date +%T) continued ${stopped[0]}"
+    running+=("${stopped[0]}"); stopped=("${stopped[@]:1}")
+  done
+  sleep 5
+done
