@@ -27,14 +27,17 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 # two whole runs on a 47 GB machine without swap. With two cores the run kept its memory but its DRC
 # alone needed about seven hours (304 windows, two at a time). With eight cores all four large
 # processes ran at once, the machine spent most of its time swapping, and the rtl check's readers hit
-# their time-out after 60 minutes. The top's checks now run on twelve cores beside flow/memory_gate.sh,
-# which holds the large processes to two at a time by stopping the newest until one ends; the machine
-# needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
+# their time-out after 60 minutes. With the four held to two at a time, one reader grew to 46 GB and
+# still ran 40 minutes, as it had in the run on two cores, and the mutant check's two waited. The
+# top's checks now run on twelve cores beside flow/memory_gate.sh, which holds the large processes to
+# two at a time and lets a second one run only with 25 GB of memory free; the configuration's
+# patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine needs about 60 GB of memory and swap. The
+# gate's log is build/signoff/memory_gate_top.log.
 signoff-top: galloon_mxu-final
 	mkdir -p build/signoff
-	flow/memory_gate.sh 2 > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; \
-	signoff run signoff/galloon_mxu.toml -j 12 --record --out build/signoff/galloon_mxu; status=$$?; \
-	kill $$gate; wait $$gate; exit $$status
+	flow/memory_gate.sh 2 > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; status=0; \
+	signoff run signoff/galloon_mxu.toml -j 12 --record --out build/signoff/galloon_mxu || status=$$?; \
+	kill $$gate; wait $$gate || true; exit $$status
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.

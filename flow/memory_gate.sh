@@ -2,11 +2,13 @@
 # MEMORY GATE
 # Holds the large processes of a sign-off run to LIMIT at a time (default 2), so that they fit in the
 # machine's memory instead of swapping against each other. A yosys process over 3 GB of virtual
-# memory counts as large. Past the limit the newest is stopped (SIGSTOP) and continued, oldest first,
-# once one of the others has ended. Nothing else is touched. On exit every stopped process is
-# continued. Each stop and continue is logged with its time.
+# memory counts as large. Past the limit the newest is stopped (SIGSTOP). A stopped one is continued,
+# oldest first, when none runs, or when fewer than the limit run and the machine has more than 25 GB
+# of memory available (one of the rtl check's readers grows to about 46 GB). Nothing else is touched.
+# On exit every stopped process is continued. Each stop and continue is logged with its time.
 limit=${1:-2}
 large=${MEMORY_GATE_KB:-3000000}   # kB of virtual memory
+room=${MEMORY_GATE_ROOM_KB:-25000000}   # kB available before a second one continues
 release_all() {
   for pid in $(ps -C yosys.bin -o pid=,stat= | awk '$2 ~ /^T/ {print $1}'); do
     kill -CONT "$pid" && echo "$(date +%T) continued $pid on exit"
@@ -24,9 +26,11 @@ while true; do
     kill -STOP "${running[-1]}" && echo "$(date +%T) stopped ${running[-1]}"
     unset 'running[-1]'
   done
-  while [ ${#running[@]} -lt "$limit" ] && [ ${#stopped[@]} -gt 0 ]; do
+  available=$(awk '/^MemAvailable/ {print $2}' /proc/meminfo)
+  while [ ${#stopped[@]} -gt 0 ] && { [ ${#running[@]} -eq 0 ] || \
+        { [ ${#running[@]} -lt "$limit" ] && [ "$available" -gt $room ]; }; }; do
     kill -CONT "${stopped[0]}" && echo "$(date +%T) continued ${stopped[0]}"
-    running+=("${stopped[0]}"); stopped=("${stopped[@]:1}")
+    running+=("${stopped[0]}"); stopped=("${stopped[@]:1}"); available=0
   done
   sleep 5
 done

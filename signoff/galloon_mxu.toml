@@ -1,6 +1,6 @@
 include = "signoff/galloon_mxu.limits.toml"
 design = "design.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/galloon_mxu/synth.v"
