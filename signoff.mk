@@ -31,8 +31,8 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 # still ran 40 minutes, as it had in the run on two cores, and the mutant check's two waited. The
 # top's checks now run on twelve cores beside flow/memory_gate.sh, which holds the large processes to
 # two at a time and lets a second one run only with 25 GB of memory free; the configuration's
-# patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine needs about 60 GB of memory and swap. The
-# gate's log is build/signoff/memory_gate_top.log.
+# patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine
+# needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
 signoff-top: galloon_mxu-final
 	mkdir -p build/signoff
 	flow/memory_gate.sh 2 > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; status=0; \
