@@ -816,10 +816,10 @@ tile's timing views, which synthesis reads (see Built design).
 Built design
 ============
 
-These are the figures of the closing run of ``make signoff`` from a clean
-checkout of commit 315ac70. It signed off the tile, and the top's checks that
-ended in it passed; its DRC and mutant checks had not ended when the run
-stopped. Clock arrivals are late, with the 5% derate, at SS and FF.
+These are the figures of the whole run of ``make signoff`` from a clean
+checkout of commit 24f806d, which signed off both levels; its layouts are the
+same, byte for byte, as those of the closing run of commit 315ac70. Clock
+arrivals are late, with the 5% derate, at SS and FF.
 
 .. list-table::
    :header-rows: 1

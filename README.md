@@ -17,27 +17,20 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behavio
 
 ## Status
 
-The tile is signed off. The top has passed every sign-off check on its closing layout, though not in
-one whole run: DRC passed in a separate run on that layout, and the mutant check in a local run of
-CI on the same RTL and bench. So the unit is not signed off.
-
-The closing run of `make signoff`, from a clean checkout of commit 315ac70
-([runs/signoff_315ac70.rst](runs/signoff_315ac70.rst)), gave
+Both levels are signed off. One whole run of `make signoff`, from a clean checkout of commit 24f806d
+into an empty build folder ([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)), gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-and the tile's release run on the same checkout, which compares its figures with that record, gave
-`SIGNOFF PASS mxu_tile: 28 passed`. In the same run the top passed 25 of its checks, among them
-setup (+37.8 ps at SS), hold (+8.0 ps at FF), clock slew and skew, electrical limits, routing, LVS,
-equivalence, rtl and IR drop (1.43% against the top's 1.5%). Its DRC check, which runs 304 windows
-two at a time when the top's checks run two at a time, had done 95 of them, and its mutant check
-was in its survivor proofs, when the run had to stop about 2 h 30 min into the top's checks. So the
-run gave no verdict for the top and did not reach the project's checks and the hand-off. On the same
-checkout and layout, `make check-all` passed (scan shift, four-state reset, flat timing, targets,
-tile views), the top's mutant check passed in a local run of `.ci/run` at commit 43d8ebf (same RTL,
-bench and configuration), and a separate run of the drc, levels, goals and faults checks with twelve DRC
-windows at a time passed DRC and levels (`PASS drc 3 of 3 items passed`); its goals check
-had no figures to judge, since those come from checks that the partial run left out.
+and in the same run the project's checks (scan shift, four-state reset, flat timing, the tile's
+views, targets) and `make handoff` passed. The tile's release run on that checkout gave
+`SIGNOFF PASS mxu_tile: 28 passed`. The top's release run (`signoff run signoff/galloon_mxu.toml
+--release`), which takes about as long as the top's checks in that run (96 minutes), has not been
+run, so there is no release 1.0 yet. The layouts of this run are the same,
+byte for byte, as those of the closing run of commit 315ac70
+([runs/signoff_315ac70.rst](runs/signoff_315ac70.rst)), whose top had not finished its DRC and
+mutant checks.
 
 Flat timing of the whole unit now passes: +37.8 ps setup at SS and +8.7 ps hold at FF between
 registers, in `func` and `shift`, where the top of commit bc6eb7a had missed setup by 106.7 ps. The
@@ -45,9 +38,6 @@ causes were tile views written without parasitics, the router's share on late da
 check arcs, and the top's stages reading late data 6% faster than sign-off
 ([runs/top_result_path.rst](runs/top_result_path.rst)). The tile's Liberty views now agree with the
 tile's own timing within 0.5 ps on every arc at SS, TT and FF (`make check-tile-views`).
-
-There is no release 1.0 yet: it needs one whole run that signs off both levels and the top's
-release run after it.
 
 The RTL is frozen at commit 35f7fe5 with L = 16 in all sixteen tiles. The tile is
 81.918 x 62.910 um and the die 489.402 x 301.590 um (1.62:1). Two RTL changes came after the freeze,
@@ -75,19 +65,25 @@ Known weaknesses, found by runs or by reasoning:
   slack than sign-off's constraints ([doc/integration.rst](doc/integration.rst)).
 - Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
   `res_tvalid` is low, which the interface leaves free. At the top, the mutant check's two largest
-  processes need about 40 GB together, and on the shared 47 GB machine the kernel stops one of them.
-  Where it stops the equivalence proof, the survivors are not tried for equivalence. Where it stops
-  the other, which happened in two of the three CI runs in lanes, the check leaves six survivors
-  instead of three ([runs/ci_time.rst](runs/ci_time.rst)). With 47 GB of swap added to the
-  machine, the closing `make signoff` run and the last CI run lost no process.
+  processes need about 40 GB together, and on the shared 47 GB machine the kernel stops one of them
+  in CI, which has no swap of its own. Where it stops the equivalence proof, the survivors are not
+  tried for equivalence. Where it stops the other, which happened in two of the three CI runs in
+  lanes, the check leaves six survivors instead of three ([runs/ci_time.rst](runs/ci_time.rst)).
+  In the whole run of commit 24f806d every process ran to its end and three survivors were left.
+- The top's sign-off needs more memory than the machine has: the rtl check's reader grows to 46 GB,
+  the mutant check's two processes to 26 GB each, and the sign-off command's own process to 23 GB.
+  `make signoff` runs it beside `flow/memory_gate.sh`, which stops the newest large process past
+  two and lets a second run only with 25 GB free, and the machine needs about 60 GB of swap. The gate
+  does not count the sign-off command's own process, so in the run of commit 24f806d one of the
+  mutant processes was also stopped by hand for 23 minutes while the pair swapped
+  ([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)).
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
 
 ## Targets
 
 Figures name the run that made them. "make signoff" is the whole run from a clean checkout of commit
-315ac70, whose tile figures are recorded in `runs/signoff.csv` (the top's run did not end, so its
-figures are read from that run's reports); "project checks" is `make check-all` on the same checkout
-and layout, run beside it.
+24f806d, whose figures are recorded in `runs/signoff.csv`; "project checks" is `make check-all` in
+that run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -108,7 +104,7 @@ and layout, run beside it.
 | cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | make signoff |
 | tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (hold of act_fmt[1] and clock to res_out[110] at SS) | project checks |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
-| top sign-off | SIGNOFF PASS | not yet: 25 checks passed in the whole run, where drc and mutants had not ended; drc passed in a separate run | make signoff |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
 
 ## Building and testing
 
