@@ -20,9 +20,10 @@ Verdicts
    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every check of the top ran to its end in this run: rtl 6 of 6 at 4,599 s, drc 3 of 3 at 4,804 s
+``make signoff`` ended with ``4 passed, 0 failed`` (signoff-tile, signoff-top, check-all, handoff)
+after 2 h 10 min, 96 minutes of it in the top's checks. Every check of the top ran to its end: rtl 6 of 6 at 4,599 s, drc 3 of 3 at 4,804 s
 (304 windows), mutants 2 of 2 at 5,756 s with three survivors and their proofs finished, levels
-and goals at the end. The top's checks took 96 minutes. ``runs/galloon_mxu_signoff_excerpt.txt``
+and goals at the end. ``runs/galloon_mxu_signoff_excerpt.txt``
 holds the top's check lines and its main figures from ``report.json``. Both levels wrote their
 figures to ``runs/signoff.csv`` (``--record``).
 
