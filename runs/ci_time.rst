@@ -83,7 +83,7 @@ and the top's flow, so its time says little about CI's own. The machine had 47 G
 and no process was stopped for memory. The top's mutant check took 2,616 s and left three survivors.
 
 A run of commit 242ba89, from a clean clone with an empty HOME and the machine to itself (71 GB of
-swap, nothing else running), passed all ten steps in 1,655 s (27 min 35 s with the clone's make). The
+swap, nothing else running), passed all ten steps in 1,655 s (27 min 35 s). The
 top's bench, coverage and mutant check took 1,655 s and left three survivors with no process stopped
 for memory; the other lanes had ended at 667 s. The aim of 20 minutes is not met: the top's mutant
 check alone exceeds it.
