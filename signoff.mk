@@ -30,7 +30,8 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 # their time-out after 60 minutes. With the four held to two at a time, one reader grew to 46 GB and
 # still ran 40 minutes, as it had in the run on two cores, and the mutant check's two waited. The
 # top's checks now run on twelve cores beside flow/memory_gate.sh, which holds the large processes to
-# two at a time and lets a second one run only with 25 GB of memory free; the configuration's
+# two at a time, lets a second one run only with 25 GB of memory free and stops the newer of two when
+# under 2 GB stays free (the sign-off command's own process takes up to 23 GB); the configuration's
 # patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine
 # needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
 signoff-top: galloon_mxu-final
