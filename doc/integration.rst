@@ -13,13 +13,17 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
-- *sign-off 24f806d*: the whole ``make signoff`` run from a clean checkout of
-  commit 24f806d. It signed off both levels, and the project's checks and
-  ``make handoff`` passed in it. Its layouts are the same, byte for byte, as
-  those of the earlier closing run of commit 315ac70.
+- *release 1.0*: the whole ``make signoff`` run from a clean checkout of
+  commit 33d6be9, the released commit, and the release runs of the sign-off
+  command at both levels on that checkout. It signed off both levels, and the
+  project's checks and ``make handoff`` passed in it. Its layouts are the same,
+  byte for byte, as those of the earlier whole runs of commits 24f806d and
+  315ac70, and its report files (the 141 text reports of the levels and of the
+  project's checks) equal those of the run of commit 24f806d but for
+  the run times that three of them give.
 - *layout 6e7a448*: the layouts of both levels built at commit 6e7a448, on
   which the hand-off views and the comparison of the two kinds of SDC below
-  were first made. Its tile is the tile of sign-off 24f806d, and its top was
+  were first made. Its tile is the tile of release 1.0, and its top was
   placed against tile views that still carried the router's share on late data.
 
 Hand-off views
@@ -106,7 +110,7 @@ Outline and pins
 The macro routes signals on M1 to M7 and keeps M8 and M9 for its supply grid.
 Its LEF obstructs M1 to M9 over the whole outline, so no wire of the chip
 crosses it. Pins stand on the macro edge, 0.084 um deep on M4 and 0.070 um deep
-on M6. Heights are from the macro's lower edge (sign-off 24f806d).
+on M6. Heights are from the macro's lower edge (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +168,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (sign-off 24f806d).
+the level, on its final layout with its extracted parasitics (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +200,7 @@ The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
 which is why it is lower than the late mean above. From the tiles' views, the
 tiles' flops are clocked 635.0 to 699.7 ps after the macro's ``clk`` pin at SS
-and 383.5 to 424.7 ps at FF (sign-off 24f806d), so the latest tile flop is at
+and 383.5 to 424.7 ps at FF (release 1.0), so the latest tile flop is at
 most 23.4 ps (SS) and 13.3 ps (FF) after the top's mean. The top's clock
 reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
 every tile.
@@ -204,7 +208,7 @@ every tile.
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
 and both levels' parasitics, passes at the frozen latency: setup +37.8 ps at SS
 between registers and +32.2 ps on port paths, hold +8.7 ps at FF and
-+13.6 ps on port paths, and ``shift`` passes (sign-off 24f806d,
++13.6 ps on port paths, and ``shift`` passes (release 1.0,
 ``make check-flat-timing``).
 
 Port budgets
@@ -303,7 +307,7 @@ in ``func`` (layout 6e7a448). The worst port slacks of the top are:
 On the inputs the hand-off files read about 32 ps more slack at SS and 19 ps at
 FF than sign-off does. At the tile the gap is at most 16.7 ps. Sign-off judges
 the project's constraints, so the signed-off margins are the smaller ones. This
-comparison was not repeated on the layout of sign-off 24f806d.
+comparison was not repeated on the layout of release 1.0.
 
 Reset
 =====
@@ -338,7 +342,7 @@ straps, which run nearly the full height of the macro: 31 straps per net,
 two nets interleaved. The chip's supply reaches them from above, through V9 from
 the pad layer, because the LEF obstructs M9 around them. Below them the macro has an M8 mesh, four VDD and VSS pairs of
 0.48 um straps per tile row pitch (18.7 um apart) over the tiles, and via
-stacks from M8 to the M5 straps of the tiles and the SRAMs (sign-off 24f806d).
+stacks from M8 to the M5 straps of the tiles and the SRAMs (release 1.0).
 
 The static IR drop limit of 2% per rail at SS (12.6 mV of 0.63 V) is shared between the
 levels, and the drops add. The SRAMs are counted at 5 mW per
@@ -356,17 +360,17 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
      - 0.45% (2.84 mV)
-     - sign-off 24f806d
+     - release 1.0
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
      - 1.43% (8.99 mV)
-     - sign-off 24f806d
+     - release 1.0
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
 The macro took 289.1 mW at SS in the sustained workload, 223.0 mW of it in the
-nine SRAMs and the sixteen tiles (sign-off 24f806d), which the chip's grid must
+nine SRAMs and the sixteen tiles (release 1.0), which the chip's grid must
 carry for each of the 32 macros.
 
 Test
@@ -382,7 +386,7 @@ q of the four tiles of tile row r, from west to east.
    :header-rows: 1
 
    * - Chains
-     - Flops (sign-off 24f806d)
+     - Flops (release 1.0)
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - 4,814
    * - 1, 5, 7, 9, 13, 15

@@ -816,9 +816,10 @@ tile's timing views, which synthesis reads (see Built design).
 Built design
 ============
 
-These are the figures of the whole run of ``make signoff`` from a clean
-checkout of commit 24f806d, which signed off both levels; its layouts are the
-same, byte for byte, as those of the closing run of commit 315ac70. Clock
+These are the figures of release 1.0: the whole run of ``make signoff`` from a
+clean checkout of commit 33d6be9, which signed off both levels and whose release
+runs of the sign-off command passed at both levels. Its layouts are the same,
+byte for byte, as those of the whole runs of commits 24f806d and 315ac70. Clock
 arrivals are late, with the 5% derate, at SS and FF.
 
 .. list-table::
@@ -837,7 +838,7 @@ arrivals are late, with the 5% derate, at SS and FF.
      - 20,604
      - 64,209
    * - utilization
-     - 58.2% at the floorplan, 67.0% routed
+     - 58.2% at the floorplan, 66.5% routed (the flow's own report, which counts 23 um2 more cell area, rounds to 67%)
      - 19.6% of the free rows
    * - clock insertion at SS, registers
      - 166.0 to 226.9 ps

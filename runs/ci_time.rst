@@ -74,8 +74,8 @@ noted that survivors were not tried for differences that no output uses, and lef
 passed both ways. The lanes beside it add some GB to the machine in those minutes, so the second way
 is more likely than with the steps one after another.
 
-Not checked: a machine with fewer cores, where the thread shares shrink, and a run with the machine
-to itself.
+Not checked: a machine with fewer cores, where the thread shares shrink. A run with the machine to
+itself is the last one below.
 
 A later run of commit 43d8ebf, from a clean clone with an empty HOME, passed all ten steps in
 2,622 s. It shared the machine with the tile's flow and sign-off of the closing ``make signoff`` run

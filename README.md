@@ -17,20 +17,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behavio
 
 ## Status
 
-Both levels are signed off. One whole run of `make signoff`, from a clean checkout of commit 24f806d
-into an empty build folder ([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)), gave
+Release 1.0 is commit 33d6be9, and both levels are signed off in it. One whole run of `make signoff`
+from a clean checkout of that commit, into an empty build folder, gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and in the same run the project's checks (scan shift, four-state reset, flat timing, the tile's
-views, targets) and `make handoff` passed. The tile's release run on that checkout gave
-`SIGNOFF PASS mxu_tile: 28 passed`. The top's release run (`signoff run signoff/galloon_mxu.toml
---release`), which takes about as long as the top's checks in that run (96 minutes), has not been
-run, so there is no release 1.0 yet. The layouts of this run are the same,
-byte for byte, as those of the closing run of commit 315ac70
-([runs/signoff_315ac70.rst](runs/signoff_315ac70.rst)), whose top had not finished its DRC and
-mutant checks.
+views, targets, 5 of 5) and `make handoff` passed. The release runs on that checkout, which compare
+every figure with the record that the run wrote to `runs/signoff.csv`, gave
+
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS galloon_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+([runs/release_1.0.rst](runs/release_1.0.rst)). The record is the one committed before the run: no
+figure moved. The layouts are the same, byte for byte, as those of the whole runs of commits 24f806d
+([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)) and 315ac70, so the pictures in `runs/`
+show the released layouts.
 
 Flat timing of the whole unit now passes: +37.8 ps setup at SS and +8.7 ps hold at FF between
 registers, in `func` and `shift`, where the top of commit bc6eb7a had missed setup by 106.7 ps. The
@@ -69,42 +72,45 @@ Known weaknesses, found by runs or by reasoning:
   in CI, which has no swap of its own. Where it stops the equivalence proof, the survivors are not
   tried for equivalence. Where it stops the other, which happened in two of the three CI runs in
   lanes, the check leaves six survivors instead of three ([runs/ci_time.rst](runs/ci_time.rst)).
-  In the whole run of commit 24f806d every process ran to its end and three survivors were left.
+  In the whole runs of commits 24f806d and 33d6be9 and in the top's release run every process ran to
+  its end and three survivors were left.
 - The top's sign-off needs more memory than the machine has: the rtl check's reader grows to 46 GB,
   the mutant check's two processes to 26 GB each, and the sign-off command's own process to 23 GB.
   `make signoff` runs it beside `flow/memory_gate.sh`, which stops the newest large process past
-  two and lets a second run only with 25 GB free, and the machine needs about 60 GB of swap. The gate
-  does not count the sign-off command's own process, so in the run of commit 24f806d one of the
-  mutant processes was also stopped by hand for 23 minutes while the pair swapped
-  ([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)).
+  two, lets a second run only with 25 GB free, and stops the newer of two once under 2 GB has stayed
+  free for 15 s; the machine needs about 60 GB of swap. In the run of commit 24f806d, before the last
+  rule, one mutant process was stopped by hand for 23 minutes while the pair swapped. In release 1.0
+  the gate alone held them, in the whole run and in the top's release run (four stops in each, none
+  by hand), and the top's checks took 81 and 85 minutes against 96
+  ([runs/release_1.0.rst](runs/release_1.0.rst)).
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
 
 ## Targets
 
-Figures name the run that made them. "make signoff" is the whole run from a clean checkout of commit
-24f806d, whose figures are recorded in `runs/signoff.csv`; "project checks" is `make check-all` in
-that run.
+Figures name the run that made them. "release 1.0" is the whole run of `make signoff` from a clean
+checkout of commit 33d6be9, whose figures are recorded in `runs/signoff.csv` and which the release
+runs compared with that record; "project checks" is `make check-all` in that run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +37.8 ps; flat +37.8 ps | make signoff; project checks |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +8.0 ps (FF); flat +8.7 ps inside, +13.6 ps at the ports (FF) | make signoff; project checks |
-| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | make signoff (bench) |
-| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | make signoff (bench) |
-| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | make signoff (bench) |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +37.8 ps; flat +37.8 ps | release 1.0; project checks |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +8.0 ps (FF); flat +8.7 ps inside, +13.6 ps at the ports (FF) | release 1.0; project checks |
+| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | release 1.0 (bench) |
+| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | release 1.0 (bench) |
+| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | release 1.0 (bench) |
 | SLVT share of cells | <= 25% | tile 3.5%, top 1.9%, unit 3.2% | project checks |
 | idle standard-cell power against full load, SS | <= 15% | 9.8% (28.20 of 287.91 mW) | project checks |
 | sinks per broadcast and stage-enable driver | <= 24 | tile 22, top 17 | project checks |
-| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | make signoff |
-| static IR drop, top share | <= 1.5% | 1.43% (8.99 mV on VDD) | make signoff |
-| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 67.0% routed; top 19.6% of the free rows | make signoff; project checks |
-| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | make signoff; top outline |
+| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | release 1.0 |
+| static IR drop, top share | <= 1.5% | 1.43% (8.99 mV on VDD) | release 1.0 |
+| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 66.5% routed; top 19.6% of the free rows | release 1.0 (floorplan stage); project checks |
+| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | release 1.0; top outline |
 | channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
-| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | make signoff |
-| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | make signoff |
+| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | release 1.0 |
+| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | release 1.0 |
 | tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (hold of act_fmt[1] and clock to res_out[110] at SS) | project checks |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0 |
 
 ## Building and testing
 
