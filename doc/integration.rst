@@ -77,7 +77,12 @@ ours does at 5%. Their setup and hold arcs keep the tile's own 5% derates,
 because a top does not derate timing checks; a top that does would count the
 derate twice. ``make check-tile-views`` compares every arc of each view with
 the tile's own timing at the routed top's worst slew and load on each tile pin,
-and ``make handoff`` runs only after it passes.
+and ``make handoff`` runs only after it passes. Each corner's view is written
+in a session of its own with only that corner's libraries loaded
+(``flow/common/abstract.tcl``, one make rule a corner), since a session with
+several corners loaded gives the fast view the slow corner's clock to output,
+which hides hold misses at the top. Such a view would differ from the tile's
+own FF timing by far more than the comparison's 3 ps; that case was not tried.
 
 LEVEL is ``galloon_mxu`` or ``mxu_tile``. Every view comes from the level's
 final database. Both netlists hold the same cells, without tap and filler cells.
