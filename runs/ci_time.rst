@@ -87,3 +87,8 @@ swap, nothing else running), passed all ten steps in 1,655 s (27 min 35 s). The
 top's bench, coverage and mutant check took 1,655 s and left three survivors with no process stopped
 for memory; the other lanes had ended at 667 s. The aim of 20 minutes is not met: the top's mutant
 check alone exceeds it.
+
+A run of commit 3af71bb (release 1.0's records), from a clean clone with an empty HOME and the
+machine to itself, passed all ten steps in 1,871 s (31 min 11 s). The top's mutant check took
+1,863 s and left the same three survivors, with no process stopped for memory; the other lanes had
+ended at 822 s. The aim of 20 minutes is still not met.

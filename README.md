@@ -138,7 +138,10 @@ A clean run of commit 39a0813 (a fresh clone, an empty build folder and an empty
 runs, so the aim of 20 minutes is not met. The other lanes end after 9 to 14 minutes. A run of
 commit 43d8ebf passed all ten steps in 2,622 s beside the closing `make signoff` run, which says
 little about CI's own time. A run of commit 242ba89 with the machine to itself passed all ten steps
-in 1,655 s; the top's mutant check took all of it and left three survivors, no process stopped. The runs are recorded in [runs/ci_time.rst](runs/ci_time.rst).
+in 1,655 s; the top's mutant check took all of it and left three survivors, no process stopped. A
+run of commit 3af71bb, also with the machine to itself, passed all ten steps in 1,871 s, the top's
+mutant check again taking all but 8 s of it. The runs are recorded in
+[runs/ci_time.rst](runs/ci_time.rst).
 
 Other targets:
 
