@@ -217,8 +217,9 @@ check-targets: $(TARGET_FIGURES) checks/targets.tcl
 # The tile's Liberty view of each corner against the tile's own timing, at the worst slew and load that
 # the routed top gives each tile pin. The top, the routed tile netlist with its parasitics and a wrapper
 # of the view's cell are timed in sessions of their own, from netlists, so that no setting that the
-# router keeps in its databases enters. The bad input is a copy of the SS view with the clock to output
-# tables of res_out[255] scaled by 1.1.
+# router keeps in its databases enters. The scan ports are compared again in shift, and scan_en's own
+# setup and hold arcs with it left free. The bad input is a copy of the SS view with the clock to
+# output tables of res_out[255] and scan_out[0] and the check tables of scan_en scaled by 1.1.
 # VIEW_FOLDER may name another folder of views, whose files then go to a folder of their own.
 VIEW_FOLDER ?= build/mxu_tile
 VIEWS_AGREED := $(CHECKS)/tile_views/agreement.txt
@@ -227,7 +228,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_TOP := build/galloon_mxu/final.v build/galloon_mxu/final.spef
 VIEW_TILE := $(TILE_NETLIST) $(TILE_SPEF)
 VIEW_INPUTS := $(VIEW_TOP) $(VIEW_TILE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/mxu_tile_$(corner).lib) \
-	checks/tile_views.tcl constraints/galloon_mxu_func.sdc constraints/mxu_tile_func.sdc flow/common/kit.tcl
+	checks/tile_views.tcl constraints/galloon_mxu_func.sdc constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc \
+	flow/common/kit.tcl
 
 # $(1) is the corner, $(2) the view, $(3) the log, $(4) the step and its files.
 view_session = { $(4) VIEW_CORNER=$(1) VIEW_LIB=$(2) $(call run_script,mxu_tile,checks/tile_views.tcl) > $(3) 2>&1 \
@@ -247,8 +249,9 @@ compare_views = mkdir -p $(3) \
 
 $(VIEWS)/spoiled_SS.lib: $(VIEW_FOLDER)/mxu_tile_SS.lib
 	@mkdir -p $(@D)
-	awk 'pin && /^ *pin\(/ { pin = 0 } index($$0, "pin(\"res_out[255]\")") { pin = 1 } \
-	  pin && /cell_(rise|fall)\(/ { table = 1 } table && /}/ { table = 0 } \
+	awk 'pin && /^ *pin\(/ { pin = 0 } \
+	  index($$0, "pin(\"res_out[255]\")") || index($$0, "pin(\"scan_out[0]\")") || index($$0, "pin(\"scan_en\")") { pin = 1 } \
+	  pin && /(cell_(rise|fall)|(rise|fall)_constraint)\(/ { table = 1 } table && /}/ { table = 0 } \
 	  table && /"/ { out = ""; while (match($$0, /-?[0-9]+(\.[0-9]+)?/)) { \
 	    out = out substr($$0, 1, RSTART - 1) sprintf("%.2f", 1.1 * substr($$0, RSTART, RLENGTH)); \
 	    $$0 = substr($$0, RSTART + RLENGTH) } $$0 = out $$0 } { print }' $< > $@
@@ -262,9 +265,12 @@ $(VIEWS)/agreement.txt: $(VIEW_INPUTS) $(VIEWS)/spoiled_SS.lib
 	done; \
 	if $(call compare_views,SS,$(VIEWS)/spoiled_SS.lib,$(VIEWS)/spoiled) > $(VIEWS)/spoiled.log 2>&1; then \
 	  echo "check-tile-views FAIL: the spoiled view passed"; exit 1; fi; \
-	grep -q -E '^res_out\[255\] +output_max_(rise|fall) .* FAIL$$' $(VIEWS)/spoiled/table.txt \
-	  || { echo "check-tile-views FAIL: the spoiled arcs of res_out[255] were not found"; exit 1; }; \
-	echo "spoiled SS view: $$(grep -m 1 '^  FAIL SS output_max' $(VIEWS)/spoiled.log | sed 's/^ *//')"; \
+	for arc in 'res_out\[255\] +output_max' 'shift:scan_out\[0\] +output_max' 'free:scan_en +setup' 'free:scan_en +hold'; do \
+	  grep -q -E "^$$arc"'_(rise|fall) .* FAIL$$' $(VIEWS)/spoiled/table.txt \
+	    || { echo "check-tile-views FAIL: the spoiled arcs $$arc were not found"; exit 1; }; \
+	done; \
+	echo "spoiled SS view: $$(grep -E '^  FAIL SS (output_max|shift output_max|free setup|free hold):' $(VIEWS)/spoiled.log \
+	  | sed 's/^ *//' | paste -s -d ';' | sed 's/;/; /g')"; \
 	if [ $$failed -ne 0 ]; then echo "check-tile-views FAIL: the views of $(VIEW_FOLDER) differ from the tile, $$(($$(date +%s) - start)) s"; exit 1; fi; \
 	grep -h '^FIGURE' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/judge.log) > $@.new; \
 	echo "check-tile-views PASS: the views of $(VIEW_FOLDER) agree with the tile at $(VIEW_CORNERS), the spoiled view fails," \

@@ -101,8 +101,9 @@ if {$step eq "top"} {
 # Both timing steps take the same constraints: the clock propagated through the tile's own tree or
 # the view's arcs, the top's slew at each input and its load on each output, and port delays of 0. No
 # uncertainty, derate or driving cell, so each port reads the bare arc. The tile step adds the
-# tile's derates for its setup and hold arcs alone. The views are written in the
-# functional mode, in which scan_en is held at 0.
+# tile's derates for its setup and hold arcs alone. Each step times three modes: func with scan_en
+# held at 0 (every port), shift with it held at 1 (the scan ports) and free, with scan_en itself
+# timed.
 proc constrain {environment} {
   create_clock -name clk -period $::period [get_ports clk]
   set_propagated_clock [get_clocks clk]
@@ -133,13 +134,14 @@ proc constrain {environment} {
 # slack, or the hold slack), a setup requirement is the period less the worst setup slack from the
 # input, and a hold requirement is the worst hold slack from it with its sign turned. A port that no
 # path reaches gets none.
-proc write_arcs {file {with_tree 1}} {
+proc write_arcs {file {with_tree 1} {pattern *} {mode func}} {
   set output [open $file w]
-  foreach port [get_ports *] {
+  set prefix [expr {$mode eq "func" ? "" : "$mode:"}]
+  foreach port [get_ports $pattern] {
     set name [get_full_name $port]
     if {$name eq "clk"} continue
-    if {$name eq "scan_en"} {
-      puts $output "$name held 0"
+    if {$name eq "scan_en" && $mode ne "free"} {
+      puts $output "$prefix$name held [expr {$mode eq "shift" ? 1 : 0}]"
       continue
     }
     set input [expr {[get_property $port direction] eq "input"}]
@@ -157,7 +159,7 @@ proc write_arcs {file {with_tree 1}} {
         if {$value ne "none"} {
           set value [format %.3f $value]
         }
-        puts $output "$name $quantity $value"
+        puts $output "$prefix$name $quantity $value"
       }
     }
   }
@@ -190,6 +192,24 @@ proc write_arcs {file {with_tree 1}} {
   }
 }
 
+# Lines of the given classes of arcs from each file, into one.
+proc gather {target sources} {
+  set output [open $target w]
+  foreach {file classes} $sources {
+    set input [open $file]
+    foreach line [split [read $input] "\n"] {
+      if {$line eq ""} continue
+      if {[regexp {^(output|tree|setup|hold|held)} [lindex $line 1] -> class] && $class in $classes} {
+        puts $output $line
+      }
+    }
+    close $input
+  }
+  close $output
+}
+
+set scan_ports {scan_in* scan_out* scan_en}
+
 # TILE
 # The tile's routed netlist with its extracted parasitics. The step also writes a wrapper with one
 # instance of the view's cell and the tile's ports, for the view step.
@@ -211,34 +231,40 @@ if {$step eq "tile"} {
     incr faults
   }
   write_arcs $::env(VIEW_FIGURES).bare
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  write_arcs $::env(VIEW_FIGURES).shift_bare 0 $scan_ports shift
 
   # DERATED CHECK ARCS
   # The views keep the tile's derates in their setup and hold arcs, because the top derates cell delays
   # but not checks. Those arcs are held to the tile's timing under the derates of its own constraints,
   # the clock to output and clock tree arcs to its bare timing, which the top then derates itself.
-  set source [open constraints/mxu_tile_func.sdc]
-  set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $source]]
-  close $source
-  if {[llength $derates] == 0} {
+  # Both modes' constraints must give the same derates, since the view has one set of arcs.
+  set derates {}
+  foreach mode {func shift} {
+    set source [open constraints/mxu_tile_$mode.sdc]
+    dict set derates $mode [regexp -all -inline -line {^set_timing_derate .*$} [read $source]]
+    close $source
+  }
+  if {[llength [dict get $derates func]] == 0} {
     puts "FAIL constraints/mxu_tile_func.sdc has no set_timing_derate"
     exit 1
   }
-  foreach line $derates {
+  if {[dict get $derates func] ne [dict get $derates shift]} {
+    puts "FAIL constraints/mxu_tile_func.sdc and constraints/mxu_tile_shift.sdc give different derates"
+    exit 1
+  }
+  foreach line [dict get $derates func] {
     eval $line
   }
+  write_arcs $::env(VIEW_FIGURES).shift_derated 0 $scan_ports shift
+  unset_case_analysis [get_ports scan_en]
+  write_arcs $::env(VIEW_FIGURES).free_derated 0 scan_en free
+  set_case_analysis 0 [get_ports scan_en]
   write_arcs $::env(VIEW_FIGURES).derated 0
-  set output [open $::env(VIEW_FIGURES) w]
-  foreach {file classes} [list $::env(VIEW_FIGURES).bare {output tree held} $::env(VIEW_FIGURES).derated {setup hold}] {
-    set input [open $file]
-    foreach line [split [read $input] "\n"] {
-      if {$line eq ""} continue
-      if {[regexp {^(output|tree|setup|hold|held)} [lindex $line 1] -> class] && $class in $classes} {
-        puts $output $line
-      }
-    }
-    close $input
-  }
-  close $output
+  gather $::env(VIEW_FIGURES) [list $::env(VIEW_FIGURES).bare {output tree held} \
+    $::env(VIEW_FIGURES).derated {setup hold} $::env(VIEW_FIGURES).shift_bare {output held} \
+    $::env(VIEW_FIGURES).shift_derated {setup hold} $::env(VIEW_FIGURES).free_derated {setup hold}]
 
   set buses {}
   set directions {}
@@ -288,7 +314,14 @@ if {$step eq "view"} {
     puts "FAIL the view's cell has $cell_pins pins, the tile [llength [get_ports *]] ports"
     incr faults
   }
-  write_arcs $::env(VIEW_FIGURES)
+  write_arcs $::env(VIEW_FIGURES).func
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  write_arcs $::env(VIEW_FIGURES).shift 0 $scan_ports shift
+  unset_case_analysis [get_ports scan_en]
+  write_arcs $::env(VIEW_FIGURES).free 0 scan_en free
+  gather $::env(VIEW_FIGURES) [list $::env(VIEW_FIGURES).func {output tree setup hold held} \
+    $::env(VIEW_FIGURES).shift {output setup hold held} $::env(VIEW_FIGURES).free {setup hold}]
   exit [expr {$faults > 0}]
 }
 
@@ -322,7 +355,9 @@ if {$step eq "judge"} {
       }
     }
   }
-  set classes {output_max output_min setup hold tree_max tree_min}
+  # Arcs of the shift and free modes carry the mode before the pin's name.
+  set classes {output_max output_min setup hold tree_max tree_min
+    {shift output_max} {shift output_min} {shift setup} {shift hold} {free setup} {free hold}}
   set counts {}
   set beyond {}
   set worst {}
@@ -331,7 +366,10 @@ if {$step eq "judge"} {
     lassign $arc name quantity
     set ours [figure_of $tile $name $quantity]
     set theirs [figure_of $view $name $quantity]
-    set top [figure_of $environment $name [expr {[dict exists $environment $name slew] ? "slew" : "load"}]]
+    set mode ""
+    set pin $name
+    regexp {^(shift|free):(.*)$} $name -> mode pin
+    set top [figure_of $environment $pin [expr {[dict exists $environment $pin slew] ? "slew" : "load"}]]
     if {$quantity eq "held"} {
       set verdict [expr {$ours eq $theirs ? "held" : "FAIL"}]
       row $name held $top $ours $theirs - - - $verdict
@@ -340,7 +378,7 @@ if {$step eq "judge"} {
       }
       continue
     }
-    if {![regexp {^(.*)_(rise|fall)$} $quantity -> class edge] || $class ni $classes} {
+    if {![regexp {^(.*)_(rise|fall)$} $quantity -> class edge] || [set class [string trim "$mode $class"]] ni $classes} {
       lappend failures "$name has an unknown arc $quantity"
       continue
     }
@@ -378,7 +416,7 @@ if {$step eq "judge"} {
     foreach measure {ps pct} {
       if {[dict exists $worst $class $measure]} {
         lassign [dict get $worst $class $measure] value where
-        puts [format "FIGURE tile_views_%s_%s_%s %.1f %s" $corner $class $measure $value $where]
+        puts [format "FIGURE tile_views_%s_%s_%s %.1f %s" $corner [string map {" " _} $class] $measure $value $where]
       }
     }
     set count [dict get $counts $class]

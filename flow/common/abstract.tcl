@@ -10,7 +10,9 @@ file mkdir $build/abstract
 set source [open constraints/${level}_func.sdc]
 set model_sdc $build/abstract/${level}_model.sdc
 set target [open $model_sdc w]
-puts $target [regsub -all -line {^set_driving_cell.*$} [read $source] {}]
+# The shift enable is left free as well, so that the views carry its setup and hold arcs beside those
+# of the scan chains, for the top's shift mode and the chip's own scan timing.
+puts $target [regsub -all -line {^(set_driving_cell|set_case_analysis .*scan_en).*$} [read $source] {}]
 close $source
 close $target
 set ::clock_tree_built 1
