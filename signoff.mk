@@ -34,11 +34,14 @@ signoff-tile: mxu_tile-final mxu_tile-abstract
 # under 2 GB stays free (the sign-off command's own process takes up to 23 GB); the configuration's
 # patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine
 # needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
+# The gate is given the PID of the recipe's shell and acts only on the processes below it, so another
+# run on the same machine is never stopped. The sign-off command stays in the foreground, because a
+# command started with & ignores an interrupt.
 signoff-top: galloon_mxu-final
 	mkdir -p build/signoff
-	flow/memory_gate.sh 2 > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; status=0; \
+	flow/memory_gate.sh 2 $$$$ > build/signoff/memory_gate_top.log 2>&1 & gate=$$!; status=0; \
 	signoff run signoff/galloon_mxu.toml -j 12 --record --out build/signoff/galloon_mxu || status=$$?; \
-	kill $$gate; wait $$gate || true; exit $$status
+	kill $$gate 2>/dev/null || true; wait $$gate || true; exit $$status
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.

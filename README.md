@@ -76,9 +76,10 @@ Known weaknesses, found by runs or by reasoning:
   its end and three survivors were left.
 - The top's sign-off needs more memory than the machine has: the rtl check's reader grows to 46 GB,
   the mutant check's two processes to 26 GB each, and the sign-off command's own process to 23 GB.
-  `make signoff` runs it beside `flow/memory_gate.sh`, which stops the newest large process past
-  two, lets a second run only with 25 GB free, and stops the newer of two once under 2 GB has stayed
-  free for 15 s; the machine needs about 60 GB of swap. In the run of commit 24f806d, before the last
+  `make signoff` runs it beside `flow/memory_gate.sh`, which acts only on the processes of that run
+  and leaves other runs on the machine alone. It stops the newest large process past two, lets a
+  second run only with 25 GB free, and stops the newer of two once under 2 GB has stayed free for
+  15 s. In the run of commit 24f806d, before the last
   rule, one mutant process was stopped by hand for 23 minutes while the pair swapped. In release 1.0
   the gate alone held them, in the whole run and in the top's release run (four stops in each, none
   by hand), and the top's checks took 81 and 85 minutes against 96
