@@ -1,3 +1,7 @@
+# COMMANDS
+# The tools' own commands, which the check before a whole sign-off run looks for.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
 # SYNTHESIS
 # $(1) is the level; the script reads flow/$(1)/settings.tcl.
 synthesize = LEVEL=$(1) THREADS=$(THREADS) gatesyn tools/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
