@@ -1,13 +1,24 @@
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the tile and then on the top, and
-# the project's own checks. It runs outside CI. Every step runs even after a failure, and the
-# last line counts them.
+# the project's own checks. It runs outside CI. Once the prerequisites have passed, every step runs
+# even after a failure, and the last line counts them.
 
 SIGNOFF_STEPS := signoff-tile signoff-top check-all handoff
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-prerequisites signoff-tile signoff-top
 
-signoff:
+# PREREQUISITES
+# A whole run takes about two hours and its last step needs pytest, so what it needs is checked before
+# the first step. A full build takes about 13 GB, and the top's checks need about 60 GB of memory and
+# swap together.
+SIGNOFF_COMMANDS := signoff openroad yosys klayout sta verilator tclsh python3 $(TOOL_COMMANDS)
+SIGNOFF_MEMORY_GB ?= 60
+SIGNOFF_DISK_GB ?= 15
+
+signoff-prerequisites:
+	@SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB) SIGNOFF_DISK_GB=$(SIGNOFF_DISK_GB) checks/prerequisites.sh $(SIGNOFF_COMMANDS)
+
+signoff: signoff-prerequisites
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \

@@ -156,7 +156,14 @@ Other targets:
 | `make check-all` | scan shift through every chain, the four-state reset check, flat timing, the tile's Liberty views against the tile, and the targets that sign-off does not measure |
 | `make check-tile-views` | each corner's Liberty view of the tile against the tile's own timing on its routed netlist and SPEF, at the routed top's worst slew and load on each tile pin: every clock to output and clock tree arc against the bare timing and every setup and hold arc against the timing under the tile's own derates, within 3 ps or 2% (a copy of the SS view with one output's arcs 10% slow must fail) |
 
-Make `build/` a link to a folder with room (a full build takes a few GB).
+A whole `make signoff` takes about two hours. It needs the tools listed below, pytest for the
+python3 on `PATH` (the hand-off at the end tests the reference model), about 60 GB of memory and
+swap together for the top's checks, and about 15 GB of room for `build/`, since a full build takes
+about 13 GB. `checks/prerequisites.sh` checks all of these before the first step and stops the run,
+naming each one that is missing. `make signoff-prerequisites` runs the check alone, and
+`SIGNOFF_MEMORY_GB` and `SIGNOFF_DISK_GB` set its figures.
+
+Make `build/` a link to a folder with room.
 
 ## Tools
 
