@@ -174,7 +174,9 @@ The project needs these installed tools:
 - Synthesis, place and route, simulation and equivalence checking run on the team's tools. Their
   names, versions, commands and the step each one runs are in [tools/README.rst](tools/README.rst),
   and every call to them is in `tools/`.
-- OpenROAD and KLayout (pictures, GDS merge), Python 3.11 with pytest (reference model), GNU make.
+- OpenROAD, OpenSTA, Yosys, KLayout, Verilator and tclsh (pictures, the GDS merge, the project's
+  checks and those of the sign-off command), Python 3.11 with pytest (reference model and
+  hand-off), GNU make.
 - The ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
