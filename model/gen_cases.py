@@ -344,6 +344,26 @@ def edge_min_normal(case):
     case.group(act)
 
 
+def edge_cancellation(case):
+    # Block 1 takes block 0's 2^36 away and leaves 2^b, so the leading one of the exact add moves
+    # through every position from 6 to 41 below the operands' top bit.
+    kept = list(range(36)) + [None] * 4
+    for group in range(5):
+        sign = -1 if group % 2 else 1
+        tokens = {}
+        for token in range(model.TOKENS):
+            low = kept[model.TOKENS * group + token]
+            if low is None:
+                continue
+            tokens[0, token] = (sign * 2 ** 36, 127)
+            tokens[1, token] = (-sign * (2 ** 36 + 2 ** low), 127)
+        act, weights = special_group(case, tokens, {0: 127, 7: 127, 15: 127})
+        if group == 0:
+            case.load(E4M3, 2, weights)
+            case.configure(E4M3, E4M3, 2, 0)
+        case.group(act)
+
+
 def edge_overflow(case):
     tokens = {
         (0, 0): (2 ** 24 - 1, 122), (1, 0): (0, 122),
@@ -518,7 +538,7 @@ CASES.update({builder.__name__: builder for builder in (
     default_config, config_between_groups, config_within_group, config_set_change_in_group,
     config_switch_back, format_switch_back_to_back, format_switch_same_set, nb_clamp,
     set_switch_loads, first_group_set1, load_overlong,
-    review_vectors, edge_min_normal, edge_overflow, edge_nan, edge_scales, edge_extremes,
+    review_vectors, edge_min_normal, edge_cancellation, edge_overflow, edge_nan, edge_scales, edge_extremes,
     random_mix)})
 CASES["sustained_fp8"] = sustained(E4M3, 32, 4)
 CASES["sustained_fp4"] = sustained(E2M1, 64, 2)

@@ -2158,7 +2158,7 @@ module galloon_mxu_tb;
   string case_names [$] = '{
     "default_config", "config_between_groups", "config_within_group", "config_set_change_in_group",
     "config_switch_back", "nb_clamp", "format_switch_back_to_back", "format_switch_same_set", "first_group_set1",
-    "set_switch_loads", "load_overlong", "edge_extremes", "edge_min_normal", "edge_nan",
+    "set_switch_loads", "load_overlong", "edge_extremes", "edge_min_normal", "edge_cancellation", "edge_nan",
     "edge_overflow", "edge_scales", "review_vectors", "random_mix",
     "pair_e4m3_e4m3", "pair_e4m3_e3m2", "pair_e4m3_e2m3", "pair_e4m3_e2m1",
     "pair_e3m2_e4m3", "pair_e3m2_e3m2", "pair_e3m2_e2m3", "pair_e3m2_e2m1",
