@@ -280,9 +280,30 @@ $(VIEWS)/agreement.txt: $(VIEW_INPUTS) $(VIEWS)/spoiled_SS.lib
 check-tile-views: $(VIEWS)/agreement.txt
 	@tail -n 1 $<
 
+# STICKY BIT OF THE BLOCK VALUE
+# The block value's trailing-zero count feeds only the sticky bit of the alignment. With bit 30 of the
+# block value taken as zero there, the written result is proved unchanged for every block and every
+# accumulator. The bad input takes bit 20 as zero instead, which does change results.
+STICKY := $(CHECKS)/sticky
+
+check-sticky: checks/sticky_proof.ys rtl/mxu_accumulator.v rtl/mxu_clock_gate.v
+	@start=$$(date +%s); \
+	for bit in 30 20; do \
+	  dir=$(STICKY)/bit_$$bit; mkdir -p $$dir; \
+	  cp rtl/mxu_accumulator.v rtl/mxu_clock_gate.v $$dir/; \
+	  sed -e "s/trailing_zeros({23'd0, mantissa_12})/trailing_zeros({23'd0, mantissa_12 \& ~(41'd1 << $$bit)})/" \
+	    -e 's/^module mxu_accumulator /module mxu_accumulator_mutant /' rtl/mxu_accumulator.v > $$dir/mutant.v; \
+	  grep -q "41'd1 << $$bit" $$dir/mutant.v || { echo "check-sticky FAIL: bit $$bit not applied"; exit 1; }; \
+	  (cd $$dir && yosys -q -l proof.log -s $(CURDIR)/checks/sticky_proof.ys > /dev/null 2>&1) || true; \
+	  echo "bit $$bit: $$(grep -o 'SAT proof finished.*' $$dir/proof.log || echo 'no proof result')"; \
+	done; \
+	grep -q 'no model found: SUCCESS' $(STICKY)/bit_30/proof.log || { echo "check-sticky FAIL: bit 30 changes a result"; exit 1; }; \
+	grep -q 'model found: FAIL' $(STICKY)/bit_20/proof.log || { echo "check-sticky FAIL: the bad input passed"; exit 1; }; \
+	echo "check-sticky PASS: bit 30 proved without effect, bit 20 changes a result, $$(($$(date +%s) - start)) s"
+
 # ALL
 # Every check runs even after a failure, and the last line counts them.
-CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views
+CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky
 
 check-all:
 	@passed=0; failed=0; \
@@ -293,4 +314,4 @@ check-all:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-all
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all
