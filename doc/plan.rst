@@ -1070,6 +1070,9 @@ the RTL differ from the model's (section 3.2 of the first reference).
        arc by arc, at the slews and loads of the routed top
    * - ``make check-targets``
      - SLVT share, utilization, sink counts and the idle ratio
+   * - ``make check-sticky``
+     - a proof that bit 30 of the block value, dropped from its trailing-zero
+       count, changes no written result (the tile's mutant 17)
 
 The findings of the design review and the runs that cover them are listed in
 *Galloon-MXU design review*.

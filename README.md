@@ -153,7 +153,7 @@ Other targets:
 | `make galloon_mxu-final` | the top from RTL to GDS, merged with the tile's GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level with its figures recorded, the project's own checks and the hand-off views (outside CI) |
 | `make handoff` | the GDS, LEF, netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at SS, TT and FF and the reference model, gathered and checked in `build/handoff` once `make check-tile-views` passes ([doc/integration.rst](doc/integration.rst)) |
-| `make check-all` | scan shift through every chain, the four-state reset check, flat timing, the tile's Liberty views against the tile, and the targets that sign-off does not measure |
+| `make check-all` | scan shift through every chain, the four-state reset check, flat timing, the tile's Liberty views against the tile, the targets that sign-off does not measure, and `make check-sticky`, the proof that the tile's mutant 17 changes no result ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
 | `make check-tile-views` | each corner's Liberty view of the tile against the tile's own timing on its routed netlist and SPEF, at the routed top's worst slew and load on each tile pin: every clock to output and clock tree arc against the bare timing and every setup and hold arc against the timing under the tile's own derates, within 3 ps or 2% (a copy of the SS view with one output's arcs 10% slow must fail) |
 
 A whole `make signoff` takes about two hours. It needs the tools listed below, pytest for the
