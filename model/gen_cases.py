@@ -345,8 +345,8 @@ def edge_min_normal(case):
 
 
 def edge_cancellation(case):
-    # Block 1 takes block 0's 2^36 away and leaves 2^b, so the leading one of the exact add moves
-    # through every position from 6 to 41 below the operands' top bit.
+    # Block 1 takes block 0's 2^36 away and leaves 2^b (b = 0 to 35), so the leading one of the exact
+    # add lands 1 to 36 bits below the operands' top bit. The last four tokens are random.
     kept = list(range(36)) + [None] * 4
     for group in range(5):
         sign = -1 if group % 2 else 1
