@@ -231,8 +231,9 @@ over an hour and over 25 GB. Instead we built the new bench against the top's mu
 release run and ran all twelve runs on each of mutants 23, 94 and 102, and the vectors run with no
 mutant: every run passed, as the arguments say.
 
-We also ran ``make check-sticky`` (passes), ``make sim`` (12 of 12 runs pass), the model's tests
-(194 passed) and ``python3 model/gen_cases.py --check`` (37 cases, 0 files differ).
+We also ran the tile's lock, design, bench and coverage checks (all pass, every run ends with BENCH
+PASS), ``make check-sticky`` (passes), ``make sim`` (12 of 12 runs pass), the model's tests (194
+passed) and ``python3 model/gen_cases.py --check`` (37 cases, 0 files differ).
 
 All twelve bench runs took 28.1 s together before the new case and 27.0 s after it, each measured
 once, one run after another. The vectors run alone varied from 5.3 to 6.6 s in three repeats of
