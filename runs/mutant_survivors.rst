@@ -1,7 +1,7 @@
 Mutant survivors of release 1.0
 ===============================
 
-The mutant checks of the release runs passed their bars at both levels but left survivors: seven in
+The mutant checks of the release runs passed their bars at both levels but left seven survivors in
 the tile (28 of 30 drawn mutants caught, 15 of 20 in control logic) and three in the top (29 of 30,
 18 of 20). The release reports list them as notes, for example:
 
@@ -72,8 +72,8 @@ passes every run.
      - survived
      - survives, nothing read after its first shift
 
-Tile 23: cancellation
----------------------
+Tile 23 (cancellation)
+----------------------
 
 The mutant sits in the leading-zero count of the exact sum at edge 14. That count runs over the sum
 padded to 64 bits, and in the mutated source the iteration for sum bit 21 sees its ``found`` input
@@ -96,8 +96,8 @@ moves through every position from 6 to 41. The model writes the vectors and the 
 
 Token 7 of the case's second group has b = 15, whose leading one is sum bit 21.
 
-Tile 17: sticky bit far below the rounding
-------------------------------------------
+Tile 17 (sticky bit far below the rounding)
+-------------------------------------------
 
 The block value's trailing-zero count (``v_trailing``) is used only for the sticky bit, and only
 when the block is the smaller operand. The sticky bit is set when the alignment distance D is at
@@ -117,10 +117,11 @@ to 0 zero:
   block's top bit is kept.
 
 In every case that the mutant reaches, the result written is the accumulator's own value, so the
-mutant cannot move an FP32 rounding. The new project check ``make check-sticky`` proves this with Yosys on the accumulator
-RTL: a miter of the design and the mutant, with the accumulator read left free and the block taken
-from the module's inputs, compares the result written six steps later. The check also runs the same
-proof with bit 20 in place of bit 30, which must find a changed result:
+mutant cannot move an FP32 rounding. The new project check ``make check-sticky`` proves this with
+Yosys on the accumulator RTL. A miter of the design and the mutant, with the accumulator read left
+free and the block taken from the module's inputs, compares the result written six steps later.
+The check also runs the same proof with bit 20 in place of bit 30, which must find a changed
+result:
 
 .. code-block:: text
 
@@ -131,7 +132,7 @@ proof with bit 20 in place of bit 30, which must find a changed result:
 We also replayed the vectors run with the new case on mutant 17, and it passed, as the argument
 says.
 
-Tile 96 and top 94: clock gates held open
+Tile 96 and top 94 (clock gates held open)
 ------------------------------------------
 
 Mutant 96 holds the tile's edge-11 clock gate open at every edge. The edge-11 registers are read
@@ -172,39 +173,40 @@ seen:
 The first block after a reset is transferred at edge E+N+3 at the earliest and is written 16 edges
 after the port register takes it, so no write of a reset can meet it.
 
-Tile 97, 108 and 106, top 23: stage gates in reset
---------------------------------------------------
+Tile 97, 108 and 106, top 23 (stage gates in reset)
+---------------------------------------------------
 
 - Tile 97 opens the edge-14 gate at every edge. The edge-14 registers then differ from the design's
   only while ``valid_14`` is low, and in that state they are read only by the edge-15 registers in
   reset, whose result goes only to the reset writes.
-- Tile 108 keeps the edge-13 gate closed in reset, and top 23 the edge-11 gate of tile 1. The stage
-  keeps its old block instead of taking the one from the stage before. After the reset the next valid block loads the
-  stage before anything reads it, and in reset the old block reaches only the later stages loaded
-  in reset and the reset writes.
+- Tile 108 keeps the edge-13 gate closed in reset, and top 23 the edge-11 gate of tile 1. The
+  stage keeps its old block instead of taking the one from the stage before. After the reset the
+  next valid block loads the stage before anything reads it, and in reset the old block reaches
+  only the later stages loaded in reset and the reset writes.
 - Tile 106 leaves accumulator 2 out of the reset writes, so it keeps its value from before the
   reset, which block 0 overwrites as it does the reset's value.
 
 Each mutant changes only the values of the reset writes, which are unspecified in the design as
 well.
 
-Tile 103: valid_14 without reset
---------------------------------
+Tile 103 (valid_14 without reset)
+---------------------------------
 
-When a valid block is in edge 13 at the first reset edge E, ``valid_14`` is still high after E in
-the mutant. For N = 1, ``write_token_15`` marks that block's token at E+1 and the accumulator takes
-the block's result at E+2. Nothing else follows: edge 13 and the stages before it are reset at E,
-so ``valid_14`` falls at E+1, and ``last_14`` keeps its reset, so no copy is made. The extra write
-is one more unspecified value in an accumulator, which block 0 of the next group overwrites. For
-N of 2 or more the write token register is still in reset at E+1, and nothing is written.
+When a valid block is in the edge-13 registers at the first reset edge E, ``valid_14`` is still
+high after E in the mutant. For N = 1, ``write_token_15`` marks that block's token at E+1 and the
+accumulator takes the block's result at E+2. Nothing else follows. Edge 13 and the stages before it
+are reset at E, which drops ``valid_14`` at E+1, and ``last_14`` keeps its reset, which rules out a
+copy. The extra write is one more unspecified value in an accumulator, which block 0 of the next
+group overwrites. For N of 2 or more the write token register is still in reset at E+1, and nothing
+is written.
 
 The bench already has the test of a reset in the edge at which a valid block reaches edge 14 with
-the results compared: the reset run resets at every edge from the last data beat of two groups
+the results compared. The reset run resets at every edge from the last data beat of two groups
 through their copy and unload, for one to three edges, and checks the next group against the
 reference. The mutant passes it.
 
-Top 102: tile 3 shadow
-----------------------
+Top 102 (tile 3 shadow)
+-----------------------
 
 Tile 3 is the west end of row 0, whose shadows shift from tile 3 towards tile 0, and the collector
 reads only tile 0's shadow. For each group the sequencer shifts a row three times, after channels
@@ -229,7 +231,7 @@ as caught by the vectors run:
 The six other tile survivors are those above. We did not rerun the top's mutant check, which takes
 over an hour and over 25 GB. Instead we built the new bench against the top's mutated source of the
 release run and ran all twelve runs on each of mutants 23, 94 and 102, and the vectors run with no
-mutant: every run passed, as the arguments say.
+mutant, and every run passed, as the arguments say.
 
 We also ran the tile's lock, design, bench and coverage checks (all pass, every run ends with BENCH
 PASS), ``make check-sticky`` (passes), ``make sim`` (12 of 12 runs pass), the model's tests (194
