@@ -16,8 +16,10 @@ the tile (28 of 30 drawn mutants caught, 15 of 20 in control logic) and three in
            note: survivor 23 (all): rtl/mxu_accumulator.v:104: '!rst_n' stuck at 0 in 'sum_valid | !rst_n', in the logic of u_tile_1.u_accumulator.u_gate_11.enable
 
 We settled each survivor on its own. One is now caught by a new vectors case. The other nine change
-nothing that a legal input sequence can show at the unit's outputs, and for the arithmetic one of
-them a proof backs the argument. The RTL and the draw are unchanged.
+nothing that a legal input sequence can show at the unit's specified outputs, and for the
+arithmetic one of them a proof backs the argument. One of those (top 102) does change
+``res_tdata`` in cycles where ``res_tvalid`` is low, which the interface leaves open. The RTL and
+the draw are unchanged.
 
 To try a test on a mutant we built the bench against the mutated source of the release run (the
 flattened level with every drawn mutant behind ``+signoff_mutant=N``), with the sign-off command's
@@ -70,7 +72,7 @@ passes every run.
    * - top 102
      - shadow of tile 3 never shifts
      - survived
-     - survives, nothing read after its first shift
+     - survives, shows only in ``res_tdata`` while ``res_tvalid`` is low
 
 Tile 23 (cancellation)
 ----------------------
@@ -213,8 +215,16 @@ reads only tile 0's shadow. For each group the sequencer shifts a row three time
 0, 1 and 2. Tile 2 takes tile 3's copy at the first shift, and tile 3's shadow is never read again
 before the next copy overwrites every shadow. With the mutant tile 3 keeps its copy instead of
 taking zero, so tiles 1 and 2 hold that copy after the second and third shifts instead of zero.
-Tile 0 shows the same four values in the same edges in both designs, so ``res_tdata`` matches in
-every edge, also while ``res_tvalid`` is low.
+Every beat that the collector takes is the same in both designs.
+
+The mutant does show at the port in one place. A reset opens every shadow gate, and the chain of a
+row then shifts in zeros from the west. A reset of fewer than four edges leaves the mutant's extra
+copies in tile 0, which in the design already holds zero. Until the next group's results arrive,
+``res_tdata`` then shows that copy instead of zero, with ``res_tvalid`` low. The Galloon-MXU
+interface gives no value for ``res_tdata`` while ``res_tvalid`` is low (the design itself shows the
+last beat of a group there), so no test taken from it can tell the two apart. A check that
+``res_tdata`` is zero in those cycles would have to be written from the mutant, and we did not add
+one.
 
 What was run
 ------------
@@ -232,6 +242,17 @@ The six other tile survivors are those above. We did not rerun the top's mutant 
 over an hour and over 25 GB. Instead we built the new bench against the top's mutated source of the
 release run and ran all twelve runs on each of mutants 23, 94 and 102, and the vectors run with no
 mutant, and every run passed, as the arguments say.
+
+To see every output in every edge, and not only the beats that the bench checks, we also built a
+copy of the bench that prints ``act_tready``, ``wgt_tready``, ``res_tvalid``, ``res_tlast``,
+``res_tdata`` and ``scan_out`` at each rising edge, against both mutated sources, and compared all
+twelve runs of each survivor with the same runs with no mutant. The copy was not committed.
+
+- Tile 17, 96, 97, 103, 106 and 108, top 23 and 94 give the same outputs in every edge of every run.
+- Top 102 differs only in ``res_tdata`` while ``res_tvalid`` is low, after the resets of one to
+  three edges in the sets, reset and vectors runs (735, 2,813 and 7,109 edges), as described above.
+- Tile 23, as a control, differs in the vectors run from the first beat of the new case that it
+  gets wrong.
 
 We also ran the tile's lock, design, bench and coverage checks (all pass, every run ends with BENCH
 PASS), ``make check-sticky`` (passes), ``make sim`` (12 of 12 runs pass), the model's tests (194
