@@ -150,10 +150,11 @@ registers that follow their sources at every edge. With the gate open the tile's
 sample those idle inputs, which leaves them idle. Every other tile register sits behind a stage gate
 that opens only for a valid slot, a weight load or swap, a copy, a shift or a reset, so it holds.
 
-Mutant 94 relies on those windows covering each slot until its write, which the latency run and
-every other run confirm. Both are power-saving enables. The sign-off command's proof drives the tile
-with free inputs, which can copy the accumulators without a block 0 write, so for mutant 96 it found
-the two designs different, and at the top it did not finish.
+The design relies on those windows covering each slot until its write, which the latency run and
+every other run confirm, and the mutant only adds edges in which nothing changes. Both are
+power-saving enables. The sign-off command's proof drives the tile with free inputs, which can copy
+the accumulators without a block 0 write, so for mutant 96 it found the two designs different, and
+at the top it did not finish.
 
 Reset writes into the accumulators
 ----------------------------------
@@ -218,8 +219,8 @@ taking zero, so tiles 1 and 2 hold that copy after the second and third shifts i
 Every beat that the collector takes is the same in both designs.
 
 The mutant does show at the port in one place. A reset opens every shadow gate, and the chain of a
-row then shifts in zeros from the west. A reset of fewer than four edges leaves the mutant's extra
-copies in tile 0, which in the design already holds zero. Until the next group's results arrive,
+row then shifts in zeros from the west. A reset of fewer than four edges leaves one of the mutant's
+extra copies in tile 0, which in the design already holds zero. Until the next group's results arrive,
 ``res_tdata`` then shows that copy instead of zero, with ``res_tvalid`` low. The Galloon-MXU
 interface gives no value for ``res_tdata`` while ``res_tvalid`` is low (the design itself shows the
 last beat of a group there), so no test taken from it can tell the two apart. A check that
