@@ -220,8 +220,8 @@ Every beat that the collector takes is the same in both designs.
 
 The mutant does show at the port in one place. A reset opens every shadow gate, and the chain of a
 row then shifts in zeros from the west. A reset of fewer than four edges leaves one of the mutant's
-extra copies in tile 0, which in the design already holds zero. Until the next group's results arrive,
-``res_tdata`` then shows that copy instead of zero, with ``res_tvalid`` low. The Galloon-MXU
+extra copies in tile 0, which in the design already holds zero. Until the next group's results
+arrive, ``res_tdata`` then shows that copy instead of zero, with ``res_tvalid`` low. The Galloon-MXU
 interface gives no value for ``res_tdata`` while ``res_tvalid`` is low (the design itself shows the
 last beat of a group there), so no test taken from it can tell the two apart. A check that
 ``res_tdata`` is zero in those cycles would have to be written from the mutant, and we did not add
