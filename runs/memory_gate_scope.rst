@@ -10,7 +10,7 @@ stopped, and one gate's exit could continue a process that another gate held.
 Fix
 ---
 
-Commit 04b1b2e limits the gate to its own run:
+Commit 9896daf limits the gate to its own run:
 
 - The recipe passes the PID of its shell, which runs the sign-off command, as the gate's second
   argument (``flow/memory_gate.sh 2 $$``).
@@ -57,7 +57,7 @@ Old gate (commit cd21699), inside PID 9, outside PID 15:
    ...
    06:23:35 continued 15 on exit
 
-New gate (commit 04b1b2e), given the recipe shell's PID 6, inside PID 9, outside PID 18:
+New gate (commit 9896daf), given the recipe shell's PID 6, inside PID 9, outside PID 18:
 
 .. code-block:: text
 
@@ -74,7 +74,7 @@ New gate (commit 04b1b2e), given the recipe shell's PID 6, inside PID 9, outside
 
    * - figure
      - old gate (cd21699)
-     - new gate (04b1b2e)
+     - new gate (9896daf)
    * - outside process stopped
      - yes, in 48 of 91 samples
      - never, in 0 of 72 samples

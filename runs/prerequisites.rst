@@ -6,10 +6,10 @@ model with pytest. A run on another machine failed at the hand-off for want of p
 ``signoff`` recipe runs every step even after a failure, and nothing checked what the run needs
 before it started.
 
-Commit 006c2ab adds ``checks/prerequisites.sh``, which ``signoff`` runs as its prerequisite
+Commit ed49845 adds ``checks/prerequisites.sh``, which ``signoff`` runs as its prerequisite
 (``make signoff-prerequisites``) before the loop over its steps. It looks for the installed
 commands (the sign-off command, OpenROAD, Yosys, KLayout, OpenSTA, Verilator, tclsh, python3 and
-the four tool commands that ``tools/tools.mk`` names in ``TOOL_COMMANDS``, commit 8e88084), pytest
+the four tool commands that ``tools/tools.mk`` names in ``TOOL_COMMANDS``, commit 12adc90), pytest
 for the python3 on ``PATH``, the ASAP7 platform under ``$FLOW_HOME``, memory and swap together
 (``MemTotal`` plus ``SwapTotal``) against ``SIGNOFF_MEMORY_GB`` (60), and free room for ``build/``
 plus what a build already there holds against ``SIGNOFF_DISK_GB`` (15, for a full build of about
@@ -46,7 +46,7 @@ Bad inputs, each given to ``make signoff``, which stopped before its first step:
 
    * - input
      - before (cd21699)
-     - after (006c2ab)
+     - after (ed49845)
    * - python3 without pytest
      - the run starts, and the hand-off, its last step, fails
      - stops at once, ``MISSING pytest``
