@@ -63,17 +63,23 @@ Known weaknesses, found by runs or by reasoning:
 - The tile's stages still read late data at the router's default share, 6% faster than the tables,
   which the tile's 30 ps setup margin on extracted wires covers (sign-off +43.1 ps against the
   router's +62.7 ps). The top reads late data by the tables.
-- The tile's Liberty views are written in `func`, so they have no scan arcs; shift timing through
-  the tiles rests on flat timing. The hand-off SDC's plain port delays read up to 32 ps more input
-  slack than sign-off's constraints ([doc/integration.rst](doc/integration.rst)).
-- Mutant survivors at both levels change only gate enables that stay open, or `res_tdata` while
-  `res_tvalid` is low, which the interface leaves free. At the top, the mutant check's two largest
-  processes need about 40 GB together, and on the shared 47 GB machine the kernel stops one of them
-  in CI, which has no swap of its own. Where it stops the equivalence proof, the survivors are not
-  tried for equivalence. Where it stops the other, which happened in two of the three CI runs in
-  lanes, the check leaves six survivors instead of three ([runs/ci_time.rst](runs/ci_time.rst)).
-  In the whole runs of commits 24f806d and 33d6be9 and in the top's release run every process ran to
-  its end and three survivors were left.
+- The hand-off SDC's plain port delays read up to 32 ps more input slack than sign-off's
+  constraints ([doc/integration.rst](doc/integration.rst)).
+- Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the
+  interface ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). In the tile, mutant 17 (bit 30
+  of the block value missed in its trailing-zero count) changes a sticky bit only where it cannot
+  move a rounding, which `make check-sticky` proves. Tile mutants 96, 97, 106 and 108 and top
+  mutant 23 change only the accumulator writes made in reset, which block 0 of every group
+  overwrites without reading and no copy reaches. Tile mutant 103 (`valid_14` without reset) adds
+  one such write after a reset of one edge. Top mutant 94 runs tile 6's clock at every edge, which
+  costs power only. Top mutant 102 (tile 3's shadow never shifts) shows only in `res_tdata` while
+  `res_tvalid` is low after a short reset, which the interface leaves free, so no test from the
+  interface can catch it. Tile mutant 23 is now caught by the vectors case `edge_cancellation`.
+  At the top, the mutant check's two largest processes need about 40 GB together, and on the shared
+  47 GB machine the kernel stops one of them in CI, which has no swap of its own. Where it stops the
+  equivalence proof, the survivors are not tried for equivalence. Where it stops the other, which
+  happened in two of the three CI runs in lanes, the check leaves six survivors instead of three
+  ([runs/ci_time.rst](runs/ci_time.rst)).
 - The top's sign-off needs more memory than the machine has: the rtl check's reader grows to 46 GB,
   the mutant check's two processes to 26 GB each, and the sign-off command's own process to 23 GB.
   `make signoff` runs it beside `flow/memory_gate.sh`, which acts only on the processes of that run
@@ -115,6 +121,13 @@ runs compared with that record; "project checks" is `make check-all` in that run
 
 ## Building and testing
 
+A whole `make signoff` takes about two hours. It needs the tools listed below, pytest for the
+python3 on `PATH` (the hand-off at the end tests the reference model), about 60 GB of memory and
+swap together for the top's checks, and about 15 GB of room for `build/`, since a full build takes
+about 13 GB. `checks/prerequisites.sh` checks all of these before the first step and stops the run,
+naming each one that is missing. `make signoff-prerequisites` runs the check alone, and
+`SIGNOFF_MEMORY_GB` and `SIGNOFF_DISK_GB` set its figures.
+
 The test command, which CI runs on a clean checkout through `.ci/run`, is:
 
     make ci
@@ -154,14 +167,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level with its figures recorded, the project's own checks and the hand-off views (outside CI) |
 | `make handoff` | the GDS, LEF, netlists with and without supply pins, SPEF and SDC of both levels, the tile's Liberty at SS, TT and FF and the reference model, gathered and checked in `build/handoff` once `make check-tile-views` passes ([doc/integration.rst](doc/integration.rst)) |
 | `make check-all` | scan shift through every chain, the four-state reset check, flat timing, the tile's Liberty views against the tile, the targets that sign-off does not measure, and `make check-sticky`, the proof that the tile's mutant 17 changes no result ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
-| `make check-tile-views` | each corner's Liberty view of the tile against the tile's own timing on its routed netlist and SPEF, at the routed top's worst slew and load on each tile pin: every clock to output and clock tree arc against the bare timing and every setup and hold arc against the timing under the tile's own derates, within 3 ps or 2% (a copy of the SS view with one output's arcs 10% slow must fail) |
-
-A whole `make signoff` takes about two hours. It needs the tools listed below, pytest for the
-python3 on `PATH` (the hand-off at the end tests the reference model), about 60 GB of memory and
-swap together for the top's checks, and about 15 GB of room for `build/`, since a full build takes
-about 13 GB. `checks/prerequisites.sh` checks all of these before the first step and stops the run,
-naming each one that is missing. `make signoff-prerequisites` runs the check alone, and
-`SIGNOFF_MEMORY_GB` and `SIGNOFF_DISK_GB` set its figures.
+| `make check-tile-views` | each corner's Liberty view of the tile against the tile's own timing on its routed netlist and SPEF, at the routed top's worst slew and load on each tile pin: every clock to output and clock tree arc against the bare timing and every setup and hold arc against the timing under the tile's own derates, within 3 ps or 2%, in `func`, in `shift` for the scan ports and with `scan_en` free for its own arcs (a copy of the SS view with the arcs of `res_out[255]`, `scan_out[0]` and `scan_en` 10% slow must fail) |
 
 Make `build/` a link to a folder with room.
 
