@@ -75,9 +75,11 @@ The tile's Liberty views carry their clock to output arcs and clock tree latency
 without derates, so a top that derates cell delays puts its own OCV on them, as
 ours does at 5%. Their setup and hold arcs keep the tile's own 5% derates,
 because a top does not derate timing checks; a top that does would count the
-derate twice. ``make check-tile-views`` compares every arc of each view with
-the tile's own timing at the routed top's worst slew and load on each tile pin,
-and ``make handoff`` runs only after it passes. Each corner's view is written
+derate twice. The views carry the scan arcs beside the functional ones (see
+Test). ``make check-tile-views`` compares every arc of each view with the tile's
+own timing at the routed top's worst slew and load on each tile pin, the scan
+ports again in ``shift`` and ``scan_en`` with the enable left free, and ``make
+handoff`` runs only after it passes. Each corner's view is written
 in a session of its own with only that corner's libraries loaded
 (``flow/common/abstract.tcl``, one make rule a corner), since a session with
 several corners loaded gives the fast view the slow corner's clock to output,
@@ -404,11 +406,15 @@ flop has only an inverted output, so every flop passes its data on inverted,
 and a chain with an odd number of flops delivers its input inverted. The chain
 lists are written by the flow in ``build/LEVEL/scan_chains.txt``.
 
-The tile's Liberty views are written in ``func``, with ``scan_en`` held low, so
-they have no arcs from ``scan_in`` or to ``scan_out``. In ``shift`` a timer that
-takes the tiles by these views leaves the tile scan pins and the top's
-``scan_out`` unconstrained. Shift timing through the tiles is covered by the
-flat timing above, which passes in ``shift``.
+Each of the tile's Liberty views holds setup and hold arcs at ``scan_in[3:0]``
+and ``scan_en`` and clock to output arcs at ``scan_out[3:0]``, beside the
+functional arcs. The views are written from the functional constraints with
+``scan_en`` left free. That adds the arcs of ``scan_en`` and leaves every other
+arc as it was with the enable held low, table for table. The scan flop's check
+at its scan input does not depend on the enable, so the chains' arcs were
+already in the views of release 1.0, and only ``scan_en`` had none. A top that
+times the tiles by these views in ``shift`` therefore times every path into
+and out of the tile scan pins, as our sign-off does.
 
 Estimates
 =========
@@ -433,4 +439,3 @@ Not provided
 - A build at P = 16 products per tile per cycle. The requirements accept it, but
   the RTL stops elaboration when it is selected.
 - SPEF at more than one extraction corner, because the kit has one set of rules.
-- Scan arcs in the tile's Liberty views (see Test).
