@@ -5,6 +5,9 @@
 # by the views of its routed database.
 TOP_STAGES := floorplan scan_swap pins pdn
 TILE_VIEWS := build/mxu_tile/mxu_tile.lef build/mxu_tile/mxu_tile_SS.lib
+# Every stage reads the tile's views, so each one is redone when they change, even where the database
+# it starts from is the same.
+TILE_TIMING := $(TILE_VIEWS) build/mxu_tile/mxu_tile_FF.lib
 TOP_SCRIPTS := flow/galloon_mxu/tiles.tcl flow/galloon_mxu/row_registers.tcl flow/galloon_mxu/bus_drivers.tcl
 
 # SYNTHESIS
@@ -19,14 +22,14 @@ build/galloon_mxu/synth.v: build/galloon_mxu/stamps/synth
 
 # SHARED STAGES
 build/galloon_mxu/stamps/floorplan: build/galloon_mxu/synth.v $(TILE_VIEWS) $(TOP_SCRIPTS)
-build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb
-build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS)
-build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS)
+build/galloon_mxu/stamps/scan_swap: build/galloon_mxu/floorplan.odb $(TILE_TIMING)
+build/galloon_mxu/stamps/pins: build/galloon_mxu/scan_swap.odb $(TOP_SCRIPTS) $(TILE_TIMING)
+build/galloon_mxu/stamps/pdn: build/galloon_mxu/pins.odb $(TOP_SCRIPTS) $(TILE_TIMING)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,galloon_mxu,$(stage))))
 
 # GLOBAL PLACEMENT
-build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb flow/galloon_mxu/global_place.tcl $(FLOW_COMMON) \
+build/galloon_mxu/stamps/global_place: build/galloon_mxu/pdn.odb flow/galloon_mxu/global_place.tcl $(FLOW_COMMON) $(TILE_TIMING) \
 		flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc constraints/galloon_mxu_flow.sdc
 	$(hash_inputs)
 
@@ -36,7 +39,7 @@ build/galloon_mxu/global_place.odb: build/galloon_mxu/stamps/global_place
 		|| { tail -n 40 build/galloon_mxu/logs/global_place.log; exit 1; }
 
 # SCAN STITCHING
-build/galloon_mxu/stamps/scan_stitch: build/galloon_mxu/global_place.odb flow/galloon_mxu/scan_stitch.tcl \
+build/galloon_mxu/stamps/scan_stitch: build/galloon_mxu/global_place.odb flow/galloon_mxu/scan_stitch.tcl $(TILE_TIMING) \
 		$(TOP_SCRIPTS) $(FLOW_COMMON) flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc \
 		constraints/galloon_mxu_flow.sdc
 	$(hash_inputs)
@@ -47,7 +50,7 @@ build/galloon_mxu/scan_stitch.odb: build/galloon_mxu/stamps/scan_stitch
 		|| { tail -n 40 build/galloon_mxu/logs/scan_stitch.log; exit 1; }
 
 # DETAILED PLACEMENT
-build/galloon_mxu/stamps/detail_place: build/galloon_mxu/scan_stitch.odb flow/galloon_mxu/detail_place.tcl \
+build/galloon_mxu/stamps/detail_place: build/galloon_mxu/scan_stitch.odb flow/galloon_mxu/detail_place.tcl $(TILE_TIMING) \
 		$(FLOW_COMMON) flow/galloon_mxu/settings.tcl constraints/galloon_mxu_func.sdc constraints/galloon_mxu_flow.sdc
 	$(hash_inputs)
 
