@@ -13,8 +13,15 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
-- *release 1.0*: the whole ``make signoff`` run from a clean checkout of
-  commit 33d6be9, the released commit, and the release runs of the sign-off
+- *release 1.0.1*: the whole ``make signoff`` run from a clean checkout of
+  commit 51823c4, the released commit, and the release runs of the sign-off
+  command at both levels on that checkout. It signed off both levels, and the
+  project's checks and ``make handoff`` passed in it. Its tile's layout is that
+  of release 1.0, byte for byte (equal ``final.def``), and its views differ
+  from release 1.0's only by the arcs of ``scan_en``. Its top was laid out
+  again on those views.
+- *release 1.0*: the earlier release, the whole ``make signoff`` run from a
+  clean checkout of commit 33d6be9, and the release runs of the sign-off
   command at both levels on that checkout. It signed off both levels, and the
   project's checks and ``make handoff`` passed in it. Its layouts are the same,
   byte for byte, as those of the earlier whole runs of commits 24f806d and
@@ -117,7 +124,8 @@ Outline and pins
 The macro routes signals on M1 to M7 and keeps M8 and M9 for its supply grid.
 Its LEF obstructs M1 to M9 over the whole outline, so no wire of the chip
 crosses it. Pins stand on the macro edge, 0.084 um deep on M4 and 0.070 um deep
-on M6. Heights are from the macro's lower edge (release 1.0).
+on M6. Heights are from the macro's lower edge (release 1.0.1, the same as in
+release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +183,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (release 1.0).
+the level, on its final layout with its extracted parasitics (release 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +192,20 @@ the level, on its final layout with its extracted parasitics (release 1.0).
      - SS
      - FF
    * - top flops, range (mean)
-     - 651.5 to 712.7 ps (676.3)
-     - 396.5 to 439.0 ps (411.4)
+     - 646.1 to 720.9 ps (669.2)
+     - 394.3 to 438.6 ps (406.3)
    * - SRAM clock pins
-     - 673.9 to 702.9 ps
-     - 408.3 to 427.0 ps
+     - 672.2 to 703.0 ps
+     - 405.0 to 429.5 ps
    * - tile ``clk`` pins
-     - 460.2 to 484.9 ps
-     - 280.2 to 297.0 ps
+     - 443.3 to 477.5 ps
+     - 270.6 to 291.8 ps
    * - flops inside a tile, from the tile's ``clk``, range (mean)
      - 199.3 to 226.9 ps (214.7)
      - 117.1 to 135.5 ps (126.0)
    * - port budget reference, top
-     - 636.2 ps
-     - 387.4 ps
+     - 629.2 ps
+     - 382.5 ps
    * - port budget reference, tile
      - 198.0 ps
      - 116.8 ps
@@ -206,16 +214,16 @@ The port budgets count from the mean clock arrival at the level's registers.
 The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
 which is why it is lower than the late mean above. From the tiles' views, the
-tiles' flops are clocked 635.0 to 699.7 ps after the macro's ``clk`` pin at SS
-and 383.5 to 424.7 ps at FF (release 1.0), so the latest tile flop is at
-most 23.4 ps (SS) and 13.3 ps (FF) after the top's mean. The top's clock
+tiles' flops are clocked 618.2 to 692.7 ps after the macro's ``clk`` pin at SS
+and 373.9 to 419.7 ps at FF (release 1.0.1), so the latest tile flop is at
+most 23.6 ps (SS) and 13.4 ps (FF) after the top's mean. The top's clock
 reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
 every tile.
 
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
 and both levels' parasitics, passes at the frozen latency: setup +37.8 ps at SS
-between registers and +32.2 ps on port paths, hold +8.7 ps at FF and
-+13.6 ps on port paths, and ``shift`` passes (release 1.0,
+between registers and +31.8 ps on port paths, hold +8.3 ps at FF and
++10.6 ps on port paths, and ``shift`` passes (release 1.0.1,
 ``make check-flat-timing``).
 
 Port budgets
@@ -314,7 +322,7 @@ in ``func`` (layout 6e7a448). The worst port slacks of the top are:
 On the inputs the hand-off files read about 32 ps more slack at SS and 19 ps at
 FF than sign-off does. At the tile the gap is at most 16.7 ps. Sign-off judges
 the project's constraints, so the signed-off margins are the smaller ones. This
-comparison was not repeated on the layout of release 1.0.
+comparison was not repeated on the layouts of release 1.0 and 1.0.1.
 
 Reset
 =====
@@ -349,7 +357,7 @@ straps, which run nearly the full height of the macro: 31 straps per net,
 two nets interleaved. The chip's supply reaches them from above, through V9 from
 the pad layer, because the LEF obstructs M9 around them. Below them the macro has an M8 mesh, four VDD and VSS pairs of
 0.48 um straps per tile row pitch (18.7 um apart) over the tiles, and via
-stacks from M8 to the M5 straps of the tiles and the SRAMs (release 1.0).
+stacks from M8 to the M5 straps of the tiles and the SRAMs (release 1.0.1).
 
 The static IR drop limit of 2% per rail at SS (12.6 mV of 0.63 V) is shared between the
 levels, and the drops add. The SRAMs are counted at 5 mW per
@@ -367,17 +375,17 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
      - 0.45% (2.84 mV)
-     - release 1.0
+     - release 1.0.1
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
-     - 1.43% (8.99 mV)
-     - release 1.0
+     - 1.44% (9.10 mV)
+     - release 1.0.1
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
-The macro took 289.1 mW at SS in the sustained workload, 223.0 mW of it in the
-nine SRAMs and the sixteen tiles (release 1.0), which the chip's grid must
+The macro took 291.8 mW at SS in the sustained workload, 223.0 mW of it in the
+nine SRAMs and the sixteen tiles (release 1.0.1), which the chip's grid must
 carry for each of the 32 macros.
 
 Test
@@ -393,7 +401,7 @@ q of the four tiles of tile row r, from west to east.
    :header-rows: 1
 
    * - Chains
-     - Flops (release 1.0)
+     - Flops (release 1.0.1)
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - 4,814
    * - 1, 5, 7, 9, 13, 15
@@ -414,7 +422,9 @@ arc as it was with the enable held low, table for table. The scan flop's check
 at its scan input does not depend on the enable, so the chains' arcs were
 already in the views of release 1.0, and only ``scan_en`` had none. A top that
 times the tiles by these views in ``shift`` therefore times every path into
-and out of the tile scan pins, as our sign-off does.
+and out of the tile scan pins, as our sign-off does. In release 1.0.1 its worst
+paths there have +9,371.8 ps setup at SS and +41.3 ps hold at FF into the
+tiles' ``scan_in``, and +7,735.9 ps and +50.1 ps from their ``scan_out``.
 
 Estimates
 =========
