@@ -26,20 +26,20 @@ galloon_mxu,bench_rate_nb4_pct,99.31
 galloon_mxu,bench_rate_nb5_pct,99.45
 galloon_mxu,bench_rate_pct,99.92
 galloon_mxu,bench_result_delay,18
-galloon_mxu,bench_vector_results,1536
+galloon_mxu,bench_vector_results,1616
 galloon_mxu,bench_wgt_ready_extra_stalls,0
-galloon_mxu,cell_area_um2,10099.3
+galloon_mxu,cell_area_um2,10969.8
 galloon_mxu,core_area_um2,145895
 galloon_mxu,die_area_um2,147599
 galloon_mxu,excepted_endpoints,0
 galloon_mxu,exceptions,2
-galloon_mxu,hold_slack_ns,0.007978
+galloon_mxu,hold_slack_ns,0.007824
 galloon_mxu,period_ns,0.8333
-galloon_mxu,power_mw,289.084
-galloon_mxu,setup_slack_ns,0.037831
+galloon_mxu,power_mw,291.767
+galloon_mxu,setup_slack_ns,0.036475
 galloon_mxu,synth_cells,33179
 galloon_mxu,timed_endpoints,73028
-galloon_mxu,wire_length_um,1.71036e+06
+galloon_mxu,wire_length_um,1.73099e+06
 mxu_tile,bench_cycles,5213
 mxu_tile,bench_idle_end_ns,552.108
 mxu_tile,bench_idle_start_ns,218.508
@@ -67,7 +67,7 @@ mxu_tile,bench_rate_nb4_pct,99.31
 mxu_tile,bench_rate_nb5_pct,99.45
 mxu_tile,bench_rate_pct,99.92
 mxu_tile,bench_result_delay,18
-mxu_tile,bench_vector_results,1536
+mxu_tile,bench_vector_results,1616
 mxu_tile,bench_wgt_ready_extra_stalls,0
 mxu_tile,cell_area_um2,3224.44
 mxu_tile,core_area_um2,4845.3
