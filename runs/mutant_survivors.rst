@@ -267,3 +267,12 @@ The arguments for the reset writes and the held-open gates are not backed by a p
 depend on how the sequencer drives the tiles. The proofs of the sign-off command, which drive the
 tile with free inputs, found tile mutants 96 to 108 observable that way, and those of the top did
 not finish.
+
+In release 1.0.1
+----------------
+
+The whole run of release 1.0.1 (``release_1.0.1.rst``) ran both levels' mutant checks on the new
+bench. The tile's caught 29 of 30 drawn mutants and 15 of 20 in control logic, with tile 23 caught
+by the vectors run and survivors 17, 96, 97, 103, 106 and 108 left. The top's caught 29 of 30 and
+18 of 20, with the same three survivors as before, 23, 94 and 102. The tile's release run gave the
+same six survivors.
