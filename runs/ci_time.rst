@@ -92,3 +92,9 @@ A run of commit 3af71bb (release 1.0's records), from a clean clone with an empt
 machine to itself, passed all ten steps in 1,871 s (31 min 11 s). The top's mutant check took
 1,863 s and left the same three survivors, with no process stopped for memory; the other lanes had
 ended at 822 s. The aim of 20 minutes is still not met.
+
+A run of commit 7372b20 (release 1.0.1's design, flow and tests, before its records), from a clean
+clone with an empty HOME, passed all ten steps in 1,737 s (29 min). For its first ten minutes it
+shared the machine with the project's checks and hand-off at the end of release 1.0.1's whole run.
+The top's mutant check took 1,731 s and left the same three survivors, with no process stopped for
+memory; the other lanes had ended at 771 s. The aim of 20 minutes is still not met.
