@@ -96,12 +96,22 @@ continued the orphaned child, whose parent was then PID 1. The outside process s
    06:23:36 stopped 4
    06:23:41 continued 4 on exit
 
+In the real runs
+----------------
+
+The whole run of release 1.0.1 (``release_1.0.1.rst``) used the new gate on the top's checks. It
+logged ``07:26:21 gate on the processes under 30928, limit 2`` and then four stops and five
+continues of the rtl check's and the mutant check's processes, with no stop by hand. The tile's
+release run ran beside it at the same time, with yosys processes of its own, and none of them
+appears in the gate's log. The top's release run was then started from a script that passes the PID
+of its own shell (``flow/memory_gate.sh 2 $$``), beside a clean CI run that had just ended.
+
 Not checked
 -----------
 
-- No whole ``make signoff`` has run with the new gate, so its stops on the top's real processes
-  (the rtl check's readers and the mutant check's processes) have not been seen yet.
-- The repository has no recipe for a release run. The top's release run of release 1.0 was started
-  by hand with a gate of its own, from a script outside the repository that calls the gate in the
-  old form. Such a call now stops at the usage line, and the run must give the gate the PID of the
-  shell that starts the sign-off command.
+- The repository has no recipe for a release run. A release run started by hand must give the gate
+  the PID of the shell that starts the sign-off command, and a call in the old form stops at the
+  usage line.
+- Whether any of the tile release's yosys processes passed the gate's 3 GB while the gate ran was
+  not recorded, so the live run does not show the gate passing over a large outside process. The
+  stand-in trial above does.
