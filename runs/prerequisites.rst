@@ -63,5 +63,6 @@ Bad inputs, each given to ``make signoff``, which stopped before its first step:
 The figures are 1,048,576 kB to the GB, rounded down, so the machine's 47 and 71 GB add up to 119.
 The "before" column was not run again here. ``make ci`` does not run ``make signoff`` or the
 hand-off, and ``.ci/run`` already installs pytest for the model tests. After the change, ``make
-ci-model`` passed (194 tests). No whole ``make signoff`` was run after the change, because the check
-passing would have started the two-hour run.
+ci-model`` passed (194 tests). The whole run of release 1.0.1 (``release_1.0.1.rst``) then began
+with ``prerequisites PASS: 12 commands, pytest 9.2.0, 119 GB of memory and swap (60 needed), 28 GB
+of room for build/ (15 needed)`` and went on to its steps.
