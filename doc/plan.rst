@@ -816,11 +816,11 @@ tile's timing views, which synthesis reads (see Built design).
 Built design
 ============
 
-These are the figures of release 1.0: the whole run of ``make signoff`` from a
-clean checkout of commit 33d6be9, which signed off both levels and whose release
-runs of the sign-off command passed at both levels. Its layouts are the same,
-byte for byte, as those of the whole runs of commits 24f806d and 315ac70. Clock
-arrivals are late, with the 5% derate, at SS and FF.
+These are the figures of release 1.0.1: the whole run of ``make signoff`` from a
+clean checkout of commit 51823c4, which signed off both levels and whose release
+runs of the sign-off command passed at both levels. Its tile's layout is that of
+release 1.0 (commit 33d6be9), byte for byte, and its top was laid out again on
+the tile's new views. Clock arrivals are late, with the 5% derate, at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -836,34 +836,34 @@ arrivals are late, with the 5% derate, at SS and FF.
      - 33,204 (11,618 flops)
    * - standard cells in the final netlist, without taps and fill
      - 20,604
-     - 64,209
+     - 75,844
    * - utilization
      - 58.2% at the floorplan, 66.5% routed (the flow's own report, which counts 23 um2 more cell area, rounds to 67%)
-     - 19.6% of the free rows
+     - 21.3% of the free rows
    * - clock insertion at SS, registers
      - 166.0 to 226.9 ps
-     - 651.5 to 712.7 ps (mean 676.3 ps)
+     - 646.1 to 720.9 ps (mean 669.2 ps)
    * - clock insertion at FF, registers
      - 103.3 to 127.9 ps (view)
-     - 396.5 to 439.0 ps (mean 411.4 ps)
+     - 394.3 to 438.6 ps (mean 406.3 ps)
    * - tile registers against the top's mean, SS
      - n/a
-     - -41.3 to +23.4 ps
+     - -51.0 to +23.6 ps
    * - tile registers against the top's mean, FF
      - n/a
-     - -27.9 to +13.3 ps
+     - -32.4 to +13.4 ps
    * - setup, sign-off at SS
      - +43.1 ps
-     - +37.8 ps
+     - +36.5 ps
    * - hold, sign-off (FF)
      - +8.3 ps
-     - +8.0 ps
+     - +7.8 ps
    * - static IR drop, share of the supply
      - 0.45% (2.84 mV), at most 0.5%
-     - 1.43% (8.99 mV on VDD), at most 1.5%
+     - 1.44% (9.10 mV on VDD), at most 1.5%
 
 Flat timing of the whole unit (``make check-flat-timing``) reads setup +37.8 ps
-at SS and hold +8.7 ps at FF between registers.
+at SS and hold +8.3 ps at FF between registers.
 
 Port budgets
 ============

@@ -100,11 +100,12 @@ In the real runs
 ----------------
 
 The whole run of release 1.0.1 (``release_1.0.1.rst``) used the new gate on the top's checks. It
-logged ``07:26:21 gate on the processes under 30928, limit 2`` and then four stops and five
+logged ``07:26:21 gate on the processes under 30928, limit 2`` and then four stops and four
 continues of the rtl check's and the mutant check's processes, with no stop by hand. The tile's
 release run ran beside it at the same time, with yosys processes of its own, and none of them
 appears in the gate's log. The top's release run was then started from a script that passes the PID
-of its own shell (``flow/memory_gate.sh 2 $$``), beside a clean CI run that had just ended.
+of its own shell (``flow/memory_gate.sh 2 $$``), once a clean CI run had ended, and its gate logged
+five stops and five continues of its own processes, again with no stop by hand.
 
 Not checked
 -----------

@@ -17,30 +17,39 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and visible behavio
 
 ## Status
 
-Release 1.0 is commit 33d6be9, and both levels are signed off in it. One whole run of `make signoff`
-from a clean checkout of that commit, into an empty build folder, gave
+Release 1.0.1 is commit 51823c4, and both levels are signed off in it. One whole run of
+`make signoff` from a clean checkout of that commit, into an empty build folder, gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-and in the same run the project's checks (scan shift, four-state reset, flat timing, the tile's
-views, targets, 5 of 5) and `make handoff` passed. The release runs on that checkout, which compare
-every figure with the record that the run wrote to `runs/signoff.csv`, gave
+and in the same run the project's checks (scan shift, four-state reset, flat timing, targets, the
+tile's views, the sticky-bit proof, 6 of 6) and `make handoff` passed. The release runs on that
+checkout, which compare every figure with the record that the run wrote to `runs/signoff.csv`, gave
 
     SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS galloon_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-([runs/release_1.0.rst](runs/release_1.0.rst)). The record is the one committed before the run: no
-figure moved. The layouts are the same, byte for byte, as those of the whole runs of commits 24f806d
-([runs/signoff_24f806d.rst](runs/signoff_24f806d.rst)) and 315ac70, so the pictures in `runs/`
-show the released layouts.
+([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Release 1.0.1 is a maintenance release of the
+same RTL, outlines, limits and targets. Its tile views carry the arcs of `scan_en` beside those of
+the scan chains, and `make check-tile-views` compares the scan arcs in `shift`
+([runs/tile_scan_views.rst](runs/tile_scan_views.rst)). The tile's mutant survivors are settled one
+by one ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The memory gate acts only on its
+own sign-off run, and `make signoff` checks its prerequisites before the first step
+([runs/memory_gate_scope.rst](runs/memory_gate_scope.rst),
+[runs/prerequisites.rst](runs/prerequisites.rst)). The tile's layout is that of release 1.0, byte
+for byte. The top was laid out again on the new views and is larger (75,844 cells against 64,209),
+which the weaknesses below list.
 
-Flat timing of the whole unit now passes: +37.8 ps setup at SS and +8.7 ps hold at FF between
-registers, in `func` and `shift`, where the top of commit bc6eb7a had missed setup by 106.7 ps. The
+The earlier release, 1.0, is commit 33d6be9 ([runs/release_1.0.rst](runs/release_1.0.rst)).
+
+Flat timing of the whole unit passes: +37.8 ps setup at SS and +8.3 ps hold at FF between
+registers, in `func` and `shift` (release 1.0.1), where the top of commit bc6eb7a had missed setup by 106.7 ps. The
 causes were tile views written without parasitics, the router's share on late data in the views'
 check arcs, and the top's stages reading late data 6% faster than sign-off
 ([runs/top_result_path.rst](runs/top_result_path.rst)). The tile's Liberty views now agree with the
-tile's own timing within 0.5 ps on every arc at SS, TT and FF (`make check-tile-views`).
+tile's own timing within 0.5 ps on every arc at SS, TT and FF, in `func`, in `shift` and for
+`scan_en` (`make check-tile-views`, release 1.0.1).
 
 The RTL is frozen at commit 35f7fe5 with L = 16 in all sixteen tiles. The tile is
 81.918 x 62.910 um and the die 489.402 x 301.590 um (1.62:1). Two RTL changes came after the freeze,
@@ -89,35 +98,46 @@ Known weaknesses, found by runs or by reasoning:
   rule, one mutant process was stopped by hand for 23 minutes while the pair swapped. In release 1.0
   the gate alone held them, in the whole run and in the top's release run (four stops in each, none
   by hand), and the top's checks took 81 and 85 minutes against 96
-  ([runs/release_1.0.rst](runs/release_1.0.rst)).
+  ([runs/release_1.0.rst](runs/release_1.0.rst)). In the whole run of release 1.0.1 the gate, now
+  bound to its own run, again held them alone (four stops), and the top's checks took 87 minutes.
+  The repository has no recipe for the release runs: a release run started by hand must give the
+  gate the PID of the shell that runs the sign-off command.
+- The top of release 1.0.1 has 75,844 cells against 64,209 in release 1.0 (cell area 10,970 um2
+  against 10,099 um2, power 291.8 mW against 289.1 mW, SLVT 7.7% of the top's cells against 1.9%).
+  In its global-route stage the repair ended its steps with one endpoint (the reset pin of tile 7)
+  short of its margin, and its last pass, which sizes all cells together, then inserted 12,395
+  buffers. The final netlist has 11,910 slew buffers at loads, about half of them in front of single
+  scan-enable pins of the top's flops, against 1,456 in release 1.0. We did not find why that pass
+  went so far on this placement, and the layout was not made again. Every sign-off check and target
+  passes on it, and the top's setup margin is +36.5 ps against +37.8 ps.
 - P = 16 is accepted by the requirements but not implemented: selecting it stops elaboration.
 
 ## Targets
 
-Figures name the run that made them. "release 1.0" is the whole run of `make signoff` from a clean
-checkout of commit 33d6be9, whose figures are recorded in `runs/signoff.csv` and which the release
+Figures name the run that made them. "release 1.0.1" is the whole run of `make signoff` from a clean
+checkout of commit 51823c4, whose figures are recorded in `runs/signoff.csv` and which the release
 runs compared with that record; "project checks" is `make check-all` in that run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +37.8 ps; flat +37.8 ps | release 1.0; project checks |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +8.0 ps (FF); flat +8.7 ps inside, +13.6 ps at the ports (FF) | release 1.0; project checks |
-| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | release 1.0 (bench) |
-| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | release 1.0 (bench) |
-| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | release 1.0 (bench) |
-| SLVT share of cells | <= 25% | tile 3.5%, top 1.9%, unit 3.2% | project checks |
-| idle standard-cell power against full load, SS | <= 15% | 9.8% (28.20 of 287.91 mW) | project checks |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +36.5 ps; flat +37.8 ps | release 1.0.1; project checks |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +7.8 ps (FF); flat +8.3 ps inside, +10.6 ps at the ports (FF) | release 1.0.1; project checks |
+| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | release 1.0.1 (bench) |
+| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | release 1.0.1 (bench) |
+| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | release 1.0.1 (bench) |
+| SLVT share of cells | <= 25% | tile 3.5%, top 7.7%, unit 4.3% | project checks |
+| idle standard-cell power against full load, SS | <= 15% | 9.8% (28.61 of 291.43 mW) | project checks |
 | sinks per broadcast and stage-enable driver | <= 24 | tile 22, top 17 | project checks |
-| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | release 1.0 |
-| static IR drop, top share | <= 1.5% | 1.43% (8.99 mV on VDD) | release 1.0 |
-| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 66.5% routed; top 19.6% of the free rows | release 1.0 (floorplan stage); project checks |
-| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | release 1.0; top outline |
+| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | release 1.0.1 |
+| static IR drop, top share | <= 1.5% | 1.44% (9.10 mV on VDD) | release 1.0.1 |
+| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 66.5% routed; top 21.3% of the free rows | release 1.0.1 (floorplan stage); project checks |
+| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | release 1.0.1; top outline |
 | channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
-| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | release 1.0 |
-| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 64,209 in the final netlist | release 1.0 |
-| tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (hold of act_fmt[1] and clock to res_out[110] at SS) | project checks |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0 |
+| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | release 1.0.1 |
+| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 75,844 in the final netlist | release 1.0.1 |
+| tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (clock to res_out[202] at SS, earliest) | project checks |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0.1 |
 
 ## Building and testing
 
@@ -154,8 +174,9 @@ commit 43d8ebf passed all ten steps in 2,622 s beside the closing `make signoff`
 little about CI's own time. A run of commit 242ba89 with the machine to itself passed all ten steps
 in 1,655 s; the top's mutant check took all of it and left three survivors, no process stopped. A
 run of commit 3af71bb, also with the machine to itself, passed all ten steps in 1,871 s, the top's
-mutant check again taking all but 8 s of it. The runs are recorded in
-[runs/ci_time.rst](runs/ci_time.rst).
+mutant check again taking all but 8 s of it. A run of commit 7372b20 (release 1.0.1's design,
+flow and tests) passed all ten steps in 1,737 s, the first ten minutes beside the end of release
+1.0.1's whole run. The runs are recorded in [runs/ci_time.rst](runs/ci_time.rst).
 
 Other targets:
 
