@@ -33,8 +33,9 @@ checkout, which compare every figure with the record that the run wrote to `runs
 ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Release 1.0.1 is a maintenance release of the
 same RTL, outlines, limits and targets. Its tile views carry the arcs of `scan_en` beside those of
 the scan chains, and `make check-tile-views` compares the scan arcs in `shift`
-([runs/tile_scan_views.rst](runs/tile_scan_views.rst)). The tile's mutant survivors are settled one
-by one ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The memory gate acts only on its
+([runs/tile_scan_views.rst](runs/tile_scan_views.rst)). The mutant survivors of both levels are settled
+one by one, and tile mutant 23 is now caught by a new vectors case
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The memory gate acts only on its
 own sign-off run, and `make signoff` checks its prerequisites before the first step
 ([runs/memory_gate_scope.rst](runs/memory_gate_scope.rst),
 [runs/prerequisites.rst](runs/prerequisites.rst)). The tile's layout is that of release 1.0, byte
