@@ -212,12 +212,12 @@ The project needs these installed tools:
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `mxu_params.vh` holds P and L |
-| `tb/` | the self-checking top-level testbench and simulation models for the project's own runs |
+| `tb/` | the self-checking top-level testbench, its simulation models and the pending list (locked as the specification gives them), and the project's own benches |
 | `model/` | the bit-exact reference model and its tests; `gen_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | one script per stage: `common/` for both levels, `mxu_tile/` and `galloon_mxu/` for each |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
