@@ -54,6 +54,32 @@ signoff-top: galloon_mxu-final
 	signoff run signoff/galloon_mxu.toml -j 12 --record --out build/signoff/galloon_mxu || status=$$?; \
 	kill $$gate 2>/dev/null || true; wait $$gate || true; exit $$status
 
+# RELEASE RUNS
+# The release bars at both levels, on the build that the last whole run left and against the record that
+# it wrote, so nothing is rebuilt here. The tile runs first, and a failed tile stops the target before
+# the top's run, which needs about 60 GB of memory and swap and 80 minutes. Each run has a memory gate
+# of its own, bound to its recipe line's shell, and passes only with exit status 0 and SIGNOFF PASS on
+# its last line.
+SIGNOFF ?= signoff
+RELEASE_OPTIONS_mxu_tile :=
+RELEASE_OPTIONS_galloon_mxu := -j 12
+
+# $(1) is the level.
+define release_run
+	flow/memory_gate.sh 2 $$$$ > build/signoff/memory_gate_$(1)_release.log 2>&1 & gate=$$!; status=0; \
+	$(SIGNOFF) run signoff/$(1).toml --release $(RELEASE_OPTIONS_$(1)) --out build/signoff/$(1)_release 2>&1 \
+	  | tee build/signoff/$(1)_release.log || status=$$?; \
+	kill $$gate 2>/dev/null || true; wait $$gate || true; \
+	tail -n 1 build/signoff/$(1)_release.log | grep -q '^SIGNOFF PASS' || { echo "release run of $(1) did not pass"; status=1; }; \
+	exit $$status
+endef
+
+release-runs: signoff-prerequisites
+	mkdir -p build/signoff
+	$(call release_run,mxu_tile)
+	$(call release_run,galloon_mxu)
+.PHONY: release-runs
+
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.
 runs/galloon_mxu_layout.png: build/galloon_mxu/detail_place.odb flow/galloon_mxu/picture.tcl
