@@ -3,9 +3,9 @@ CI time
 
 Every run here is ``.ci/run`` on a fresh clone of the commit named, with an empty build folder and an
 empty HOME, timed with ``time env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run`` on the 15-core,
-47 GB machine. Other layout and sign-off runs shared the machine in every run (a top built to GDS
-with ``THREADS=8``, and in the last two runs a whole sign-off of the top), with a one-minute load
-average between 3 and 20.
+47 GB machine. In the first four runs other layout and sign-off runs shared the machine (a top built
+to GDS with ``THREADS=8``, and in the third and fourth a whole sign-off of the top), with a one-minute
+load average between 3 and 20.
 
 Cause
 -----
@@ -35,9 +35,10 @@ Fix
 - the model, the vectors, the tile's bench check and the checks on the placed tile and top, on the
   three cores left
 
-The two other lanes run at nice 10, and their sign-off runs take two cores. The tile's placement, its
-views and the top's placement are built once as jobs of their own, and a step whose build failed
-fails without building it again. Content stamps now hash into a temporary file of their own, because
+The shares come from ``nproc`` and add up to it (4, 8 and 3 on 15 cores). The two other lanes run
+at nice 10, and their sign-off runs take two cores. The tile's placement, its views and the top's
+placement are built once as jobs of their own, and a step whose build failed fails without building
+it again. Content stamps now hash into a temporary file of their own, because
 two lanes can hash the same stamp at once.
 
 Results
@@ -51,14 +52,20 @@ steps one after another                6e7a448   1,795 s     1,170 s     the pro
 three lanes                            c9cf8a4   1,285 s     1,285 s     the proof
 three lanes, two at nice 10            788d80e   1,368 s     1,367 s     the other
 same, sign-off beside it on two cores  39a0813   1,389 s     1,388 s     the other
+beside the closing ``make signoff``    43d8ebf   2,622 s     2,616 s     none
+machine to itself                      242ba89   1,655 s     1,655 s     none
+machine to itself                      3af71bb   1,871 s     1,863 s     none
+ten minutes beside release 1.0.1       7372b20   1,737 s     1,731 s     none
 =====================================  ========  ==========  ==========  ===================
 
-Every run passed all ten steps. The other lanes ended between 524 s and 813 s into each lane run,
-so the wall time is that of the top's bench check. The aim of 20 minutes is met only where that check
-itself stays under it.
+Every run passed all ten steps. Where their end was noted (every run but that of 43d8ebf), the other
+lanes ended between 524 s and 822 s into the run, so the wall time is that of the top's bench check.
+The aim of 20 minutes is met only where that check itself stays under it. In the run of 39a0813 the
+one-minute load average stood between 5 and 17 and up to 46 GB of memory was in use. The last four
+runs are described below.
 
-In every run the kernel stopped one of the two large Yosys processes of the top's mutant check when
-the machine ran out of memory:
+In each of the first four runs the kernel stopped one of the two large Yosys processes of the top's
+mutant check when the machine ran out of memory:
 
 .. code-block:: text
 
@@ -74,8 +81,8 @@ noted that survivors were not tried for differences that no output uses, and lef
 passed both ways. The lanes beside it add some GB to the machine in those minutes, so the second way
 is more likely than with the steps one after another.
 
-Not checked: a machine with fewer cores, where the thread shares shrink. A run with the machine to
-itself is the last one below.
+Not checked: a machine with fewer cores, where the thread shares shrink. Two runs with the machine to
+themselves are described below.
 
 A later run of commit 43d8ebf, from a clean clone with an empty HOME, passed all ten steps in
 2,622 s. It shared the machine with the tile's flow and sign-off of the closing ``make signoff`` run

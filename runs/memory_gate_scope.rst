@@ -107,12 +107,136 @@ appears in the gate's log. The top's release run was then started from a script 
 of its own shell (``flow/memory_gate.sh 2 $$``), once a clean CI run had ended, and its gate logged
 five stops and five continues of its own processes, again with no stop by hand.
 
+The gate across the whole runs
+------------------------------
+
+The top's checks need more memory than the machine has. In the run of commit 24f806d the rtl check's
+reader grew to 46 GB, the mutant check's two processes to 26 GB each, and the sign-off command's own
+process to 23 GB. Each rule of the gate came from a run that went wrong without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gate
+     - gate stops
+     - stopped by hand
+     - top's checks
+     - record
+   * - whole run, 64904e6
+     - none, eight cores
+     - n/a
+     - two of four large processes, 50 minutes in
+     - rtl check timed out
+     - ``signoff_24f806d.rst``
+   * - whole run, fffee85
+     - two at a time, twelve cores
+     - the mutant check's two
+     - none
+     - stopped 50 minutes in, rtl reader still running
+     - ``signoff_24f806d.rst``
+   * - whole run, 24f806d
+     - a second one only with 25 GB free
+     - 2
+     - one mutant process, 21:16 to 21:39 (23 minutes)
+     - 96 minutes
+     - ``signoff_24f806d.rst``
+   * - whole run, 33d6be9 (release 1.0)
+     - the newer of two stopped under 2 GB free for 15 s
+     - 4
+     - none
+     - 81 minutes
+     - ``release_1.0.rst``
+   * - top's release run, 33d6be9
+     - same
+     - 4
+     - none
+     - 85 minutes
+     - ``release_1.0.rst``
+   * - whole run, 51823c4 (release 1.0.1)
+     - bound to its own run
+     - 4
+     - none
+     - 87 minutes
+     - ``release_1.0.1.rst``
+   * - top's release run, 51823c4
+     - same, started from a script
+     - 5
+     - none
+     - 83 minutes
+     - ``release_1.0.1.rst``
+
+Release runs from make
+----------------------
+
+The release runs of release 1.0.1 were started from two scripts kept outside the repository, and
+only the top's run had a gate. Commit f71f267 adds ``make release-runs``. After
+``signoff-prerequisites`` it runs the tile's release run and then the top's, each in one recipe line
+that starts the gate with that line's shell as its root (``$$$$`` in the recipe), writes the command's
+output to ``build/signoff/LEVEL_release.log`` through ``tee``, and kills the gate after the command
+ends. A run fails unless the command exits with 0 and the last line of its log starts with
+``SIGNOFF PASS``, and a failed tile run stops the target before the top's. The gates log to
+``build/signoff/memory_gate_LEVEL_release.log``.
+
+No real release run has used the target. ``make -n release-runs`` gives the top's line as
+
+.. code-block:: text
+
+   flow/memory_gate.sh 2 $$ > build/signoff/memory_gate_galloon_mxu_release.log 2>&1 & gate=$!; status=0; signoff run signoff/galloon_mxu.toml --release -j 12 --out build/signoff/galloon_mxu_release 2>&1 | tee build/signoff/galloon_mxu_release.log || status=$?; kill $gate 2>/dev/null || true; wait $gate || true; tail -n 1 build/signoff/galloon_mxu_release.log | grep -q '^SIGNOFF PASS' || { echo "release run of galloon_mxu did not pass"; status=1; }; exit $status
+
+and the tile's the same without ``-j 12``. We then ran the target with the make variable ``SIGNOFF``
+set to stand-in scripts, each on an empty ``build/signoff``. The prerequisite check ran for real and
+passed each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stand-in
+     - last line, exit status
+     - make
+   * - prints its arguments
+     - ``SIGNOFF PASS``, 0
+     - both runs, exit 0
+   * - prints its arguments
+     - ``SIGNOFF FAIL``, 1
+     - ``release run of mxu_tile did not pass``, stops before the top, ``Error 1``
+   * - prints its arguments
+     - ``SIGNOFF OPEN``, 0
+     - ``release run of mxu_tile did not pass``, stops before the top, ``Error 1``
+   * - prints its arguments
+     - ``SIGNOFF PASS``, 3
+     - stops before the top, ``Error 3``
+   * - starts three large processes and waits for them
+     - ``SIGNOFF PASS``, 0
+     - both runs, exit 0, one process stopped and continued by each gate
+
+The large processes of the last trial were a small C program named ``yosys.bin`` that reserves
+3.5 GB of address space without touching it, which the gate's test on virtual size counts, and
+sleeps for 24, 24 and 12 s. One more, started outside the recipe a second before it, slept for 75 s.
+Each stand-in printed its parent's PID, which is the PID that its gate was given:
+
+.. code-block:: text
+
+   fake signoff run signoff/mxu_tile.toml --release --out build/signoff/mxu_tile_release (pid 5678, parent 5676)
+   11:31:39 gate on the processes under 5676, limit 2
+   11:31:44 stopped 5758
+   11:32:04 continued 5758 at 48571492 kB available
+
+   fake signoff run signoff/galloon_mxu.toml --release -j 12 --out build/signoff/galloon_mxu_release (pid 6455, parent 6453)
+   11:32:09 gate on the processes under 6453, limit 2
+   11:32:14 stopped 6537
+   11:32:34 continued 6537 at 48197488 kB available
+
+Sampled every 0.5 s, the newest process of each run was stopped in 39 of its 45 samples and the
+outside process in none of its 144. With the stand-in that ends at once, the tile's gate was killed
+before it wrote its first line, so its log was empty. A real run takes minutes. The stand-ins are
+not kept in the repository.
+
 Not checked
 -----------
 
-- The repository has no recipe for a release run. A release run started by hand must give the gate
-  the PID of the shell that starts the sign-off command, and a call in the old form stops at the
-  usage line.
+- ``make release-runs`` has run only with stand-ins. The top's real release run needs about 60 GB of
+  memory and swap and 80 minutes, and it was not run for the target.
 - Whether any of the tile release's yosys processes passed the gate's 3 GB while the gate ran was
   not recorded, so the live run does not show the gate passing over a large outside process. The
   stand-in trial above does.

@@ -125,6 +125,10 @@ Project checks and hand-off
    check-tile-views PASS: the views of build/mxu_tile agree with the tile at SS TT FF, the spoiled view fails
    check-sticky PASS: bit 30 proved without effect, bit 20 changes a result
 
+The largest difference that ``check-tile-views`` found between a view and the tile's own timing was
+0.5 ps, on the earliest clock to output at SS (``FIGURE tile_views_SS_output_min_ps -0.5
+res_out[202] rise`` in ``build/checks/tile_views/agreement.txt``).
+
 ``make handoff``: ``PASS hand-off: 24 views, 8 constraint files load cleanly, model tests pass``.
 The hand-off SDC count their port delays against the mean clock arrivals of the release layouts:
 tile 198.0 ps at SS and 116.8 ps at FF, as in release 1.0, top 629.2 ps at SS and 382.5 ps at FF.
@@ -173,6 +177,18 @@ Figures
      - 64,209
 
 Every timing figure is TNS 0.
+
+The tile's stages still read late data at the router's default share, 6% faster than the tables,
+so the flow's final report of the tile reads more setup slack than sign-off. The tile's setup margin
+of 30 ps on extracted wires covers the difference. From ``build/mxu_tile/reports/final_summary.txt``:
+
+.. code-block:: text
+
+   wns_ps 62.7                  (sign-off: +43.1 ps)
+   insertion_min_ps 166.0
+   insertion_max_ps 226.9
+
+The top's stages read late data by the tables (``top_result_path.rst``).
 
 What grew in the top
 --------------------
