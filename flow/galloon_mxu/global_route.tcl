@@ -30,7 +30,9 @@ global_route -congestion_report_file $build/reports/global_route_congestion.rpt 
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+set route_repair_options {}
+hook route_repair
+repair_timing -setup -hold -hold_margin $hold_margin {*}$route_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repaired.rpt {*}$options
 check_placement
