@@ -213,6 +213,52 @@ check-targets: $(TARGET_FIGURES) checks/targets.tcl
 	echo "check-targets $$(tail -n 1 $(TARGETS)/judge.log | sed 's/^TARGETS //') on the $(CHECK_TOP) top"; \
 	exit $$status
 
+# POWER BREAKDOWN
+# The power of the targets check split by group and by unit, at idle and at full load, with the
+# registers and clock gates that take edges in each window. The inputs default to those of the
+# targets check. POWER_BUILD names another build folder, such as a release's, whose files are then read
+# in place and whose breakdown goes to a folder of its own. The bad input is the head of the idle
+# activity with the bench's scope renamed, which the reader must refuse.
+POWER_BUILD ?= build
+power_input = $(patsubst build/%,$(POWER_BUILD)/%,$(1))
+POWER_TILE_NETLIST ?= $(call power_input,$(TILE_NETLIST))
+POWER_TILE_SPEF ?= $(call power_input,$(TILE_SPEF))
+POWER_TOP_NETLIST ?= $(call power_input,$(TOP_NETLIST))
+POWER_TOP_SPEF ?= $(call power_input,$(TOP_SPEF))
+POWER_IDLE_ACTIVITY ?= $(call power_input,$(TARGETS)/idle.saif)
+POWER_LOAD_ACTIVITY ?= $(call power_input,$(TARGETS)/load.saif)
+POWER_FIGURES ?= $(call power_input,$(TARGETS)/power.txt)
+POWER_TILE ?= u_tile_0
+POWER_OUT := $(CHECK_OUT)/power_breakdown$(if $(filter-out build,$(POWER_BUILD)),/$(notdir $(POWER_BUILD)))
+POWER_INPUTS := $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_IDLE_ACTIVITY) \
+	$(POWER_LOAD_ACTIVITY) $(POWER_FIGURES) checks/power_breakdown.tcl constraints/galloon_mxu_func.sdc flow/common/kit.tcl
+
+# $(1) is the idle activity, $(2) the folder of the run's files.
+power_breakdown = mkdir -p $(2) && POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) POWER_TILE_SPEF=$(POWER_TILE_SPEF) \
+	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_IDLE_ACTIVITY=$(1) \
+	POWER_LOAD_ACTIVITY=$(POWER_LOAD_ACTIVITY) POWER_FIGURES=$(POWER_FIGURES) POWER_CLOCKS=$(TOP_CLOCKS) \
+	POWER_TILE=$(POWER_TILE) POWER_REPORTS=$(2) POWER_TABLE=$(2)/table.txt \
+	$(call run_script,galloon_mxu,checks/power_breakdown.tcl) > $(2)/run.log 2>&1
+
+$(POWER_OUT)/wrong_scope.saif: $(POWER_IDLE_ACTIVITY)
+	@mkdir -p $(@D)
+	{ head -n 40 $< | sed 's/^(INSTANCE bench$$/(INSTANCE testbench/'; printf ')\n)\n)\n)\n)\n'; } > $@
+
+$(POWER_OUT)/breakdown.txt: $(POWER_INPUTS) $(POWER_OUT)/wrong_scope.saif
+	@start=$$(date +%s); \
+	if $(call power_breakdown,$(POWER_OUT)/wrong_scope.saif,$(POWER_OUT)/wrong_scope); then \
+	  echo "power-breakdown FAIL: the wrong scope passed"; exit 1; fi; \
+	grep -q '^FAIL the idle activity .* is not read' $(POWER_OUT)/wrong_scope/run.log \
+	  || { echo "power-breakdown FAIL: the wrong scope was not reported"; tail -n 5 $(POWER_OUT)/wrong_scope/run.log; exit 1; }; \
+	$(call power_breakdown,$(POWER_IDLE_ACTIVITY),$(POWER_OUT)) \
+	  || { grep '^FAIL' $(POWER_OUT)/run.log || tail -n 20 $(POWER_OUT)/run.log; exit 1; }; \
+	{ cat $(POWER_OUT)/table.txt; echo; echo "wrong scope: $$(grep -m 1 '^FAIL' $(POWER_OUT)/wrong_scope/run.log)"; \
+	  tail -n 1 $(POWER_OUT)/run.log | sed "s/\$$/, $$(($$(date +%s) - start)) s/"; } > $@.new
+	@mv $@.new $@
+
+power-breakdown: $(POWER_OUT)/breakdown.txt
+	@cat $<
+
 # TILE VIEWS
 # The tile's Liberty view of each corner against the tile's own timing, at the worst slew and load that
 # the routed top gives each tile pin. The top, the routed tile netlist with its parasitics and a wrapper
@@ -314,4 +360,4 @@ check-all:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all power-breakdown
