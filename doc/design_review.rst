@@ -7,7 +7,9 @@ Each fault below was shown with a concrete failing case worked by hand, and no
 tools were run for the review. The plan was corrected for every fault except
 where a reason is given. The specification states the corrected design.
 Rows 13 and 14 come from a second review of the result path at RTL freeze, and
-row 14 replaces the decline in row 4.
+row 14 replaces the decline in row 4. Rows 15 to 18 come from a review of the
+clock-gating plan for the top's banks, made from the specification and the plan
+alone before the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +194,50 @@ row 14 replaces the decline in row 4.
        ``+test=backpressure`` (nb = 2 at full issue rate with ``res_tready``
        random and low for 20 to 60 cycles), and the sequencer's assertion that
        the shadows are empty when a copy lands
+   * - 15
+     - The plan gated the broadcast's root slot with the queue's head valid.
+       The root loads the issue register's slot one edge after the issue, so
+       after a burst A, B followed by a gap the head was empty at B's root
+       edge. The root kept A while ``root_valid`` rose for B, and the tiles
+       took A's data, token and flags as B.
+     - serious
+     - The root's gate takes ``issue_valid``, exactly like the mid and row
+       slots take the valid beside them. The issue register, which loads in
+       the issue edge itself, is the one gated by the head valid.
+     - ``+test=gaps``, ``+test=formats`` and ``+test=workload``: with the
+       plan's enable they stop on the top's weight-load assertion and on the
+       accumulator's assertion (RTL of the plan, simulated once); with the fix
+       all twelve runs pass
+   * - 16
+     - The capture registers of the weight reader and its half-array
+       registers stand beside the north and south SRAM pairs and in the
+       middle, so one gate each would drive clock branches across most of the
+       array height from one place.
+     - minor
+     - Separate gates for the north and south capture halves and for the
+       north, south and middle half-array registers, each from the same
+       valid register.
+     - the layout's clock report and sign-off's clock and timing checks
+   * - 17
+     - The plan said that each enable register drives at most four new gate
+       inputs. The collector's ``capture_valid`` and write pointer feed all
+       sixteen entry enables, which synthesis shares with the decode that the
+       entries' load multiplexers had.
+     - minor
+     - The specification states the counts. The sink rule of 24 applies to the
+       broadcast and stage-enable registers, and the targets check counts
+       them after placement.
+     - ``make check-targets``
+   * - 18
+     - The plan said that every gate is closed from the first edge after
+       reset. The enables fall one edge after the port register has sampled
+       the reset, and ``access_scale`` is not itself reset, so a gate may pass
+       up to two edges at the start of a reset.
+     - minor
+     - Text corrected. No gated bank has a reset or is read before a new valid
+       after reset, so the extra edges load only unread values.
+     - ``+test=reset`` (resets of one to three edges at every edge through
+       the unload) and ``make check-reset-x``
 
 The review also recomputed these items and found them sound: the exactness of
 the 42-bit sum for every pair of formats, the scaling exponent and NaN rules,

@@ -550,6 +550,7 @@ Clock gating
   shifts, and during reset.
 - Inside the tile each pipeline stage, the weight registers, each accumulator
   and the shadows have their own gate and enable.
+- The top's banks that load on few cycles have their own gates (see below).
 - Every gate takes ``scan_en`` as its test enable.
 - Every broadcast and stage-enable register may drive at most 24 sinks after
   placement. The RTL duplicates such registers where one copy would drive more
@@ -559,6 +560,83 @@ At idle (clock running, no valid input) every tile clock is stopped at the top,
 so the remaining power is the top's own tree and registers and the leakage.
 Idle standard-cell power must be at most 15% of full load at SS. The targets
 check on the placed top (commit 7f14069) gave 6.4%.
+
+In release 1.0.1 every one of the top's 11,618 registers took every edge, and
+they and the top's tree made up most of the idle power. The top's data banks
+are therefore gated as in the table below. Each enable is formed from registers
+of the top, never from a port or from a handshake such as ``res_tready`` or the
+issue decision, so that it can be timed at the gate. A gate marked exact opens
+exactly when its bank loads, and the bank's load multiplexer is gone. A gate
+marked superset opens at least whenever its bank loads, and the load condition
+stays inside as a multiplexer, so the bank's contents are the same at every
+edge. Where a bank is read only together with a valid, it now keeps its last
+value between valids instead of taking one at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 34 10
+
+   * - Bank
+     - Gates
+     - Enable
+     - Kind
+   * - collector entry e (257 bits)
+     - 16
+     - ``capture_valid`` and write pointer = e
+     - exact
+   * - collector port data (256)
+     - 1
+     - buffer not empty or ``capture_valid``; ``port_free`` inside
+     - superset
+   * - issue register fields (271)
+     - 1
+     - queue head valid; read only with ``issue_valid``
+     - superset
+   * - broadcast root, mid h, row r slots (271 each)
+     - 1, 2, 4
+     - ``issue_valid``, ``root_valid``, ``mid_valid[r/2]``
+     - exact
+   * - activation queue entry k (265)
+     - 4
+     - port valid and write pointer = k; push inside
+     - superset
+   * - weight loader entry k (137)
+     - 4
+     - port valid and write pointer = k
+     - exact
+   * - weight loader write data and address, scale assembly (200)
+     - 1
+     - queue head valid; per-byte loads inside
+     - superset
+   * - weight loader staging word k (72)
+     - 2
+     - ``word_done`` and write select = k
+     - exact
+   * - weight reader capture, north and south halves (256 each)
+     - 2
+     - ``access_valid``
+     - exact
+   * - weight reader scale capture (64)
+     - 1
+     - ``access_scale``
+     - exact
+   * - weight reader north, south, middle half registers
+     - 3
+     - ``capture_valid``
+     - exact
+   * - weight reader row r data, scale, format (266)
+     - 4
+     - ``half_row_load[r]``, a reset register that is high when the slot
+       loads a tile of row r
+     - exact
+
+That is 46 gates. The port registers, the sequencer's control, the collector's
+read selects and every reset register keep the free clock. No gated bank has a
+reset. Its enable comes from reset registers (``access_scale`` clears itself
+two edges into a reset), so after a reset the gates stay closed until the first
+beat arrives, and the few edges that a gate may pass at the start of a reset
+load only values that are never read. While ``scan_en`` is high every gate is
+open, so every chain shifts through every bank.
 
 Modes and scan
 ==============

@@ -3,6 +3,7 @@ module mxu_act_queue (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ready_block,  // reset in flight anywhere
+  input  wire         scan_en,
   input  wire [264:0] port_beat,    // {act_tuser, act_tdata}
   input  wire         port_valid,
   input  wire         pop,
@@ -14,7 +15,7 @@ module mxu_act_queue (
   localparam integer SELECT_COPIES = 11;   // 264 head bits, 24 per copy
 
   // STORAGE
-  reg [264:0]             entries [0:3];
+  wire [264:0]            entries [0:3];
   reg [1:0]               read_pointer;
   reg [1:0]               write_pointer;
   reg [2:0]               count;
@@ -57,9 +58,29 @@ module mxu_act_queue (
 
   assign head_beat[264] = queue_empty ? port_beat[264] : entry_config;
 
-  always @(posedge clk)
-    if (push)
-      entries[write_pointer] <= port_beat;
+  // An entry's gate opens with any beat at the port while the write pointer names it, and push
+  // still selects the load, because pop comes too late for the gate.
+  genvar entry_index;
+
+  generate
+    for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin : queue_entries
+      wire entry_clk;
+      reg [264:0] data;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (port_valid && (write_pointer == entry_index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        if (push)
+          data <= port_beat;
+
+      assign entries[entry_index] = data;
+    end
+  endgenerate
 
   always @(posedge clk)
     if (!rst_n) begin

@@ -2,6 +2,7 @@
 module mxu_broadcast (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // ISSUE REGISTER
   input  wire [255:0]  issue_data,
@@ -35,7 +36,18 @@ module mxu_broadcast (
   reg             root_valid;
   reg             root_last;
 
-  always @(posedge clk)
+  // Each slot register loads only with its valid, so it holds its last beat between activations.
+  // A tile takes a slot only at an edge where its valid is high.
+  wire root_clk;
+
+  mxu_clock_gate u_gate_root (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always @(posedge root_clk)
     root_slot <= issue_slot;
 
   always @(posedge clk)
@@ -61,7 +73,16 @@ module mxu_broadcast (
 
   generate
     for (half = 0; half < 2; half = half + 1) begin : halves
-      always @(posedge clk)
+      wire mid_clk;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (root_valid),
+        .test_enable (scan_en),
+        .gated_clk   (mid_clk)
+      );
+
+      always @(posedge mid_clk)
         mid_slot[half] <= root_slot;
 
       always @(posedge clk)
@@ -75,7 +96,16 @@ module mxu_broadcast (
     end
 
     for (row = 0; row < 4; row = row + 1) begin : rows
-      always @(posedge clk)
+      wire row_clk;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (mid_valid[row / 2]),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk)
         row_slot[row] <= mid_slot[row / 2];
 
       always @(posedge clk)

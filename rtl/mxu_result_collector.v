@@ -5,6 +5,7 @@ module mxu_result_collector #(
   input  wire          clk,
   input  wire          rst_n,
   input  wire          ready_block,     // reset in flight anywhere
+  input  wire          scan_en,
 
   // SHADOW CHAINS
   input  wire [1023:0] chain_out,       // eastmost shadow of row r in [256r+255:256r]
@@ -45,7 +46,7 @@ module mxu_result_collector #(
     capture_last <= unload_last;
 
   // BUFFER
-  reg [256:0]             entries [0:ENTRIES-1];
+  wire [256:0]            entries [0:ENTRIES-1];
   reg [POINTER_BITS-1:0]  write_pointer;
   reg [COUNT_BITS-1:0]    count;
   reg                     buffer_empty;
@@ -70,10 +71,27 @@ module mxu_result_collector #(
   assign result_sent = res_tvalid && res_tready;
 
   // Every capture is written at the write pointer, which moves only when the beat stays in
-  // the buffer. This keeps res_tready away from the entries' load enables.
-  always @(posedge clk)
-    if (capture_valid)
-      entries[write_pointer] <= incoming;
+  // the buffer. This keeps res_tready away from the entries' clock gates.
+  genvar entry_index;
+
+  generate
+    for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin : buffer_entries
+      wire entry_clk;
+      reg [256:0] data;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (capture_valid && (write_pointer == entry_index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        data <= incoming;
+
+      assign entries[entry_index] = data;
+    end
+  endgenerate
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -134,7 +152,18 @@ module mxu_result_collector #(
 
   assign port_next[256] = buffer_empty ? capture_last : buffer_head[256];
 
-  always @(posedge clk)
+  // The data register's gate opens only when a beat is in the buffer or captured. Otherwise it
+  // keeps its last beat while res_tvalid is low, where it would take the chain's bits.
+  wire port_clk;
+
+  mxu_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (!buffer_empty || capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge port_clk)
     if (port_free)
       res_tdata <= port_next[255:0];
 

@@ -7,6 +7,7 @@ module mxu_sequencer #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire [3:0]   row_rst_n,
+  input  wire         scan_en,
 
   // QUEUE HEAD
   input  wire         head_valid,
@@ -210,7 +211,18 @@ module mxu_sequencer #(
     end
 
   // ISSUE REGISTER
-  always @(posedge clk) begin
+  // The data fields load while a beat waits at the queue head, which every issue needs. They are
+  // read only with issue_valid.
+  wire issue_clk;
+
+  mxu_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
     issue_data <= head_data;
     issue_scale <= head_scale;
     issue_token <= in_group ? token : 3'd0;

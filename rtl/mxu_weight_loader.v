@@ -3,6 +3,7 @@ module mxu_weight_loader (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ready_block,     // reset in flight anywhere
+  input  wire         scan_en,
 
   // PORT REGISTER
   input  wire [127:0] port_data,
@@ -38,7 +39,7 @@ module mxu_weight_loader (
   // QUEUE
   // Every beat passes through the queue, so the write stage selects its beat by the read
   // pointer alone.
-  reg [136:0] entries [0:3];
+  wire [136:0] entries [0:3];
   reg [1:0]   read_pointer;
   reg [1:0]   write_pointer;
   reg [2:0]   count;
@@ -65,9 +66,26 @@ module mxu_weight_loader (
     else
       head_last <= next_head_entry[136];
 
-  always @(posedge clk)
-    if (port_valid)
-      entries[write_pointer] <= port_beat;
+  genvar entry_index;
+
+  generate
+    for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin : queue_entries
+      wire entry_clk;
+      reg [136:0] data;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (port_valid && (write_pointer == entry_index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        data <= port_beat;
+
+      assign entries[entry_index] = data;
+    end
+  endgenerate
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -157,7 +175,18 @@ module mxu_weight_loader (
       write_enable <= (pop && in_range) ? (8'd1 << {write_set, beat[1:0]}) : 8'd0;
     end
 
-  always @(posedge clk) begin
+  // The write registers and the scale assembly load only while a beat waits at the head. A plane
+  // or scale write takes them only after a pop, which needs one.
+  wire head_clk;
+
+  mxu_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
     write_address <= beat[9:2];
     write_data <= head_data;
   end
@@ -177,7 +206,7 @@ module mxu_weight_loader (
     for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : assembly_bytes
       localparam [2:0] BYTE = byte_index;
 
-      always @(posedge clk)
+      always @(posedge head_clk)
         if (take_scale && (beat[2:0] == BYTE))
           assembly[8*byte_index +: 8] <= head_scale;
     end
@@ -194,14 +223,31 @@ module mxu_weight_loader (
 
   // SCALE STAGING
   // Reads take the scale SRAM first, so up to two finished words wait here.
-  reg [71:0] staging [0:1];
+  wire [71:0] staging [0:1];
   reg        staging_read;
   reg        staging_write;
   reg [1:0]  staging_count;
 
-  always @(posedge clk)
-    if (word_done)
-      staging[staging_write] <= {word_address, assembly};
+  genvar staging_index;
+
+  generate
+    for (staging_index = 0; staging_index < 2; staging_index = staging_index + 1) begin : staging_words
+      wire word_clk;
+      reg [71:0] data;
+
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_done && (staging_write == staging_index)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always @(posedge word_clk)
+        data <= {word_address, assembly};
+
+      assign staging[staging_index] = data;
+    end
+  endgenerate
 
   always @(posedge clk)
     if (!rst_n) begin

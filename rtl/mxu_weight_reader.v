@@ -2,6 +2,7 @@
 module mxu_weight_reader (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // READ LAUNCH
   input  wire          read_valid,
@@ -43,7 +44,6 @@ module mxu_weight_reader (
 );
 
   localparam integer SELECT_COPIES = 22;   // 512 capture bits, 24 per copy
-  localparam integer ENABLE_COPIES = 3;    // 64 scale capture bits
   localparam integer FORMAT_COPIES = 16;   // 128 low nibble bits of one row, two nibbles a copy
 
   // SRAM PINS
@@ -82,7 +82,7 @@ module mxu_weight_reader (
   reg [2:0]               access_slot;
   reg [1:0]               access_format;
   reg [SELECT_COPIES-1:0] access_set;
-  reg [ENABLE_COPIES-1:0] access_scale;
+  reg                     access_scale;
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -97,7 +97,7 @@ module mxu_weight_reader (
     access_slot <= read_slot;
     access_format <= read_format;
     access_set <= {SELECT_COPIES{read_set}};
-    access_scale <= {ENABLE_COPIES{scale_read}};
+    access_scale <= scale_read;
   end
 
   // CAPTURE
@@ -115,18 +115,40 @@ module mxu_weight_reader (
 
   genvar bit_index;
 
+  // The north and south halves stand apart beside their SRAMs, so each has its own gate.
+  wire [1:0] capture_clk;
+  wire       scale_clk;
+
+  mxu_clock_gate u_gate_capture_north (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[0])
+  );
+
+  mxu_clock_gate u_gate_capture_south (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[1])
+  );
+
+  mxu_clock_gate u_gate_scale (
+    .clk         (clk),
+    .enable      (access_scale),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
   generate
     for (bit_index = 0; bit_index < 512; bit_index = bit_index + 1) begin : capture_bits
-      always @(posedge clk)
+      always @(posedge capture_clk[bit_index / 256])
         capture_plane[bit_index] <= access_set[bit_index / 24] ? set1_rdata[bit_index] : set0_rdata[bit_index];
     end
-
-    for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin : scale_bits
-      always @(posedge clk)
-        if (access_scale[bit_index / 24])
-          capture_scale[bit_index] <= scale_rdata[bit_index];
-    end
   endgenerate
+
+  always @(posedge scale_clk)
+    capture_scale <= scale_rdata;
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -158,9 +180,38 @@ module mxu_weight_reader (
   wire capture_fp4 = (capture_format == 2'd3);
   wire [31:0] scale_half_word = capture_slot[0] ? capture_scale[63:32] : capture_scale[31:0];
 
-  always @(posedge clk) begin
+  wire half_clk;
+  wire north_clk;
+  wire south_clk;
+
+  mxu_clock_gate u_gate_half (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  mxu_clock_gate u_gate_north (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  mxu_clock_gate u_gate_south (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (south_clk)
+  );
+
+  always @(posedge north_clk)
     north <= capture_plane[255:0];
+
+  always @(posedge south_clk)
     south <= capture_plane[511:256];
+
+  always @(posedge half_clk) begin
     half_scale[7:0] <= scale_half_word[7:0];
     half_scale[15:8] <= capture_fp4 ? scale_half_word[15:8] : scale_half_word[7:0];
     half_scale[23:16] <= scale_half_word[23:16];
@@ -170,13 +221,19 @@ module mxu_weight_reader (
     half_fp4 <= {(2*FORMAT_COPIES){capture_fp4}};
   end
 
+  // A row's registers load only for a slot that loads one of its tiles: every slot for FP4, and
+  // slots 0 to 3 for rows 0 and 2, 4 to 7 for rows 1 and 3 otherwise.
+  reg [3:0] half_row_load;
+
   always @(posedge clk)
     if (!rst_n) begin
       half_valid <= 1'b0;
       half_restart <= 1'b0;
+      half_row_load <= 4'd0;
     end else begin
       half_valid <= capture_valid;
       half_restart <= capture_restart;
+      half_row_load <= {4{capture_valid}} & (capture_fp4 ? 4'b1111 : (capture_slot[2] ? 4'b1010 : 4'b0101));
     end
 
   // ROW
@@ -186,25 +243,41 @@ module mxu_weight_reader (
   genvar row;
   genvar column;
 
+  wire [3:0] row_clk;
+
   generate
+    for (row = 0; row < 4; row = row + 1) begin : row_gates
+      mxu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (half_row_load[row]),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk[row])
+      );
+    end
+
     for (nibble = 0; nibble < 32; nibble = nibble + 1) begin : nibbles
       wire [3:0] sram0 = north[4*nibble +: 4];
       wire [3:0] sram1 = north[128 + 4*nibble +: 4];
       wire [3:0] sram2 = south[4*nibble +: 4];
       wire [3:0] sram3 = south[128 + 4*nibble +: 4];
 
-      always @(posedge clk) begin
+      always @(posedge row_clk[0])
         row_data[8*nibble +: 8] <= {sram1, sram0};
+
+      always @(posedge row_clk[1])
         row_data[256 + 8*nibble +: 8] <= {sram1, half_fp4[nibble / 2] ? sram1 : sram0};
+
+      always @(posedge row_clk[2])
         row_data[512 + 8*nibble +: 8] <= {sram3, sram2};
+
+      always @(posedge row_clk[3])
         row_data[768 + 8*nibble +: 8] <= {sram3, half_fp4[FORMAT_COPIES + nibble / 2] ? sram3 : sram2};
-      end
     end
 
     for (row = 0; row < 4; row = row + 1) begin : rows
       localparam ODD_ROW = (row % 2 == 1);
 
-      always @(posedge clk) begin
+      always @(posedge row_clk[row]) begin
         row_scale[8*row +: 8] <= half_scale[8*row +: 8];
         row_format[2*row +: 2] <= half_format;
       end
