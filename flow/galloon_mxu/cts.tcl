@@ -40,10 +40,30 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# Registers behind a bank's clock gate are passed over, since their clock stops between loads.
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "the clock net [$net getName] has no root within 32 levels"
+}
 set flop_clocks {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
+  if {[gated [$pin getNet]]} continue
   lappend flop_clocks [list [$pin getNet] {*}[centre [$pin getBBox]]]
 }
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
