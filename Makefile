@@ -90,11 +90,21 @@ build/mxu_tile/routed.png: build/mxu_tile/final.def flow/mxu_tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/mxu_tile/picture.tcl > build/mxu_tile/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/mxu_tile/logs/picture.log; exit 1; }
 
+# CLOCK TREE REPORT
+# Registers, buffers and insertion under each clock gate of the routed tile, at SS and at FF.
+TILE_TREE_REPORTS := $(foreach corner,SS FF,build/mxu_tile/reports/final_clock_tree_$(corner).txt)
+
+build/mxu_tile/reports/final_clock_tree_%.txt: build/mxu_tile/final.odb build/mxu_tile/final.spef flow/common/report_clock_tree.tcl
+	CORNER=$* TREE_DB=build/mxu_tile/final.odb TREE_SPEF=build/mxu_tile/final.spef TREE_REPORT=$@ \
+	  $(call run_script,mxu_tile,flow/common/report_clock_tree.tcl) > build/mxu_tile/logs/clock_tree_$*.log 2>&1 \
+	  || { tail -n 20 build/mxu_tile/logs/clock_tree_$*.log; exit 1; }
+
+mxu_tile-clock-tree: $(TILE_TREE_REPORTS)
 mxu_tile-cts: build/mxu_tile/cts.odb
 mxu_tile-global-route: build/mxu_tile/global_route.odb
 mxu_tile-route: build/mxu_tile/detail_route.odb
 mxu_tile-final: $(TILE_FINAL) build/mxu_tile/routed.png
-.PHONY: mxu_tile-cts mxu_tile-global-route mxu_tile-route mxu_tile-final
+.PHONY: mxu_tile-clock-tree mxu_tile-cts mxu_tile-global-route mxu_tile-route mxu_tile-final
 
 -include flow/galloon_mxu.mk
 
