@@ -4,7 +4,8 @@ Tile clock tree
 The tile's clock reaches 4,090 registers, 3,996 of them through its 22 clock gates and 94 directly.
 In release 1.0.1 the latest register was clocked 226.9 ps after the clock port at SS (routed, late
 derate). We measured the tree gate by gate with ``make mxu_tile-clock-tree``, tried nine structures
-on the placed tile, and kept larger clock gates. The latest register now comes 15.6 ps earlier.
+on the placed tile. The best, larger clock gates, clocks the latest register 15.6 ps earlier but takes
+10.9 ps of the tile's setup margin at sign-off, so it is not taken into the layout (see Decision).
 
 The tree in release 1.0.1
 -------------------------
@@ -160,10 +161,10 @@ trial therefore says less than the figures suggest.
 A larger cut would need the gating near the registers, with one gate for each region and enable.
 The lane gates have one enable each in the RTL, so that is left open.
 
-Fix
----
+Best trial
+----------
 
-The tile's settings name ``clock_gate_cell`` (ICGx8DC), and the tree stage swaps every gate to it
+In the trial the tile's settings name ``clock_gate_cell`` (ICGx8DC), and the tree stage swaps every gate to it
 before the tree is built. The tree builder then puts two levels behind each lane gate and none
 behind the accumulator's word gates. The masters are swapped in the database, because the same
 swap by ``replace_cell`` gave a tree 11 ps later (cts_tree 184.1 to 231.1 ps, global route +14.1 ps).
@@ -180,7 +181,7 @@ Before and after
 ----------------
 
 "Before" is the tile of release 1.0.1 (commit 51823c4). "After" is ``make mxu_tile-final
-THREADS=8`` of commit cc9d965 in an empty build folder, with ``make mxu_tile-clock-tree`` and
+THREADS=8`` of the trial in an empty build folder, with ``make mxu_tile-clock-tree`` and
 ``signoff run signoff/mxu_tile.toml --only timing`` on it. Arrivals are derated and routed.
 
 .. list-table::
@@ -235,6 +236,17 @@ THREADS=8`` of commit cc9d965 in an empty build folder, with ``make mxu_tile-clo
 The worst setup path at sign-off is the accumulator's recurrence in both
 (``accumulator_12[23]`` to ``small_13``). With the shorter tree it keeps less of its common clock
 path, and sign-off's margin falls by 10.9 ps, to 2.2 ps above the 30 ps that the tile keeps.
+
+Decision
+--------
+
+The trial is not taken into the layout. It shortens the latest arrival by 7% and halves the spread,
+but it leaves the tile 2.2 ps above its setup margin, adds 18% of clock cell area, and nearly triples
+each gate's load on the trunk, while its clock power was not measured. The tile keeps release
+1.0.1's tree, and the item stays open in ``tb/pending``. The measurement shows where a real cut lies:
+each lane gate's registers span the whole tile, so one gate for each region and enable (the same
+enable driving, for example, one gate for each group of eight lanes) would let each branch stay
+local. That is an RTL change in the tile and is left for a later release.
 
 Not run or not checked
 ----------------------
