@@ -50,7 +50,7 @@ set top_units {
   result_collector {u_result_collector.res_* u_result_collector.capture_* u_result_collector.row_select*
     u_result_collector.write_pointer* u_result_collector.count* u_result_collector.buffer_empty*
     u_result_collector.empty_select* u_result_collector.read_select*}
-  result_buffer    {u_result_collector.entries*}
+  result_buffer    {u_result_collector.entries* u_result_collector.buffer_entries*}
 }
 set tile_units {
   stage_registers  {data_5* scale_* format_copy_5* token_* first_* wswap_5* valid_* last_* exponent_* nan_*}
