@@ -67,19 +67,20 @@ endef
 $(eval $(call level_flow,mxu_tile))
 
 # TILE CLOCK TREE AND ROUTING
-# The tile goes on from its placed database through the tree, global and detailed routing and an ECO
-# pass to the final database, DEF, netlist and GDS.
-ROUTE_STAGES := cts global_route detail_route eco
+# The tile goes on from its placed database through the tree, global and detailed routing, an ECO
+# pass and the return of cells with slack to RVT to the final database, DEF, netlist and GDS.
+ROUTE_STAGES := cts global_route detail_route eco leakage
 TILE_FINAL := $(addprefix build/mxu_tile/final.,odb def v gds spef)
 
 build/mxu_tile/stamps/cts: build/mxu_tile/detail_place.odb
 build/mxu_tile/stamps/global_route: build/mxu_tile/cts.odb
 build/mxu_tile/stamps/detail_route: build/mxu_tile/global_route.odb
 build/mxu_tile/stamps/eco: build/mxu_tile/detail_route.odb
+build/mxu_tile/stamps/leakage: build/mxu_tile/eco.odb
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,mxu_tile,$(stage))))
 
-build/mxu_tile/stamps/finish: build/mxu_tile/eco.odb flow/common/finish.tcl flow/common/stream_gds.py $(FLOW_COMMON) \
+build/mxu_tile/stamps/finish: build/mxu_tile/leakage.odb flow/common/finish.tcl flow/common/stream_gds.py $(FLOW_COMMON) \
 		flow/mxu_tile/settings.tcl constraints/mxu_tile_func.sdc constraints/mxu_tile_flow.sdc
 	$(hash_inputs)
 

@@ -1,6 +1,6 @@
 set corners {SS FF}
 source flow/common/setup.tcl
-read_db $build/eco.odb
+read_db $build/leakage.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]

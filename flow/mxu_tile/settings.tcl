@@ -52,3 +52,10 @@ set setup_margin 30
 # middle of the tile, where the accumulator is placed. A 10% cut still left one or two there after
 # repair, and 5% leaves none.
 set route_adjustment 0.05
+
+# LEAKAGE
+# After routing, cells with this much setup slack go to RVT while the tile's worst setup and hold
+# slacks lose no more than the allowed amounts.
+set leakage_min_slack 40
+set leakage_setup_loss 1.0
+set leakage_hold_loss 0.5
