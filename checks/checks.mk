@@ -347,6 +347,71 @@ check-sticky: checks/sticky_proof.ys rtl/mxu_accumulator.v rtl/mxu_clock_gate.v
 	grep -q 'model found: FAIL' $(STICKY)/bit_20/proof.log || { echo "check-sticky FAIL: the bad input passed"; exit 1; }; \
 	echo "check-sticky PASS: bit 30 proved without effect, bit 20 changes a result, $$(($$(date +%s) - start)) s"
 
+# PORT BUDGETS
+# The worst slack of the port paths of each level at SS and FF, once under the project's functional
+# SDC and once under the hand-off SDC of the same corner, each in a session of its own, with the table
+# of both and their difference. PORT_BUILD names another build folder, such as a release's, whose files
+# are then read in place and whose results go to a folder of their own. The bad inputs are a missing
+# SDC, the tile's SS hand-off SDC without its first maximum input delay, and a table that lacks the
+# figures of a session.
+PORT_BUILD ?= build
+PORTS := $(CHECKS)/port_budgets$(if $(filter-out build,$(PORT_BUILD)),/$(notdir $(PORT_BUILD)))
+PORT_LEVELS := mxu_tile galloon_mxu
+PORT_CORNERS := SS FF
+PORT_INPUTS := $(foreach level,$(PORT_LEVELS),$(PORT_BUILD)/$(level)/final.v $(PORT_BUILD)/$(level)/final.spef \
+	$(foreach corner,$(PORT_CORNERS),$(PORT_BUILD)/$(level)/handoff/$(level)_func_$(corner).sdc)) \
+	$(foreach corner,$(PORT_CORNERS),$(PORT_BUILD)/mxu_tile/mxu_tile_$(corner).lib) \
+	$(foreach level,$(PORT_LEVELS),constraints/$(level)_func.sdc) checks/port_budgets.tcl flow/common/kit.tcl
+
+# $(1) is the level, $(2) the corner, $(3) the SDC, $(4) the name of the session's files.
+port_session = PORT_STEP=time PORT_LEVEL=$(1) PORT_CORNER=$(2) PORT_NETLIST=$(PORT_BUILD)/$(1)/final.v \
+	PORT_SPEF=$(PORT_BUILD)/$(1)/final.spef PORT_TILE_VIEW=$(PORT_BUILD)/mxu_tile/mxu_tile_$(2).lib PORT_SDC=$(3) \
+	PORT_FIGURES=$(PORTS)/$(4).txt PORT_REPORTS=$(PORTS)/$(4) $(call run_script,$(1),checks/port_budgets.tcl) \
+	> $(PORTS)/$(4).log 2>&1
+
+$(PORTS)/cut_handoff_SS.sdc: $(PORT_BUILD)/mxu_tile/handoff/mxu_tile_func_SS.sdc
+	@mkdir -p $(@D)
+	sed '0,/^set_input_delay .* -max /{//d}' $< > $@
+	@! cmp -s $< $@ || { echo "the cut SDC is unchanged"; exit 1; }
+
+$(PORTS)/table.txt: $(PORT_INPUTS) $(PORTS)/cut_handoff_SS.sdc
+	@start=$$(date +%s); failed=0; inputs=; \
+	rm -f $(PORTS)/*.txt; \
+	for level in $(PORT_LEVELS); do \
+	  for corner in $(PORT_CORNERS); do \
+	    for sdc in project handoff; do \
+	      file=constraints/$${level}_func.sdc; \
+	      [ $$sdc = project ] || file=$(PORT_BUILD)/$$level/handoff/$${level}_func_$$corner.sdc; \
+	      name=$${level}_$${corner}_$$sdc; \
+	      $(call port_session,$$level,$$corner,$$file,$$name) \
+	        || { failed=1; grep '^FAIL' $(PORTS)/$$name.log || tail -n 5 $(PORTS)/$$name.log; }; \
+	    done; \
+	    inputs="$$inputs $$level $$corner $(PORTS)/$${level}_$${corner}_project.txt $(PORTS)/$${level}_$${corner}_handoff.txt"; \
+	  done; \
+	done; \
+	if $(call port_session,mxu_tile,SS,$(PORTS)/missing.sdc,missing); then \
+	  echo "check-port-budgets FAIL: a missing SDC passed"; exit 1; fi; \
+	grep -q '^FAIL cannot read' $(PORTS)/missing.log || { echo "check-port-budgets FAIL: the missing SDC was not reported"; exit 1; }; \
+	if $(call port_session,mxu_tile,SS,$(PORTS)/cut_handoff_SS.sdc,cut); then \
+	  echo "check-port-budgets FAIL: the cut hand-off SDC passed"; exit 1; fi; \
+	grep -q '^FAIL .* leaves ports without a delay' $(PORTS)/cut.log \
+	  || { echo "check-port-budgets FAIL: the cut hand-off SDC was not reported"; exit 1; }; \
+	if PORT_STEP=table PORT_INPUTS="mxu_tile SS $(PORTS)/missing.txt $(PORTS)/mxu_tile_SS_handoff.txt" \
+	    tclsh checks/port_budgets.tcl > $(PORTS)/missing_table.log 2>&1; then \
+	  echo "check-port-budgets FAIL: a table without figures passed"; exit 1; fi; \
+	status=0; PORT_STEP=table PORT_INPUTS="$$inputs" tclsh checks/port_budgets.tcl > $(PORTS)/table.log 2>&1 || status=1; \
+	{ grep -v '^PORT BUDGETS' $(PORTS)/table.log; echo; \
+	  echo "missing SDC: $$(grep -m 1 '^FAIL' $(PORTS)/missing.log)"; \
+	  echo "cut hand-off SDC: $$(grep '^FAIL' $(PORTS)/cut.log | paste -s -d ';' | sed 's/;/; /g')"; \
+	  echo "table without figures: $$(tail -n 1 $(PORTS)/missing_table.log)"; } > $@.new; \
+	if [ $$failed -ne 0 ] || [ $$status -ne 0 ]; then cat $@.new; rm $@.new; \
+	  echo "check-port-budgets FAIL on $(PORT_BUILD), $$(($$(date +%s) - start)) s"; exit 1; fi; \
+	echo "check-port-budgets PASS on $(PORT_BUILD), the bad inputs fail, $$(($$(date +%s) - start)) s" >> $@.new; \
+	mv $@.new $@
+
+check-port-budgets: $(PORTS)/table.txt
+	@cat $<
+
 # ALL
 # Every check runs even after a failure, and the last line counts them.
 CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky
@@ -360,4 +425,5 @@ check-all:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all power-breakdown
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all power-breakdown \
+	check-port-budgets
