@@ -204,7 +204,7 @@ check-targets: $(TARGET_FIGURES) checks/targets.tcl
 	grep -h '^worst' $(TARGETS)/mxu_tile.log $(TARGETS)/galloon_mxu.log | sed 's/^/  /' || true; \
 	if TARGET_SPOIL=1 TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \
 	    > $(TARGETS)/spoiled.log 2>&1; then echo "check-targets FAIL: the spoiled limits passed"; exit 1; fi; \
-	[ $$(grep -c '^FAIL' $(TARGETS)/spoiled.log) -eq 8 ] || { echo "check-targets FAIL: a spoiled limit passed"; \
+	[ $$(grep -c '^FAIL' $(TARGETS)/spoiled.log) -eq 11 ] || { echo "check-targets FAIL: a spoiled limit passed"; \
 	  cat $(TARGETS)/spoiled.log; exit 1; }; \
 	echo "spoiled limits: $$(tail -n 1 $(TARGETS)/spoiled.log)"; \
 	status=0; TARGET_STEP=judge TARGET_FIGURES= TARGET_INPUTS="$(TARGET_FIGURES)" tclsh checks/targets.tcl \

@@ -39,6 +39,7 @@ if {$step eq "layout"} {
   figure ${level}_cells $cells
   figure ${level}_slvt_cells $slvt
   figure ${level}_utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]]
+  figure ${level}_cell_area_um2 [format %.1f [expr {$cell_area / 1e6}]]
   figure ${level}_place_density_pct [format %.1f [expr {100.0 * $place_density}]]
 
   # SINKS
@@ -198,7 +199,8 @@ if {$step eq "judge"} {
     close $input
   }
   foreach name {mxu_tile_cells mxu_tile_slvt_cells galloon_mxu_cells galloon_mxu_slvt_cells power_idle_cells_mw
-      power_load_cells_mw mxu_tile_sinks_max galloon_mxu_sinks_max mxu_tile_utilization_pct galloon_mxu_utilization_pct} {
+      power_load_cells_mw mxu_tile_sinks_max galloon_mxu_sinks_max mxu_tile_utilization_pct galloon_mxu_utilization_pct
+      galloon_mxu_cell_area_um2} {
     if {![dict exists $values $name]} {
       puts "FAIL figure $name is missing"
       exit 1
@@ -220,14 +222,20 @@ if {$step eq "judge"} {
   set top_slvt [format %.1f [expr {100.0 * [value galloon_mxu_slvt_cells] / [value galloon_mxu_cells]}]]
   set unit_slvt [format %.1f [expr {100.0 * ([value galloon_mxu_slvt_cells] + 16 * [value mxu_tile_slvt_cells]) \
     / ([value galloon_mxu_cells] + 16 * [value mxu_tile_cells])}]]
+  # Release 1.1 adds goals of its own: idle and full-load power of the unit's standard cells, and the
+  # top's cell area at release 1.0's.
   set limits [dict create idle_ratio_pct 15.0 slvt_pct 25.0 sinks 24 \
-    mxu_tile_utilization_pct [value mxu_tile_place_density_pct] galloon_mxu_utilization_pct [value galloon_mxu_place_density_pct]]
+    mxu_tile_utilization_pct [value mxu_tile_place_density_pct] galloon_mxu_utilization_pct [value galloon_mxu_place_density_pct] \
+    power_idle_cells_mw 15.0 power_load_cells_mw 280.0 galloon_mxu_cell_area_um2 10100.0]
   if {[info exists ::env(TARGET_SPOIL)]} {
     dict set limits idle_ratio_pct [format %.1f [expr {$idle_ratio - 0.1}]]
     dict set limits slvt_pct [format %.1f [expr {min($tile_slvt, $top_slvt, $unit_slvt) - 0.1}]]
     dict set limits sinks [expr {min([value mxu_tile_sinks_max], [value galloon_mxu_sinks_max]) - 1}]
     dict set limits mxu_tile_utilization_pct [format %.1f [expr {[value mxu_tile_utilization_pct] - 0.1}]]
     dict set limits galloon_mxu_utilization_pct [format %.1f [expr {[value galloon_mxu_utilization_pct] - 0.1}]]
+    foreach name {power_idle_cells_mw power_load_cells_mw galloon_mxu_cell_area_um2} {
+      dict set limits $name [format %.2f [expr {[value $name] - 0.01}]]
+    }
   }
 
   judge idle_ratio_pct $idle_ratio [dict get $limits idle_ratio_pct]
@@ -238,6 +246,9 @@ if {$step eq "judge"} {
   judge galloon_mxu_sinks_max [value galloon_mxu_sinks_max] [dict get $limits sinks]
   judge mxu_tile_utilization_pct [value mxu_tile_utilization_pct] [dict get $limits mxu_tile_utilization_pct]
   judge galloon_mxu_utilization_pct [value galloon_mxu_utilization_pct] [dict get $limits galloon_mxu_utilization_pct]
+  foreach name {power_idle_cells_mw power_load_cells_mw galloon_mxu_cell_area_um2} {
+    judge $name [value $name] [dict get $limits $name]
+  }
 
   set failed 0
   foreach result $results {
