@@ -35,3 +35,13 @@ reason = "scan chains are stitched after global placement, which rewires the sca
 
 [power]
 workload = "test=workload"
+
+# GOALS OF RELEASE 1.1
+# The top's sign-off power and its cell area at release 1.0's.
+[[goal]]
+figure = "power_mw"
+max = 280.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10100
