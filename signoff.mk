@@ -61,8 +61,8 @@ signoff-top: galloon_mxu-final
 # of its own, bound to its recipe line's shell, and passes only with exit status 0 and SIGNOFF PASS on
 # its last line.
 SIGNOFF ?= signoff
-RELEASE_OPTIONS_mxu_tile :=
-RELEASE_OPTIONS_galloon_mxu := -j 12
+RELEASE_OPTIONS_mxu_tile ?=
+RELEASE_OPTIONS_galloon_mxu ?= -j 12
 
 # $(1) is the level.
 define release_run
@@ -78,7 +78,17 @@ release-runs: signoff-prerequisites
 	mkdir -p build/signoff
 	$(call release_run,mxu_tile)
 	$(call release_run,galloon_mxu)
-.PHONY: release-runs
+
+# One level alone, for example the tile's beside the top's part of a whole run, once the whole run has
+# recorded the tile: make release-run-mxu_tile RELEASE_OPTIONS_mxu_tile="-j 3".
+release-run-mxu_tile: signoff-prerequisites
+	mkdir -p build/signoff
+	$(call release_run,mxu_tile)
+
+release-run-galloon_mxu: signoff-prerequisites
+	mkdir -p build/signoff
+	$(call release_run,galloon_mxu)
+.PHONY: release-runs release-run-mxu_tile release-run-galloon_mxu
 
 # README PICTURE
 # A small copy of the placed top's picture, committed in runs/.
