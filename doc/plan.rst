@@ -891,6 +891,13 @@ Throughput). The flow's synthesis then gives the tile 16,229 cells and the top
 L stays 16 and every port is unchanged. The top's count moves a little with the
 tile's timing views, which synthesis reads (see Built design).
 
+A third change gated the top's banks (commit a5f14ca, see Clock gating). The
+power breakdown of release 1.0.1 showed every top register clocked at idle
+without loading. The gated banks lost their load multiplexers where the gate is
+exact, so synthesis gives the top 24,681 cells with 11,620 flops (four row load
+copies added, two scale selects merged). L, the ports and the outlines are
+unchanged.
+
 Built design
 ============
 
