@@ -248,6 +248,40 @@ each lane gate's registers span the whole tile, so one gate for each region and 
 enable driving, for example, one gate for each group of eight lanes) would let each branch stay
 local. That is an RTL change in the tile and is left for a later release.
 
+On release 1.1's tile
+---------------------
+
+The trial was made again on the tile of release 1.1, whose flow adds the leakage stage after the
+ECO: commit 88e973c with the trial's two changes (the gate cell in the tile's settings and its swap
+before the tree, and the gate's simulation model for the project's netlist runs), ``make
+mxu_tile-final THREADS=8`` in an empty build folder, then ``make mxu_tile-clock-tree`` and
+``signoff run signoff/mxu_tile.toml --only timing -j 4``. The tile of release 1.1 is from its whole
+run (Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.1 with ICGx8DC
+   * - final report: WNS, hold SS, hold FF
+     - +61.6, +32.2, +9.3 ps
+     - +51.7, +29.2, +6.9 ps
+   * - insertion at SS, late, final report
+     - 165.6 to 226.6 ps
+     - 166.1 to 211.0 ps (mean of registers 204.7)
+   * - clock cells
+     - 150 BUFx12, 22 ICGx1
+     - 141 BUFx12 (32.9 um2), 22 ICGx8DC (15.4 um2)
+   * - sign-off setup at SS, hold
+     - +41.0, +8.2 ps
+     - +27.6, +6.7 ps
+
+With the leakage stage the trial's sign-off setup falls to +27.6 ps, below the 30 ps that the tile
+keeps, on the accumulator's recurrence (``u_accumulator.subtract_13`` to
+``u_accumulator.zeros_shift_14[1]``). The trial stays out of the layout, and release 1.1 keeps
+release 1.0.1's tree.
+
 Not run or not checked
 ----------------------
 
