@@ -13,14 +13,19 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
-- *release 1.0.1*: the whole ``make signoff`` run from a clean checkout of
-  commit 51823c4, the released commit, and the release runs of the sign-off
+- *release 1.1*: the whole ``make signoff`` run from a clean checkout of
+  commit 88e973c, the released commit, and the release runs of the sign-off
+  command at both levels on that checkout. It gates the top's banks, limits
+  the top's global-route repair to failing paths, and returns the tile's cells
+  with slack to RVT after routing, with the same ports, outlines and latency.
+- *release 1.0.1*: the earlier release, the whole ``make signoff`` run from a
+  clean checkout of commit 51823c4, and the release runs of the sign-off
   command at both levels on that checkout. It signed off both levels, and the
   project's checks and ``make handoff`` passed in it. Its tile's layout is that
   of release 1.0, byte for byte (equal ``final.def``), and its views differ
   from release 1.0's only by the arcs of ``scan_en``. Its top was laid out
   again on those views.
-- *release 1.0*: the earlier release, the whole ``make signoff`` run from a
+- *release 1.0*: the first release, the whole ``make signoff`` run from a
   clean checkout of commit 33d6be9, and the release runs of the sign-off
   command at both levels on that checkout. It signed off both levels, and the
   project's checks and ``make handoff`` passed in it. Its layouts are the same,
@@ -28,10 +33,6 @@ that made them:
   315ac70, and its report files (the 141 text reports of the levels and of the
   project's checks) equal those of the run of commit 24f806d but for
   the run times that three of them give.
-- *layout 6e7a448*: the layouts of both levels built at commit 6e7a448, on
-  which the hand-off views and the comparison of the two kinds of SDC below
-  were first made. Its tile is the tile of release 1.0, and its top was
-  placed against tile views that still carried the router's share on late data.
 
 Hand-off views
 ==============
@@ -124,7 +125,7 @@ Outline and pins
 The macro routes signals on M1 to M7 and keeps M8 and M9 for its supply grid.
 Its LEF obstructs M1 to M9 over the whole outline, so no wire of the chip
 crosses it. Pins stand on the macro edge, 0.084 um deep on M4 and 0.070 um deep
-on M6. Heights are from the macro's lower edge (release 1.0.1, the same as in
+on M6. Heights are from the macro's lower edge (release 1.1, the same as in
 release 1.0).
 
 .. list-table::
@@ -183,7 +184,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (release 1.0.1).
+the level, on its final layout with its extracted parasitics (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -192,38 +193,39 @@ the level, on its final layout with its extracted parasitics (release 1.0.1).
      - SS
      - FF
    * - top flops, range (mean)
-     - 646.1 to 720.9 ps (669.2)
-     - 394.3 to 438.6 ps (406.3)
+     - 556.9 to 648.6 ps (588.0)
+     - 344.0 to 408.3 ps (366.9)
    * - SRAM clock pins
-     - 672.2 to 703.0 ps
-     - 405.0 to 429.5 ps
+     - 583.2 to 609.9 ps
+     - 365.4 to 387.7 ps
    * - tile ``clk`` pins
-     - 443.3 to 477.5 ps
-     - 270.6 to 291.8 ps
+     - 361.5 to 401.6 ps
+     - 228.0 to 256.2 ps
    * - flops inside a tile, from the tile's ``clk``, range (mean)
-     - 199.3 to 226.9 ps (214.7)
-     - 117.1 to 135.5 ps (126.0)
+     - 199.0 to 226.6 ps (214.5)
+     - 116.9 to 135.4 ps (125.8)
    * - port budget reference, top
-     - 629.2 ps
-     - 382.5 ps
+     - 551.1 ps
+     - 344.3 ps
    * - port budget reference, tile
-     - 198.0 ps
-     - 116.8 ps
+     - 197.8 ps
+     - 116.6 ps
 
 The port budgets count from the mean clock arrival at the level's registers.
 The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
 which is why it is lower than the late mean above. From the tiles' views, the
-tiles' flops are clocked 618.2 to 692.7 ps after the macro's ``clk`` pin at SS
-and 373.9 to 419.7 ps at FF (release 1.0.1), so the latest tile flop is at
-most 23.6 ps (SS) and 13.4 ps (FF) after the top's mean. The top's clock
+tiles' flops are clocked 536.1 to 616.1 ps after the macro's ``clk`` pin at SS
+and 331.0 to 383.9 ps at FF (release 1.1), so the latest tile flop is at most
+28.1 ps (SS) and 17.1 ps (FF) after the top's mean. The top's registers behind the bank gates are among the top flops in
+the table. The top's clock
 reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
 every tile.
 
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
-and both levels' parasitics, passes at the frozen latency: setup +37.8 ps at SS
-between registers and +31.8 ps on port paths, hold +8.3 ps at FF and
-+10.6 ps on port paths, and ``shift`` passes (release 1.0.1,
+and both levels' parasitics, passes at the frozen latency: setup +33.9 ps at SS
+between registers and +41.4 ps on port paths, hold +8.4 ps at FF and
++13.7 ps on port paths, and ``shift`` passes (release 1.1,
 ``make check-flat-timing``).
 
 Port budgets
@@ -251,78 +253,107 @@ reference of that corner.
    * - ``act_*``
      - ``func``
      - 330 ps
-     - 966.2 / 717.4 ps
-     - -306.2 / -57.4 ps
+     - 881.1 / 674.3 ps
+     - -221.1 / -14.3 ps
    * - ``wgt_*``
      - ``func``
      - 420 ps
-     - 1056.2 / 807.4 ps
-     - -216.2 / 32.6 ps
+     - 971.1 / 764.3 ps
+     - -131.1 / 75.7 ps
    * - ``res_*``
      - ``func``
      - 375 ps
-     - 1011.2 / 762.4 ps
-     - -261.2 / -12.4 ps
+     - 926.1 / 719.3 ps
+     - -176.1 / 30.7 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
      - 420 ps
-     - 1056.2 / 807.4 ps
-     - -216.2 / 32.6 ps
+     - 971.1 / 764.3 ps
+     - -131.1 / 75.7 ps
    * - every port but ``clk``
      - ``shift``
      - 2.0 ns
-     - 2636.2 / 2387.4 ps
-     - 1363.8 / 1612.6 ps
+     - 2551.1 / 2344.3 ps
+     - 1448.9 / 1655.7 ps
    * - every port, minimum
      - both
      - 0
-     - 636.2 / 387.4 ps
-     - -636.2 / -387.4 ps
+     - 551.1 / 344.3 ps
+     - -551.1 / -344.3 ps
 
-The tile's files follow the same rule from 198.0 ps at SS and 116.8 ps at FF,
+The tile's files follow the same rule from 197.8 ps at SS and 116.6 ps at FF,
 with 300 ps on the north and south inputs and 430 ps on the west inputs and
 east outputs in ``func``, and 2.0 ns in ``shift``.
 
-The project's own constraints count each budget from one register at the mean,
-on the macro's own tree, so the timer credits the clock path that this register
-shares with the register at the port. The plain delays count from a fixed time,
-and the macro's tree then carries its full 5% derate against the chip's clock,
-which the chip must model on its own side. We timed both on the final layouts
-in ``func`` (layout 6e7a448). The worst port slacks of the top are:
+The project's own constraints count each budget from one register near the
+mean, on the macro's own tree, read late for setup and early for hold. The
+plain delays count from the fixed mean, so the macro's tree then carries its
+full 5% derate against the chip's clock, which the chip must model on its own
+side. ``make check-port-budgets`` times both on the final netlists with their
+parasitics, one corner a session. In release 1.1 the worst port slacks are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port paths of ``galloon_mxu``
+   * - Port paths
      - Project's SDC, SS
      - Hand-off SDC, SS
      - Project's SDC, FF
      - Hand-off SDC, FF
-   * - inputs, setup
-     - 55.4 ps
-     - 87.0 ps
-     - 210.4 ps
-     - 229.7 ps
-   * - inputs, hold
-     - 38.6 ps
-     - 70.8 ps
-     - 10.4 ps
-     - 29.6 ps
-   * - outputs, setup
-     - 97.3 ps
-     - 95.9 ps
-     - 222.1 ps
-     - 230.8 ps
-   * - outputs, hold
-     - 62.3 ps
-     - 77.0 ps
-     - 30.0 ps
-     - 32.4 ps
+   * - top inputs, setup
+     - 44.7 ps
+     - 83.2 ps
+     - 191.9 ps
+     - 214.3 ps
+   * - top inputs, hold
+     - 49.0 ps
+     - 87.4 ps
+     - 16.0 ps
+     - 38.4 ps
+   * - top outputs, setup
+     - 56.0 ps
+     - 78.5 ps
+     - 226.9 ps
+     - 230.1 ps
+   * - top outputs, hold
+     - 118.0 ps
+     - 118.2 ps
+     - 32.9 ps
+     - 45.8 ps
+   * - tile inputs, setup
+     - 117.2 ps
+     - 134.2 ps
+     - 278.9 ps
+     - 287.7 ps
+   * - tile inputs, hold
+     - 31.9 ps
+     - 48.9 ps
+     - 8.5 ps
+     - 17.3 ps
+   * - tile outputs, setup
+     - 55.1 ps
+     - 62.1 ps
+     - 224.6 ps
+     - 228.2 ps
+   * - tile outputs, hold
+     - 109.5 ps
+     - 116.5 ps
+     - 46.3 ps
+     - 49.9 ps
 
-On the inputs the hand-off files read about 32 ps more slack at SS and 19 ps at
-FF than sign-off does. At the tile the gap is at most 16.7 ps. Sign-off judges
-the project's constraints, so the signed-off margins are the smaller ones. This
-comparison was not repeated on the layouts of release 1.0 and 1.0.1.
+On the top's inputs the hand-off files read 38.5 ps more slack at SS and
+22.4 ps at FF than the project's constraints, in setup and hold alike. The
+difference comes from the reference alone. On the worst input path of release
+1.0.1 (``res_tready`` into the collector's read select) both files give the
+same data delay and the same capture clock. The project's input delay starts at
+its reference register's clock pin, read late for setup and early for hold,
+while the hand-off delay starts at the mean between them. The timer gives an
+input path no credit for the clock tree that the reference register shares
+with the capture register, so the project's figure keeps half the spread of
+that register's late and early arrival on each side. Output paths get the
+credit, so their gap is smaller and varies by path. Sign-off judges the
+project's constraints, so the signed-off margins are the smaller ones.
+The run record *Port budgets of release 1.0.1* gives the reports of that path.
 
 Reset
 =====
@@ -347,6 +378,9 @@ Streams
   section Throughput).
 - The stager must not select a set that no pending load can fill, because the
   unit then waits until reset.
+- While ``res_tvalid`` is low, ``res_tdata`` holds the last beat that the port
+  register took, since its clock gate opens only for a beat. The interface
+  leaves it open there, so the receiver must not read it.
 
 Power
 =====
@@ -357,7 +391,7 @@ straps, which run nearly the full height of the macro: 31 straps per net,
 two nets interleaved. The chip's supply reaches them from above, through V9 from
 the pad layer, because the LEF obstructs M9 around them. Below them the macro has an M8 mesh, four VDD and VSS pairs of
 0.48 um straps per tile row pitch (18.7 um apart) over the tiles, and via
-stacks from M8 to the M5 straps of the tiles and the SRAMs (release 1.0.1).
+stacks from M8 to the M5 straps of the tiles and the SRAMs (release 1.1).
 
 The static IR drop limit of 2% per rail at SS (12.6 mV of 0.63 V) is shared between the
 levels, and the drops add. The SRAMs are counted at 5 mW per
@@ -374,19 +408,20 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
    * - ``mxu_tile``
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
-     - 0.45% (2.84 mV)
-     - release 1.0.1
+     - 0.44% (2.76 mV)
+     - release 1.1
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
-     - 1.44% (9.10 mV)
-     - release 1.0.1
+     - 1.35% (8.49 mV)
+     - release 1.1
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
-The macro took 291.8 mW at SS in the sustained workload, 223.0 mW of it in the
-nine SRAMs and the sixteen tiles (release 1.0.1), which the chip's grid must
-carry for each of the 32 macros.
+The macro took 261.9 mW at SS in the sustained workload, 215.2 mW of it in the
+nine SRAMs and the sixteen tiles (release 1.1; 291.8 mW in release 1.0.1),
+which the chip's grid must carry for each of the 32 macros. With the unit
+idle its standard cells take 7.29 mW (release 1.1, ``make check-targets``).
 
 Test
 ====
@@ -401,7 +436,7 @@ q of the four tiles of tile row r, from west to east.
    :header-rows: 1
 
    * - Chains
-     - Flops (release 1.0.1)
+     - Flops (release 1.1)
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - 4,814
    * - 1, 5, 7, 9, 13, 15
@@ -422,9 +457,10 @@ arc as it was with the enable held low, table for table. The scan flop's check
 at its scan input does not depend on the enable, so the chains' arcs were
 already in the views of release 1.0, and only ``scan_en`` had none. A top that
 times the tiles by these views in ``shift`` therefore times every path into
-and out of the tile scan pins, as our sign-off does. In release 1.0.1 its worst
-paths there have +9,371.8 ps setup at SS and +41.3 ps hold at FF into the
-tiles' ``scan_in``, and +7,735.9 ps and +50.1 ps from their ``scan_out``.
+and out of the tile scan pins, as our sign-off does. In release 1.1 the flat
+timing of the whole unit in ``shift`` (``make check-flat-timing``) gives
++9,313.5 ps setup at SS and +47.3 ps hold at FF on the paths into the tiles,
+and +9,219.5 ps and +86.0 ps on the paths out of them.
 
 Estimates
 =========

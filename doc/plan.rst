@@ -894,18 +894,20 @@ tile's timing views, which synthesis reads (see Built design).
 A third change gated the top's banks (commit a5f14ca, see Clock gating). The
 power breakdown of release 1.0.1 showed every top register clocked at idle
 without loading. The gated banks lost their load multiplexers where the gate is
-exact, so synthesis gives the top 24,681 cells with 11,620 flops (four row load
-copies added, two scale selects merged). L, the ports and the outlines are
+exact, so synthesis gives the top 24,762 cells with 11,620 flops in release 1.1
+(24,681 on release 1.0.1's tile views; four row load copies added, two scale
+selects merged). L, the ports and the outlines are
 unchanged.
 
 Built design
 ============
 
-These are the figures of release 1.0.1: the whole run of ``make signoff`` from a
-clean checkout of commit 51823c4, which signed off both levels and whose release
-runs of the sign-off command passed at both levels. Its tile's layout is that of
-release 1.0 (commit 33d6be9), byte for byte, and its top was laid out again on
-the tile's new views. Clock arrivals are late, with the 5% derate, at SS and FF.
+These are the figures of release 1.1: the whole run of ``make signoff`` from a
+clean checkout of commit 88e973c, which signed off both levels and whose release
+runs of the sign-off command passed at both levels. Against release 1.0.1 the
+top's banks are gated, the top's global-route repair is kept to the cells of
+failing paths, and the tile's cells with slack return to RVT after routing.
+Clock arrivals are late, with the 5% derate, at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -918,37 +920,43 @@ the tile's new views. Clock arrivals are late, with the 5% derate, at SS and FF.
      - 489.402 x 301.590 um
    * - cells after synthesis
      - 16,229 (4,090 flops)
-     - 33,204 (11,618 flops)
+     - 24,762 (11,620 flops)
    * - standard cells in the final netlist, without taps and fill
      - 20,604
-     - 75,844
+     - 63,943
+   * - cell area (sign-off)
+     - 3,224.4 um2
+     - 9,821.5 um2
    * - utilization
      - 58.2% at the floorplan, 66.5% routed (the flow's own report, which counts 23 um2 more cell area, rounds to 67%)
-     - 21.3% of the free rows
+     - 19.1% of the free rows
    * - clock insertion at SS, registers
-     - 166.0 to 226.9 ps
-     - 646.1 to 720.9 ps (mean 669.2 ps)
+     - 165.6 to 226.6 ps
+     - 556.9 to 648.6 ps (mean 588.0 ps)
    * - clock insertion at FF, registers
-     - 103.3 to 127.9 ps (view)
-     - 394.3 to 438.6 ps (mean 406.3 ps)
+     - 103.0 to 127.9 ps (view)
+     - 344.0 to 408.3 ps (mean 366.9 ps)
    * - tile registers against the top's mean, SS
      - n/a
-     - -51.0 to +23.6 ps
+     - -51.9 to +28.1 ps
    * - tile registers against the top's mean, FF
      - n/a
-     - -32.4 to +13.4 ps
+     - -35.9 to +17.0 ps
    * - setup, sign-off at SS
-     - +43.1 ps
-     - +36.5 ps
+     - +41.0 ps
+     - +45.9 ps
    * - hold, sign-off (FF)
-     - +8.3 ps
-     - +7.8 ps
+     - +8.2 ps
+     - +7.7 ps
+   * - power in the sign-off's workload at SS
+     - 8.85 mW
+     - 261.9 mW, tiles and SRAMs included
    * - static IR drop, share of the supply
-     - 0.45% (2.84 mV), at most 0.5%
-     - 1.44% (9.10 mV on VDD), at most 1.5%
+     - 0.44% (2.76 mV on VDD), at most 0.5%
+     - 1.35% (8.49 mV on VDD), at most 1.5%
 
-Flat timing of the whole unit (``make check-flat-timing``) reads setup +37.8 ps
-at SS and hold +8.3 ps at FF between registers.
+Flat timing of the whole unit (``make check-flat-timing``) reads setup +33.9 ps
+at SS and hold +8.4 ps at FF between registers.
 
 Port budgets
 ============
