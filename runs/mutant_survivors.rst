@@ -276,3 +276,49 @@ bench. The tile's caught 29 of 30 drawn mutants and 15 of 20 in control logic, w
 by the vectors run and survivors 17, 96, 97, 103, 106 and 108 left. The top's caught 29 of 30 and
 18 of 20, with the same three survivors as before, 23, 94 and 102. The tile's release run gave the
 same six survivors.
+
+In release 1.1
+--------------
+
+Release 1.1 changes the top's RTL (the gates of its banks), so the top's mutant check draws from a
+new netlist and numbers its mutants anew. The tile's RTL is unchanged. The whole run of release 1.1
+(``release_1.1.rst``) left these survivors, and the release runs of both levels left the same
+ones:
+
+.. code-block:: text
+
+   tile: 17, 96, 97, 103, 106, 108 (the six of release 1.0.1, argued above)
+   top:
+   PASS  mutants      2 of 2 items passed, 4712 s
+           note: survivor 2 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_5.lanes[15].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 3 (all): rtl/mxu_result_collector.v:148: u_result_collector.chain_out[262] stuck at 1 in 'chain_out[256*row_select[bit_index / 24] + bit_index]', in the logic of u_result_collector.chain_selected (Yosys's $bmux, pin A, bit 262 of 1024)
+           note: survivor 17 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_7.lanes[28].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 23 (all): rtl/mxu_accumulator.v:104: '!rst_n' stuck at 0 in 'sum_valid | !rst_n', in the logic of u_tile_1.u_accumulator.u_gate_11.enable
+           note: survivor 95 (control): rtl/mxu_sequencer.v:420: '!rst_n' stuck at 1 in '!rst_n || !row_rst_n[row_index]', in the logic of u_sequencer.tile_enable
+           note: survivor 102 (control): rtl/mxu_accumulator.v:70: u_tile_3.u_accumulator.shift_16 stuck at 0
+
+Top 23 and 102 are the same changes as before (edge-11 gate of tile 1 closed in reset; shadow of
+tile 3 never shifts), and their arguments above stand. Release 1.0.1's top 94 (tile 6's gate always
+open) is not in the new draw. The four new survivors:
+
+- Top 2 and 17 read another copy of the activation format. Each tile registers ``act_fmt`` into 16
+  copies, one for each two lanes, all written in the same always block at every edge of the input
+  gate, with no reset (``rtl/mxu_tile.v``, edge 5). The mutant inverts bit 3 of the constant copy
+  index, so lane 15 of tile 5 reads copy 15 instead of 7 and lane 28 of tile 7 reads copy 6
+  instead of 14. All copies take the same value at the same edges and start unknown together, so
+  every copy equals every other at every edge, and the mutant is equivalent.
+- Top 3 forces bit 262 of ``chain_out`` to 1 at one input of one bit's selector. In the mutated
+  netlist of the run (``build/signoff/galloon_mxu/mutants/mutated.v``) that input belongs to the
+  selector of ``chain_selected[255]``, whose index is ``{row_select, 8'hff}`` (256 times the row
+  plus 255). Its first mux level is steered by the index's bit 0, which is always 1, so the level
+  passes bit 263 and never bit 262. Bit 262 is selected only by ``chain_selected[6]``, whose
+  selector the mutant does not touch. The mutant is equivalent.
+- Top 95 makes the sequencer's reset branch of ``tile_enable`` always taken, so a tile's clock
+  enable stays high and its clock runs at every edge. That is the change of release 1.0.1's top 94,
+  and its argument above applies: outside the sequencer's windows the tile's inputs are idle, and
+  every other tile register sits behind a stage gate of its own. It costs power only.
+
+The check noted that it tried no survivor for equivalence (the prover cannot model a loop or a
+cell of the design) and none for differences that no output uses (``$mem_v2``). The arguments for
+top 2, 17 and 3 were read from the RTL and the mutated netlist; they are not backed by a proof or by
+a bench run on the mutants.
