@@ -8,9 +8,9 @@ accumulators (512 multiply-accumulates a cycle). Elements are E4M3, E3M2, E2M3 o
 separately for activations and weights. The unit is hardened on ASAP7 at 1.2 GHz as a tile
 (`mxu_tile`, placed 16 times) and a top (`galloon_mxu`) with nine SRAMs.
 
-<img src="runs/galloon_mxu_routed.png" alt="Routed top of release 1.0.1" height="260"> <img src="runs/mxu_tile_routed.png" alt="Routed tile of release 1.0.1" height="260">
+<img src="runs/galloon_mxu_routed.png" alt="Routed top of release 1.1" height="260"> <img src="runs/mxu_tile_routed.png" alt="Routed tile of release 1.1" height="260">
 
-The routed top of release 1.0.1 (M1, M8 and M9 hidden) and its tile (M5 straps hidden).
+The routed top of release 1.1 (M1, M8 and M9 hidden) and its tile (M5 straps hidden).
 
 The design is specified in the [Galloon-MXU specification](doc/plan.rst), its ports and visible
 behaviour in the [Galloon-MXU interface](doc/interface.rst), and its hand-off in the
@@ -19,7 +19,7 @@ keeps the faults found in the plan, and [runs](runs/runs.rst) has the table of r
 
 ## Status
 
-Release 1.0.1 is commit 51823c4, and both levels are signed off in it. A whole `make signoff` from a
+Release 1.1 is commit 88e973c, and both levels are signed off in it. A whole `make signoff` from a
 clean checkout of that commit gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
@@ -30,57 +30,87 @@ with the project's checks (6 of 6) and `make handoff` passing, and the release r
     SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS galloon_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-([Release 1.0.1](runs/release_1.0.1.rst)). It is a maintenance release of release 1.0, commit 33d6be9
-([Release 1.0](runs/release_1.0.rst)), with the same RTL, outlines, limits and targets. The tile's
-layout is unchanged byte for byte. The top was laid out again on the tile's new views, which carry
-the arcs of `scan_en`.
+([Release 1.1](runs/release_1.1.rst)). Against release 1.0.1 (commit 51823c4,
+[Release 1.0.1](runs/release_1.0.1.rst)) it gates the top's banks that load on few cycles (46 gates,
+[Clock gates on the top's banks](runs/top_clock_gating.rst)), keeps the global-route repair of the top
+to the cells of failing paths ([Growth of the top in release 1.0.1](runs/top_growth.rst)), and returns
+the tile's cells with slack to RVT after routing ([Tile leakage stage](runs/tile_leakage.rst)). The
+latency, ports, outlines and limits are unchanged. One item stands open in `tb/pending`: the tile's
+clock tree was not shortened (see the first weakness below). Release 1.0 is commit 33d6be9.
 
-The RTL is frozen at commit 35f7fe5 with a latency of 16 cycles in all sixteen tiles. The two RTL
+The RTL was frozen at commit 35f7fe5 with a latency of 16 cycles in all sixteen tiles. The three
 changes made after the freeze, each with its reason, are listed in the specification, section Size.
-Neither moved the latency, a port or the outlines.
+
+Standard-cell power of the whole unit at SS in mW, from the routed netlists of both levels with the
+bench's idle and workload windows (`make power-breakdown`; release 1.0.1 from its release build,
+release 1.1 from its release build):
+
+| group | idle 1.0.1 | idle 1.1 | load 1.0.1 | load 1.1 |
+|---|---|---|---|---|
+| register internal | 12.96 | 1.13 | 103.91 | 91.46 |
+| register output switching | 0 | 0 | 20.31 | 22.80 |
+| clock network | 10.60 | 2.83 | 38.79 | 35.16 |
+| combinational | 0 | 0 | 124.52 | 108.21 |
+| leakage | 5.04 | 3.33 | 3.90 | 2.36 |
+| total | 28.61 | 7.29 | 291.43 | 259.99 |
+
+| unit | idle 1.0.1 | idle 1.1 | load 1.0.1 | load 1.1 |
+|---|---|---|---|---|
+| port and reset registers, configuration decoder | 0.56 | 0.54 | 1.38 | 1.39 |
+| activation queue | 1.45 | 0.09 | 3.08 | 1.91 |
+| broadcast | 2.58 | 0.14 | 27.27 | 25.81 |
+| weight loader | 1.24 | 0.10 | 4.45 | 3.45 |
+| weight reader | 2.54 | 0.21 | 29.07 | 19.58 |
+| sequencer | 0.52 | 0.16 | 1.53 | 1.54 |
+| result collector control | 0.69 | 0.32 | 0.84 | 0.42 |
+| result buffer, 16 x 257 | 4.44 | 0.16 | 4.55 | 0.40 |
+| top clock tree | 10.64 | 2.93 | 10.66 | 7.29 |
+| 16 tiles | 3.96 | 2.65 | 208.59 | 198.21 |
 
 Known weaknesses:
 
-- A set switch that a second packet reverses after the other set's reads began leaves the loads one set behind until reset, so the stager must avoid that order, and a change would need a review of the set arbiter (interface, section Reversed set switch).
-- The result collector's 4,112 buffer flops have no clock gate and take clock power at idle (specification, section Die outline).
-- The tile's clock tree takes 166 to 227 ps at SS, and two builds with other buffers and larger clusters shortened it by at most 8 ps ([Result path across the tile boundary](runs/top_result_path.rst)).
-- The tile's stages read late data 6% faster than the tables, which its 30 ps setup margin covers (router +62.7 ps, sign-off +43.1 ps, [Release 1.0.1](runs/release_1.0.1.rst)).
-- The hand-off SDC's plain port delays read up to 32 ps more input slack than sign-off's constraints (integration notes, section Port budgets).
-- Six tile and three top mutant survivors stay, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)).
-- Top mutant 102 shows in `res_tdata` while `res_tvalid` is low after a short reset, which the interface leaves free, so no test from the interface catches it ([Mutant survivors](runs/mutant_survivors.rst)).
-- CI takes about 29 minutes against its aim of 20, set by the top's mutant check alone (1,737 s, run of commit 7372b20, [CI time](runs/ci_time.rst)).
-- Where the machine runs out of memory in CI, the kernel stops one of the top's two large mutant processes, and the check may then leave six survivors instead of three ([CI time](runs/ci_time.rst)).
+- The tile's clock tree was not shortened and takes 166 to 227 ps at SS. The best of nine designed trees (larger clock gates) takes 15.6 ps off the latest register, but on release 1.1's tile it leaves sign-off setup at +27.6 ps, below the tile's 30 ps margin, so it is not taken; a real cut needs one gate per region and enable in the tile's RTL. It stands open in `tb/pending` ([Tile clock tree](runs/tile_clock_tree.rst)).
+- The scan-enable net has no buffer tree built on purpose: the repairs leave it 38 levels deep with about 1,300 buffers, which costs no timing in either mode ([Growth of the top](runs/top_growth.rst)).
+- Hold repair put about 6,500 more hold buffers on the gated banks that lost their load multiplexers; they were not looked at one by one ([Clock gates on the top's banks](runs/top_clock_gating.rst)).
+- A set switch that a second packet reverses after the other set's reads began leaves the loads one set behind until reset, so the stager must avoid that order (interface, section Reversed set switch).
+- The tile's stages read late data 6% faster than the tables, which its 30 ps setup margin covers (router +61.6 ps, sign-off +41.0 ps, [Release 1.1](runs/release_1.1.rst)).
+- The hand-off SDC's plain port delays read 38.5 ps more input slack at SS than the project's constraints, because the timer gives input paths no credit for the clock tree that they share with the reference register (integration notes, section Port budgets).
+- Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)). Tile 17 (bit 30 of the sticky count) is proved without effect by `make check-sticky`; tile 96, 97, 106 and 108 and top 23 change only the accumulator writes made in reset; tile 103 adds one such write after a reset of one edge; top 95 keeps a tile's clock enable high, which costs power only; top 2 and 17 read another of the activation format's equal copies, and top 3 changes an input of a selector that never selects it (both argued from the RTL and the mutated netlist, not proved); top 102 (tile 3's shadow never shifts) shows only in `res_tdata` while `res_tvalid` is low.
+- CI takes about 26 to 29 minutes against its aim of 20, set by the top's mutant check ([CI time](runs/ci_time.rst)).
+- Where the machine runs out of memory in CI, the kernel stops one of the top's two large mutant processes, and the check may then leave more survivors ([CI time](runs/ci_time.rst)).
 - The top's sign-off needs about 60 GB of memory and swap and runs only beside the memory gate ([Memory gate scope](runs/memory_gate_scope.rst)).
-- The top of release 1.0.1 has 75,844 cells against 64,209 in release 1.0, after the last repair pass of global routing added 12,395 buffers for a reason not found ([Release 1.0.1](runs/release_1.0.1.rst)).
-- `make release-runs` has been tried only with stand-in sign-off commands ([Memory gate scope](runs/memory_gate_scope.rst)).
 - P = 16, which the specification accepts, is not implemented, and selecting it stops elaboration (integration notes, section Not provided).
 
 ## Targets
 
-Figures name the run that made them. "release 1.0.1" is the whole run of `make signoff` from a clean
-checkout of commit 51823c4, whose figures are recorded in `runs/signoff.csv` and which the release
+Figures name the run that made them. "release 1.1" is the whole run of `make signoff` from a clean
+checkout of commit 88e973c, whose figures are recorded in `runs/signoff.csv` and which the release
 runs compared with that record. "project checks" is `make check-all` in that run.
 
-| target (the specification's) | limit | measured | run |
+| target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | tile +43.1 ps; top +36.5 ps; flat +37.8 ps | release 1.0.1; project checks |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.3 ps; top +7.8 ps (FF); flat +8.3 ps inside, +10.6 ps at the ports (FF) | release 1.0.1; project checks |
-| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | release 1.0.1 (bench) |
-| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | release 1.0.1 (bench) |
-| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | release 1.0.1 (bench) |
-| SLVT share of cells | <= 25% | tile 3.5%, top 7.7%, unit 4.3% | project checks |
-| idle standard-cell power against full load, SS | <= 15% | 9.8% (28.61 of 291.43 mW) | project checks |
+| setup at SS, 833.3 ps, 25 ps uncertainty, 5% OCV | slack >= 0, and +30 ps kept | tile +41.0 ps; top +45.9 ps; flat +33.9 (ports +41.4) ps | release 1.1; project checks |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +8.2 ps; top +7.7 ps (FF); flat +8.4 ps at FF (ports +13.7) | release 1.1; project checks |
+| latency, port register to accumulator write | <= 18, same in all tiles | 16 in all 16 tiles | release 1.1 (bench) |
+| sustained rate, FP8 sets of four groups, FP4 sets of two | >= 99.0% | 99.92% | release 1.1 (bench) |
+| rate at nb = 1, 2, 3, 4 | full rate from nb = 2 (port limit 50% at nb = 1) | 50.00%, 98.63%, 99.08%, 99.31% | release 1.1 (bench) |
+| idle standard-cell power of the unit, SS (release 1.1's goal) | <= 15.0 mW | 7.29 mW | project checks |
+| full-load standard-cell power of the unit, SS (release 1.1's goal) | <= 280.0 mW | 259.98 mW | project checks |
+| idle against full load | <= 15% | 2.8% | project checks |
+| top power in sign-off, SRAMs and tiles included (release 1.1's goal) | <= 280 mW | 261.9 mW | release 1.1 |
+| top cell area (release 1.1's goal, release 1.0's) | <= 10,100 um2 | 9,821.5 um2 | release 1.1 |
+| SLVT share of cells | <= 25% | tile 3.2%, top 1.3%, unit 2.9% | project checks |
 | sinks per broadcast and stage-enable driver | <= 24 | tile 22, top 17 | project checks |
-| static IR drop, tile share at the M8 landings | <= 0.5% | 0.45% (2.84 mV) | release 1.0.1 |
-| static IR drop, top share | <= 1.5% | 1.44% (9.10 mV on VDD) | release 1.0.1 |
-| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 66.5% routed; top 21.3% of the free rows | release 1.0.1 (floorplan stage); project checks |
-| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | release 1.0.1; top outline |
+| static IR drop, tile share at the M8 landings | <= 0.5% | 0.44% (2.76 mV on VDD) | release 1.1 |
+| static IR drop, top share | <= 1.5% | 1.35% (8.49 mV on VDD) | release 1.1 |
+| utilization | tile 58% at the floorplan | tile 58.2% at the floorplan, 66.5% routed; top 19.1% of the free rows | release 1.1; project checks |
+| die area | tile <= 5,154 um2, top <= 147,600 um2 | 5,153.5 um2 (81.918 x 62.910 um); 147,598.3 um2 (489.402 x 301.590 um, 1.62:1) | release 1.1; top outline |
 | channels between tiles | <= 12 um | 11.934 and 11.922 um | top floorplan stage |
-| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | release 1.0.1 |
-| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 33,204 synthesized, 75,844 in the final netlist | release 1.0.1 |
-| tile Liberty views against the tile | every arc within 3 ps or 2% | largest difference 0.5 ps (clock to res_out[202] at SS, earliest) | project checks |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0.1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0.1 |
+| tile routing layers / top routing layers | M1-M5 / M1-M7 | M2-M5 / M1-M7, M8 and M9 power | release 1.1 |
+| cells | about 24,000 a tile | tile 16,229 synthesized, 20,604 in the final netlist; top 24,762 synthesized, 63,943 in the final netlist (release 1.0: 64,209) | release 1.1 |
+| tile Liberty views against the tile | every arc within 3 ps or 2% | every arc within 3 ps or 2% at SS, TT and FF | project checks |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.1 |
 
 The top's power and IR drop, its timing into and out of the SRAMs and the flat timing rest on the
 kit's typical-only abstract SRAM models, so they are estimates (integration notes, section Estimates).
