@@ -105,3 +105,16 @@ clone with an empty HOME, passed all ten steps in 1,737 s (29 min). For its firs
 shared the machine with the project's checks and hand-off at the end of release 1.0.1's whole run.
 The top's mutant check took 1,731 s and left the same three survivors, with no process stopped for
 memory; the other lanes had ended at 771 s. The aim of 20 minutes is still not met.
+
+A run of commit ecf70ab (release 1.1's records), from a clean clone with an empty HOME and the
+machine to itself, passed all ten steps in 937 s (15 min 37 s). The top's bench, coverage and mutant
+check took 858 s, its mutant check 849 s with six survivors (top 2, 3, 17, 23, 95 and 102, as in
+release 1.1's whole run); the other lanes had ended by 937 s. The
+run is within the aim of 20 minutes, but not because CI got faster: on the gated top the mutant
+check notes that it tried no survivor for equivalence and none for differences that no output uses,
+because its prover cannot model a memory cell (``$mem_v2``) that the top's new arrays of wires
+become in its netlist. In the runs above, when it still tried its survivors, the check took 1,170 to 1,863 s. An earlier start
+of the same run, from a clean clone, failed in the top's bench with invalid precompiled headers; a
+first start of CI in the same folder, with a stripped environment, had been left running beside it,
+and both compiled into the same folder. That start was stopped and the folder cleaned before the run
+above.

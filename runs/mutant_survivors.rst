@@ -318,7 +318,11 @@ open) is not in the new draw. The four new survivors:
   and its argument above applies: outside the sequencer's windows the tile's inputs are idle, and
   every other tile register sits behind a stage gate of its own. It costs power only.
 
-The check noted that it tried no survivor for equivalence (the prover cannot model a loop or a
-cell of the design) and none for differences that no output uses (``$mem_v2``). The arguments for
+The check noted that it tried no survivor for equivalence and none for differences that no output
+uses. Its prover's log (``mutants/proofs/proof_model.log`` of the run) stops at "Cannot find the
+model for subcircuit $mem_v2": the arrays of wires that the bank gates brought into the top's RTL
+(the gated entries of the collector, loader and reader, and the staging words) become memory cells
+in the check's netlist. In release 1.0.1 the check tried its survivors, which is why equivalent
+mutants like top 2, 3 and 17 did not stay then. The arguments for
 top 2, 17 and 3 were read from the RTL and the mutated netlist; they are not backed by a proof or by
 a bench run on the mutants.
