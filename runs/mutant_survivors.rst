@@ -322,7 +322,8 @@ The check noted that it tried no survivor for equivalence and none for differenc
 uses. Its prover's log (``mutants/proofs/proof_model.log`` of the run) stops at "Cannot find the
 model for subcircuit $mem_v2": the arrays of wires that the bank gates brought into the top's RTL
 (the gated entries of the collector, loader and reader, and the staging words) become memory cells
-in the check's netlist. In release 1.0.1 the check tried its survivors, which is why equivalent
-mutants like top 2, 3 and 17 did not stay then. The arguments for
+in the check's netlist. The release runs of releases 1.0 and 1.0.1 made no such note
+(``galloon_mxu_release_excerpt.txt``, ``galloon_mxu_release_1.0.1_excerpt.txt``). Whether a
+proof would drop top 2, 3 and 17 was not tried. The arguments for
 top 2, 17 and 3 were read from the RTL and the mutated netlist; they are not backed by a proof or by
 a bench run on the mutants.
