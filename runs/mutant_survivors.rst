@@ -298,7 +298,10 @@ ones:
            note: survivor 102 (control): rtl/mxu_accumulator.v:70: u_tile_3.u_accumulator.shift_16 stuck at 0
 
 Top 23 and 102 are the same changes as before (edge-11 gate of tile 1 closed in reset; shadow of
-tile 3 never shifts), and their arguments above stand. Release 1.0.1's top 94 (tile 6's gate always
+tile 3 never shifts). Top 23's argument above stands. Top 102 no longer shows at ``res_tdata``: the
+collector's port data register now has a gate that opens only for a beat in the buffer or captured
+from the chain, so while ``res_tvalid`` is low it keeps the last beat and no longer takes tile 0's
+shadow bits, where the mutant's stale copy after a short reset sat. Release 1.0.1's top 94 (tile 6's gate always
 open) is not in the new draw. The four new survivors:
 
 - Top 2 and 17 read another copy of the activation format. Each tile registers ``act_fmt`` into 16
@@ -318,6 +321,15 @@ open) is not in the new draw. The four new survivors:
   and its argument above applies: outside the sequencer's windows the tile's inputs are idle, and
   every other tile register sits behind a stage gate of its own. It costs power only.
 
+To see every output at every edge we built the locked bench against the mutated source of the whole
+run (``build/signoff/galloon_mxu/mutants/mutated.v``, with the sign-off command's own Verilator
+options), with a probe module bound into the top that prints ``act_tready``, ``wgt_tready``,
+``res_tvalid``, ``res_tlast``, ``res_tdata`` and ``scan_out`` at each rising edge, and ran all
+twelve runs with no mutant and with each of top 2, 3, 17, 23, 95 and 102. The probe was not
+committed. Every run passed the bench, and each survivor gave the same outputs as the design at
+every edge of every run (257 edges in withheld_load to 11,205 in vectors). As a control, mutants 1,
+4 and 50 failed the vectors run and differed at 6,265 to 10,815 edges of it.
+
 The check noted that it tried no survivor for equivalence and none for differences that no output
 uses. Its prover's log (``mutants/proofs/proof_model.log`` of the run) stops at "Cannot find the
 model for subcircuit $mem_v2": the arrays of wires that the bank gates brought into the top's RTL
@@ -325,5 +337,5 @@ model for subcircuit $mem_v2": the arrays of wires that the bank gates brought i
 in the check's netlist. The release runs of releases 1.0 and 1.0.1 made no such note
 (``galloon_mxu_release_excerpt.txt``, ``galloon_mxu_release_1.0.1_excerpt.txt``). Whether a
 proof would drop top 2, 3 and 17 was not tried. The arguments for
-top 2, 17 and 3 were read from the RTL and the mutated netlist; they are not backed by a proof or by
-a bench run on the mutants.
+top 2, 17 and 3 were read from the RTL and the mutated netlist and are backed by the probe runs
+above, not by a proof.

@@ -75,7 +75,7 @@ Known weaknesses:
 - A set switch that a second packet reverses after the other set's reads began leaves the loads one set behind until reset, so the stager must avoid that order (interface, section Reversed set switch).
 - The tile's stages read late data 6% faster than the tables, which its 30 ps setup margin covers (router +61.6 ps, sign-off +41.0 ps, [Release 1.1](runs/release_1.1.rst)).
 - The hand-off SDC's plain port delays read 38.5 ps more input slack at SS than the project's constraints, because the timer gives input paths no credit for the clock tree that they share with the reference register (integration notes, section Port budgets).
-- Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)). Tile 17 (bit 30 of the sticky count) is proved without effect by `make check-sticky`; tile 96, 97, 106 and 108 and top 23 change only the accumulator writes made in reset; tile 103 adds one such write after a reset of one edge; top 95 keeps a tile's clock enable high, which costs power only; top 2 and 17 read another of the activation format's equal copies, and top 3 changes an input of a selector that never selects it (both argued from the RTL and the mutated netlist, not proved); top 102 (tile 3's shadow never shifts) shows only in `res_tdata` while `res_tvalid` is low.
+- Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)). Tile 17 (bit 30 of the sticky count) is proved without effect by `make check-sticky`; tile 96, 97, 106 and 108 and top 23 change only the accumulator writes made in reset; tile 103 adds one such write after a reset of one edge; top 95 keeps a tile's clock enable high, which costs power only; top 2 and 17 read another of the activation format's equal copies, and top 3 changes an input of a selector that never selects it (argued from the RTL and the mutated netlist, not proved); top 102 (tile 3's shadow never shifts) no longer shows at any output, since the gated port register keeps its last beat while `res_tvalid` is low. In all twelve bench runs each top survivor gave the same outputs as the design at every edge (an uncommitted probe on the mutated source of release 1.1).
 - The top's RTL since the bank gates holds arrays of wires (the gated entries of the collector, loader and reader, the staging words) that the sign-off command's mutant check keeps as memories, which its prover cannot model, so it no longer tries the top's survivors for equivalence ("Cannot find the model for subcircuit $mem_v2"). Equivalent mutants such as top 2, 3 and 17 therefore stay as survivors and are argued by hand ([Mutant survivors](runs/mutant_survivors.rst)).
 - CI passed 10 of 10 in 937 s on a clean clone of commit ecf70ab with the machine to itself, within its aim of 20 minutes, but only because the top's mutant check (849 s) no longer runs the survivor proofs above; release 1.0.1's took 26 to 29 minutes ([CI time](runs/ci_time.rst)).
 - Where the machine runs out of memory in CI, the kernel stops one of the top's two large mutant processes, and the check may then leave more survivors ([CI time](runs/ci_time.rst)).
