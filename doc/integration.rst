@@ -168,7 +168,11 @@ release 1.0).
      - M6
      - the same heights as ``scan_in``
 
-The exact pin shapes are in the LEF. Every port is one register from its pin.
+The exact pin shapes are in the LEF. Every output comes straight from a
+register, and every input goes straight into one except ``act_tvalid``,
+``wgt_tvalid``, ``wgt_tlast``, ``res_tready`` and ``rst_n``, which pass through
+logic first (*Galloon-MXU specification*, section Port budgets). Their slacks
+are in the top inputs' rows of the worst port slacks under Port budgets.
 The budgets below assume an input driver of the strength of
 ``BUFx2_ASAP7_75t_L`` and a 4 fF output load.
 
@@ -368,7 +372,7 @@ and result in flight. *Galloon-MXU interface*, section Reset, gives the full
 rule, including what happens to a transfer at edge E.
 
 The tiles leave reset one edge after the top, and the tile clock gates stay
-open until they have, so a one-cycle pulse resets every register.
+open until they have, so a one-cycle pulse reaches every register.
 
 Streams
 =======

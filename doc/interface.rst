@@ -3,8 +3,10 @@ Galloon-MXU interface
 =====================
 
 The unit has three AXI4-Stream interfaces on one clock: activations and
-configuration in, weights in, and results out. Every input goes straight into a
-port register and every output comes straight from one. The arithmetic, the
+configuration in, weights in, and results out. Every output comes straight from
+a port register. Every input goes straight into one, except ``act_tvalid``,
+``wgt_tvalid``, ``wgt_tlast``, ``res_tready`` and ``rst_n``, which pass through
+logic first (see the specification, section Port budgets). The arithmetic, the
 element formats and the pipeline are specified in *Galloon-MXU specification*.
 
 Top ports
@@ -94,7 +96,8 @@ Top ports
 A transfer takes place at every edge at which ``tvalid`` and ``tready`` are both
 sampled high. The sender must hold ``tvalid`` and its data until the transfer,
 as AXI4-Stream requires. The unit may lower ``act_tready`` and ``wgt_tready`` at
-any time.
+any time. With nothing in flight, ``act_tready`` is high, and ``wgt_tready`` is
+high exactly when the set that the next load goes to is empty.
 
 Activation stream
 =================
@@ -153,7 +156,10 @@ After reset the configuration is activation E4M3, weight E4M3, nb = 1 and set 0.
   restarts those reads. The next group's first block is then issued no earlier
   than eight cycles after the packet's slot (four with E2M1 weights). A packet
   placed before the last block of the preceding group costs only its own slot,
-  provided the set it selects is full or in use by then.
+  provided the set it selects is full or in use by then and, for a set switch
+  with eight-bit or six-bit weights, the packet comes before token 6 of the
+  second last block. A later set-switch packet can delay the next load into the
+  released set by up to two cycles.
 
 Weight stream
 =============
@@ -327,7 +333,7 @@ The stager must not send this order. After token 0 of the current group's last
 block, and between groups, a packet that changes the weight set must select
 the set that the next group is to use, and no later packet may change it back
 before that group begins. Packets that change the set before that point cost
-nothing beyond their slots.
+nothing beyond their slots when placed as stated under Configuration packets.
 
 If the order is sent all the same, the stager must send the next load into the
 released set with the weights that the waiting group is to read (usually that
@@ -546,6 +552,10 @@ top registers or by the neighbouring tiles.
      - east
      - chain outputs
 
+``rst_n`` drops every slot, copy and shift in flight. The weight registers,
+accumulators and shadows have no reset, and they hold unspecified values until a
+swap, a first block or a copy writes them.
+
 Tile timing
 -----------
 
@@ -563,7 +573,9 @@ input register is edge 5.
   writes the next register in that edge, the current register takes its value
   from before the edge, so token 0 of block b already multiplies with block b.
 - At edge 16 a valid slot writes accumulator ``act_token``. With ``act_first``
-  it adds into +0 and clears the accumulator's NaN state.
+  it adds into +0 and clears the accumulator's NaN state. ``act_token`` may
+  follow any order in which one accumulator is written at most once in eight
+  consecutive slots.
 - At edge 16 of a slot with ``act_last``, every shadow takes its accumulator's
   value from before that edge's write.
 - ``res_shift`` is registered inside the tile, so the shadow chain shifts

@@ -431,7 +431,12 @@ Result port
 
 The rule that the unit meets is therefore full rate, less the configuration
 beats, whenever each loaded set serves four groups or more (two with four-bit
-weights) and nb is 2 or more. At nb = 1 the rate is 50%.
+weights), nb is 2 or more, and each set-switch packet comes before token 6 of
+the second last block of the group before the switch (eight-bit and six-bit
+weights). A later packet can start the next load into the released set up to
+two cycles late, because the loader opens ``wgt_tready`` early only once the
+pending configuration selects the other set, and the following switch waits
+for that load. At nb = 1 the rate is 50%.
 
 The collector is sized from the copy decision. The hold register that allows a
 strobe is set 16 edges before the copy lands. With groups starting T cycles
@@ -524,7 +529,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered at the port and
 reaches the tiles through one register per tile row. One cycle is the shortest
-pulse. The unit has one clock domain, so a reset always resets all of it. The
+pulse. The unit has one clock domain, so a reset always reaches all of it. The
 ports stay closed until reset has left every register, and *Galloon-MXU
 interface* gives the counts and what is dropped.
 
@@ -997,7 +1002,20 @@ every output is loaded with 4 fF.
      - 2.0 ns
      - ``shift``
 
-Every port path is one register to or from the pin.
+Every output comes straight from a register, and every input goes straight into
+one except these five inputs:
+
+- ``res_tready`` selects the collector's next count, empty flag, pointers and
+  port register load, and the sequencer's credits and hold flag.
+- ``wgt_tvalid`` and ``wgt_tlast`` steer the loader's ``wgt_tready``, pin set
+  and tail count.
+- ``act_tvalid`` and ``wgt_tvalid`` are ANDed with their ready registers before
+  the port valid registers.
+- ``rst_n`` clears the ``act_tready``, ``wgt_tready``, ``res_tvalid`` and
+  ``res_tlast`` registers directly, so that they fall at the first reset edge.
+
+Their slacks are among those of the top inputs in *Galloon-MXU integration
+notes*, section Port budgets.
 
 Tile
 ----
