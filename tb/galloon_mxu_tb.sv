@@ -379,10 +379,13 @@ package galloon_mxu_bench;
       end
     endfunction
 
+    // A beat that the load did not carry keeps what the set's older loads wrote, scale included.
+    // Loads alternate between the sets, so load n - 2 is the one before load n in its set.
     function logic [135:0] load_beat(int load, int beat);
-      if (beat >= load_length[load])
-        $fatal(1, "bench: group reads beat %0d of load %0d, which has %0d", beat, load, load_length[load]);
-      return weight_store[load_base[load] + beat];
+      for (int older = load; older >= 0; older -= 2)
+        if (beat < load_length[older])
+          return weight_store[load_base[older] + beat];
+      $fatal(1, "bench: group reads beat %0d of set %0d, which no load since reset has written", beat, load % 2);
     endfunction
 
     // GROUP START
@@ -716,7 +719,8 @@ package galloon_mxu_bench;
         end
     endfunction
 
-    function void push_load(int format, int blocks, int first_gap, int extra_beats = 0);
+    // A length above zero cuts the load short after that many beats.
+    function void push_load(int format, int blocks, int first_gap, int extra_beats = 0, int length = 0);
       int beats;
       int word;
       int channel;
@@ -726,7 +730,7 @@ package galloon_mxu_bench;
       logic [127:0] data;
       logic [7:0] user;
 
-      beats = (format == 3 ? 16 : 32) * blocks + extra_beats;
+      beats = length > 0 ? length : (format == 3 ? 16 : 32) * blocks + extra_beats;
       for (int beat = 0; beat < beats; beat++) begin
         word = beat / 4;
         random_data = random256();
@@ -1582,6 +1586,33 @@ package galloon_mxu_bench;
       push_data(32, 1, STYLE_RANDOM);
     endfunction
 
+    // SCALE WORDS
+
+    // Weight blocks of 1.0 at element 0, so that each result is set by its block 0 scale. Beat k
+    // carries scale first_scale + k mod period.
+    function void push_unit_load(int beats, int first_scale, int period);
+      logic [127:0] data;
+      for (int beat = 0; beat < beats; beat++) begin
+        data = '0;
+        data[3:0] = beat % 2 == 0 ? 4'h8 : 4'h3;
+        push_wgt(beat == beats - 1, 8'(first_scale + beat % period), data, 0);
+      end
+    endfunction
+
+    function void push_unit_data(int blocks);
+      for (int beat = 0; beat < 8 * blocks; beat++)
+        push_act({1'b0, 8'd127}, 256'h38, 0);
+    endfunction
+
+    // Every scale of band b lies in 100 + 4b to 103 + 4b. Loads in different bands never share a
+    // scale, so a scale read from the wrong load never matches the right one.
+    function void fill_banded_load(int format, int blocks, int band);
+      fill_load(format, blocks);
+      for (int channel = 0; channel < 16; channel++)
+        for (int block = 0; block < blocks; block++)
+          load_scales[channel][block] = 8'(100 + 4 * band + random_below(4));
+    endfunction
+
     // GAPS
 
     // gap of 1 + g/8 before token g mod 8
@@ -2144,6 +2175,123 @@ module galloon_mxu_tb;
     state.report_workload();
   endtask
 
+  // SCALE WORDS
+
+  // A load that ends inside a scale word leaves the word's other scales as the set's older loads
+  // wrote them. Each short load is complete before its group's packet is sent, so that no read
+  // meets a staged scale word.
+  task automatic test_partial_scale_word();
+    int first_group;
+    int format;
+    int length;
+
+    state.push_unit_load(1024, 60, 64);
+    state.push_unit_load(1024, 60, 64);
+    state.push_config(0, 0, 1, 0);
+    state.push_unit_data(1);
+    state.push_config(0, 0, 1, 1);
+    state.push_unit_data(1);
+    run_traffic(3000);
+
+    // Load 2 ends at beat 10, so channel 3 (low plane at beat 12) keeps load 0's scale 72.
+    state.push_unit_load(11, 130, 256);
+    run_traffic(200);
+    wait_cycles(8);
+    first_group = state.group_number;
+    state.push_config(0, 0, 1, 0);
+    state.push_unit_data(1);
+    for (int token = 0; token < 8; token++)
+      state.check_vector(first_group, 3, token, 32'h24000000, "block 0 of channel 3 with load 0's scale");
+    run_traffic(200);
+
+    // every end position in words 1 to 3, in both plane layouts
+    for (int index = 0; index < 14; index++) begin
+      format = index < 7 ? 0 : 3;
+      length = 8 * (1 + index % 3) + 1 + index % 7;
+      state.fill_banded_load(format, 2, 8 + state.load_count);
+      state.push_load(format, 2, 0, 0, length);
+      run_traffic(200);
+      wait_cycles(8);
+      state.push_config(index % 4, format, format == 3 ? 2 : 1, (state.load_count - 1) % 2);
+      state.push_data(format == 3 ? 16 : 8, index % 4, STYLE_RANDOM);
+      run_traffic(500);
+    end
+  endtask
+
+  // A short load into an empty set ends while a group on that set waits, or while a packet that
+  // selects it waits between groups, so the block 0 reads start in the cycle after its last
+  // write. Every load has its own scale band, so a read that passes the staged word shows.
+  task automatic test_scale_before_read();
+    int beats;
+    int set;
+    int configs;
+    bit waiting;
+
+    state.fill_banded_load(0, 1, 0);
+    state.push_load(0, 1, 0);
+    state.fill_banded_load(0, 1, 1);
+    state.push_load(0, 1, 0);
+    state.push_config(0, 0, 1, 0);
+    state.push_data(8, 0, STYLE_RANDOM);
+    state.push_config(1, 0, 1, 1);
+    state.push_data(8, 1, STYLE_RANDOM);
+    run_traffic(1000);
+
+    // Loads of eight beats go first, because shorter ones also end inside a scale word.
+    for (int index = 0; index < 16; index++) begin
+      beats = 8 - index / 2;
+      waiting = index % 2 == 0;
+      set = state.load_count % 2;
+      state.withheld_load = state.load_count;
+      state.fill_banded_load(0, 1, state.load_count);
+      state.push_load(0, 1, 0, 0, beats);
+      configs = state.act_config_count;
+      state.push_config(index % 4, 0, 1, set);
+      if (waiting)
+        state.push_data(8, index % 4, STYLE_RANDOM);
+      while (state.act_config_count == configs)
+        step();
+      wait_cycles(20);
+      state.withheld_load = -1;
+      if (!waiting) begin
+        while (state.wgt_queue.size() > 0)
+          step();
+        wait_cycles(12);
+        state.push_data(8, index % 4, STYLE_RANDOM);
+      end
+      run_traffic(500);
+    end
+  endtask
+
+  // While one set loads at a beat per cycle, 24 packets that alternate the weight format of the
+  // other set restart its next block 0 reads in every slot. Each round starts the burst at another
+  // beat of the load modulo eight.
+  task automatic test_restart_storm();
+    int phases [4] = '{0, 3, 5, 6};
+    int set;
+    int first_beat;
+
+    state.push_random_load(0, 32, 0);
+    state.push_random_load(0, 32, 0);
+    for (int round = 0; round < 4; round++) begin
+      set = round % 2;
+      first_beat = 1024 * (round + 1) + 16;
+      while (state.act_queue.size() > 0 || state.act_tvalid || state.wgt_beat_count < first_beat
+             || (state.wgt_beat_count - first_beat) % 8 != phases[round])
+        step();
+      state.push_config(round % 4, 0, 1, set);
+      state.push_data(8, round % 4, STYLE_RANDOM);
+      for (int packet = 0; packet < 24; packet++)
+        state.push_config(round % 4, packet % 2 == 0 ? 3 : 0, 1, set);
+      state.push_data(8, round % 4, STYLE_RANDOM);
+      state.push_config(round % 4, 0, 32, 1 - set);
+      state.push_data(256, round % 4, STYLE_RANDOM);
+      if (round < 3)
+        state.push_random_load(0, 32, 0);
+    end
+    run_traffic(3000);
+  endtask
+
   // VECTORS
 
   localparam int CASE_ACT_BEATS = 8192;
@@ -2254,6 +2402,9 @@ module galloon_mxu_tb;
       "workload": test_workload();
       "rates": test_rates();
       "vectors": test_vectors();
+      "partial_scale_word": test_partial_scale_word();
+      "scale_before_read": test_scale_before_read();
+      "restart_storm": test_restart_storm();
       default: state.fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

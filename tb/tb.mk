@@ -3,7 +3,8 @@
 TB_BUILD := build/tb
 TB_BINARY := $(TB_BUILD)/obj/Vgalloon_mxu_tb
 TB_SOURCES := tb/galloon_mxu_tb.sv $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
-TB_RUNS := formats config sets gaps backpressure reset latency idle workload rates vectors withheld_load
+TB_RUNS := formats config sets gaps backpressure reset latency idle workload rates vectors withheld_load \
+  partial_scale_word scale_before_read restart_storm
 TB_PERIOD_NS := 0.8333
 TB_ARGS ?=
 
