@@ -167,8 +167,9 @@ Weight stream
 A load is a packet of beats ending with ``wgt_tlast``. Loads go to set 0, set 1,
 set 0 and so on, starting with set 0 after reset. Beat k of a load (counting
 from 0) is written to SRAM k mod 4 of its set at word k/4. Its ``wgt_tuser`` is
-stored as scale k of the set. Beats from 1,024 on are accepted and discarded,
-and the load still ends at ``wgt_tlast``.
+stored as scale k of the set, and the scales that a load does not carry keep
+their older values. Beats from 1,024 on are accepted and discarded, and the
+load still ends at ``wgt_tlast``.
 
 Beat order
 ----------
@@ -219,7 +220,9 @@ Weight sets
        on the other set, which always comes after the set's own last read. A
        load may write it from the next cycle.
    * - loading
-     - From the first write of a load to its last write (the ``wgt_tlast`` beat).
+     - From the first write of a load to its last write, which is the later of
+       the ``wgt_tlast`` beat's plane write and the write of the load's last
+       scale word (see the specification, section Memories).
    * - full
      - From the last write of a load until a group starts on the set.
    * - in use
@@ -411,11 +414,12 @@ Where requests meet
      - They never meet. A load writes only an empty set and reads touch only a
        full set or the set in use, and the two sets are separate SRAMs.
    * - scale SRAM reads and scale writes
-     - Reads take the port first, and the writes wait in the loader's two-word
-       staging buffer, which never overflows (see the specification, section
-       Memories). A staged word belongs to a set that is loading or has just
-       become full, and it is written before any read of that set reaches its
-       address.
+     - Reads take the port first, and finished words wait in the loader's
+       two-word staging buffer. The loader takes no beat that finishes a word
+       unless the buffer is sure to have room for it, so the buffer never
+       overflows and a load stalls while reads hold the port (see the
+       specification, section Memories). A set is not read while one of its
+       words waits, so every read finds its word written.
    * - a set selected while it is loading
      - The group waits for the load's last write (see the table above).
    * - a second packet in one group

@@ -332,9 +332,18 @@ by both, and its port use is as follows.
 - An eight-bit or six-bit block needs four scale reads in its eight slots (one
   word covers two slots). A four-bit block needs two in its four slots.
 - The loader packs the scales of eight beats into one word and writes it once,
-  so a load at one beat per cycle needs one write in eight cycles.
-- At most 5 of every 8 cycles are therefore used. Reads take priority, and a
-  two-word staging buffer holds the writes that wait.
+  so a load at one beat per cycle needs one write in eight cycles. A load that
+  ends inside a word leaves the word's later scales to the set's older
+  contents, so that word is first read back and merged, one read per load.
+- Each restart of block 0's reads launches a scale read at once, so a run of
+  packets can take the port in every cycle. Without restarts at most 5 of every
+  8 cycles are used.
+
+Reads take priority. Finished words wait in a two-word staging buffer, and the
+loader takes no beat that finishes a word unless the buffer is sure to have room
+for it. The buffer therefore never overflows, and while reads hold the port the
+load stalls and ``wgt_tready`` falls. A set is read only after its last scale
+word is written.
 
 Sequencing
 ==========
@@ -365,7 +374,10 @@ sequencer. Loads alternate between the sets, starting with set 0 after reset.
   lets the first write land in the set's first empty cycle, so a load streams
   without a gap.
 - A load is complete with its last write, and a group whose set is full may
-  read it from the next cycle.
+  read it from the next cycle. The last write is the later of the ``wgt_tlast``
+  beat's plane write and the write of the load's last scale word. With the scale
+  port free both come in the same cycle, and a load that ends inside a scale
+  word adds at least four cycles for the read-back and merge.
 - A group waits until its set is full or in use, so stale or unwritten weights
   are never read.
 
@@ -613,9 +625,10 @@ value between valids instead of taking one at every edge.
      - 1
      - queue head valid; per-byte loads inside
      - superset
-   * - weight loader staging word k (72)
+   * - weight loader staging word k (76)
      - 2
-     - ``word_done`` and write select = k
+     - a finished word is staged and write select = k, or a read-back word
+       merges and read select = k
      - exact
    * - weight reader capture, north and south halves (256 each)
      - 2
@@ -624,6 +637,10 @@ value between valids instead of taking one at every edge.
    * - weight reader scale capture (64)
      - 1
      - ``access_scale``
+     - exact
+   * - weight reader read-back capture (64)
+     - 1
+     - ``merge_access``
      - exact
    * - weight reader north, south, middle half registers
      - 3
@@ -635,7 +652,7 @@ value between valids instead of taking one at every edge.
        loads a tile of row r
      - exact
 
-That is 46 gates. The port registers, the sequencer's control, the collector's
+That is 47 gates. The port registers, the sequencer's control, the collector's
 read selects and every reset register keep the free clock. No gated bank has a
 reset. Its enable comes from reset registers (``access_scale`` clears itself
 two edges into a reset), so after a reset the gates stay closed until the first

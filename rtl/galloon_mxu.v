@@ -125,6 +125,7 @@ module galloon_mxu (
   wire         load_first;
   wire         load_last;
   wire         load_set;
+  wire [1:0]   scale_busy;
   wire [1:0]   set_writable;
   wire [1:0]   set_releasing;
   wire         result_sent;
@@ -170,6 +171,7 @@ module galloon_mxu (
     .load_first            (load_first),
     .load_last             (load_last),
     .load_set              (load_set),
+    .scale_busy            (scale_busy),
     .set_writable          (set_writable),
     .set_releasing         (set_releasing),
     .result_sent           (result_sent),
@@ -217,6 +219,9 @@ module galloon_mxu (
   wire [7:0]   write_address;
   wire [127:0] write_data;
   wire         scale_request;
+  wire         scale_merge;
+  wire         merge_ready;
+  wire [63:0]  merge_data;
   wire [7:0]   scale_address;
   wire [63:0]  scale_data;
   wire         scale_done;
@@ -243,9 +248,13 @@ module galloon_mxu (
     .write_address (write_address),
     .write_data    (write_data),
     .scale_request (scale_request),
+    .scale_merge   (scale_merge),
     .scale_address (scale_address),
     .scale_data    (scale_data),
-    .scale_done    (scale_done)
+    .scale_done    (scale_done),
+    .merge_ready   (merge_ready),
+    .merge_data    (merge_data),
+    .scale_busy    (scale_busy)
   );
 
   // WEIGHT READER
@@ -279,9 +288,13 @@ module galloon_mxu (
     .write_address      (write_address),
     .write_data         (write_data),
     .scale_request      (scale_request),
+    .scale_merge        (scale_merge),
     .scale_address      (scale_address),
     .scale_data         (scale_data),
+    .scale_busy         (scale_busy),
     .scale_done         (scale_done),
+    .merge_ready        (merge_ready),
+    .merge_data         (merge_data),
     .plane_ce           (plane_ce),
     .plane_we           (plane_we),
     .plane_address      (plane_address),

@@ -45,6 +45,7 @@ module mxu_sequencer #(
   input  wire         load_first,
   input  wire         load_last,
   input  wire         load_set,
+  input  wire [1:0]   scale_busy,
   output wire [1:0]   set_writable,
   output wire [1:0]   set_releasing,   // in use, and released within about two slots
 
@@ -119,7 +120,9 @@ module mxu_sequencer #(
 
   wire [2:0] burst_last_slot = (read_format == 2'd3) ? 3'd3 : 3'd7;
 
-  wire pending_set_readable = (set_state[pending_set] == SET_FULL) || (set_state[pending_set] == SET_IN_USE);
+  // A full set is read only once its last scale word is written.
+  wire pending_set_readable = ((set_state[pending_set] == SET_FULL) || (set_state[pending_set] == SET_IN_USE))
+                           && !scale_busy[pending_set];
 
   // RESULT HOLD
   // A copy is committed only when every beat still in the shadows has a free collector

@@ -31,9 +31,13 @@ module mxu_weight_loader (
 
   // SCALE WRITES
   output wire         scale_request,
+  output wire         scale_merge,     // the request reads the word back instead of writing it
   output wire [7:0]   scale_address,
   output wire [63:0]  scale_data,
-  input  wire         scale_done
+  input  wire         scale_done,
+  input  wire         merge_ready,
+  input  wire [63:0]  merge_data,
+  output wire [1:0]   scale_busy       // per set, words that are still unwritten after this cycle
 );
 
   // QUEUE
@@ -55,7 +59,13 @@ module mxu_weight_loader (
   reg        write_set;
   reg [10:0] beat;                      // beat index within the load, stops at 1024
 
-  wire pop = head_valid && set_writable[write_set];
+  // A beat that finishes a scale word waits while the staging buffer could not take that word,
+  // because reads may hold the scale port for any number of cycles.
+  wire in_range = !beat[10];
+  wire finishes_word = in_range && ((beat[2:0] == 3'd7) || head_last);
+  wire scale_room;
+
+  wire pop = head_valid && set_writable[write_set] && (scale_room || !finishes_word);
   wire write_set_next = write_set ^ (pop && head_last);
   wire [1:0] read_pointer_next = read_pointer + {1'b0, pop};
   wire [136:0] next_head_entry = entries[read_pointer_next];
@@ -154,8 +164,6 @@ module mxu_weight_loader (
       wgt_tready <= pin_last ? open_last : open_kept;
 
   // PLANE WRITES
-  wire in_range = !beat[10];
-
   assign load_write = pop;
   assign load_first = (beat == 11'd0);
   assign load_last = head_last;
@@ -192,10 +200,12 @@ module mxu_weight_loader (
   end
 
   // SCALE ASSEMBLY
-  // Eight beats fill one scale word, which moves to the staging buffer one edge later. A load
-  // that ends inside a word writes it with the bytes that the word held before.
+  // Eight beats fill one scale word. A load that ends inside a word leaves the word's later
+  // bytes to the set's older contents, so that word is read back and merged before its write.
   reg [63:0] assembly;
   reg        word_done;
+  reg        word_partial;
+  reg [2:0]  word_last_byte;
   reg [7:0]  word_address;
 
   wire take_scale = pop && in_range;
@@ -216,34 +226,59 @@ module mxu_weight_loader (
     if (!rst_n)
       word_done <= 1'b0;
     else
-      word_done <= take_scale && ((beat[2:0] == 3'd7) || head_last);
+      word_done <= take_scale && finishes_word;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    word_partial <= head_last && (beat[2:0] != 3'd7);
+    word_last_byte <= beat[2:0];
     word_address <= {write_set, beat[9:3]};
+  end
 
   // SCALE STAGING
-  // Reads take the scale SRAM first, so up to two finished words wait here.
-  wire [71:0] staging [0:1];
+  // Reads take the scale SRAM first. A finished word is written at once when the port and the
+  // buffer are free, and otherwise waits here in order. A word to be merged reads its old
+  // contents when it reaches the head, and is written after the merge.
+  wire [75:0] staging [0:1];            // merge flag, last new byte, address, word
   reg        staging_read;
   reg        staging_write;
   reg [1:0]  staging_count;
+  reg        merge_wait;
+
+  wire head_staged = (staging_count != 2'd0);
+  wire [75:0] staging_head = staging[staging_read];
+  wire head_merge = staging_head[75];
+  wire direct = !head_staged && word_done && !word_partial;
+
+  wire staging_pop = scale_done && !scale_merge && head_staged;
+  wire staging_push = word_done && !(scale_done && direct);
 
   genvar staging_index;
 
   generate
     for (staging_index = 0; staging_index < 2; staging_index = staging_index + 1) begin : staging_words
       wire word_clk;
-      reg [71:0] data;
+      wire merge_here = merge_ready && (staging_read == staging_index);
+      reg [75:0] data;
+      reg [63:0] merged;
+      integer merge_byte;
 
       mxu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (word_done && (staging_write == staging_index)),
+        .enable      ((staging_push && (staging_write == staging_index)) || merge_here),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
 
+      always @(*)
+        for (merge_byte = 0; merge_byte < 8; merge_byte = merge_byte + 1)
+          merged[8*merge_byte +: 8] = (merge_byte <= data[74:72]) ? data[8*merge_byte +: 8]
+                                                                  : merge_data[8*merge_byte +: 8];
+
       always @(posedge word_clk)
-        data <= {word_address, assembly};
+        if (merge_here)
+          data <= {1'b0, data[74:64], merged};
+        else
+          data <= {word_partial, word_last_byte, word_address, assembly};
 
       assign staging[staging_index] = data;
     end
@@ -254,17 +289,53 @@ module mxu_weight_loader (
       staging_read <= 1'b0;
       staging_write <= 1'b0;
       staging_count <= 2'd0;
+      merge_wait <= 1'b0;
     end else begin
-      if (word_done)
+      if (staging_push)
         staging_write <= !staging_write;
-      if (scale_done)
+      if (staging_pop)
         staging_read <= !staging_read;
-      staging_count <= staging_count + {1'b0, word_done} - {1'b0, scale_done};
+      staging_count <= staging_count + {1'b0, staging_push} - {1'b0, staging_pop};
+      if (scale_done && scale_merge)
+        merge_wait <= 1'b1;
+      else if (merge_ready)
+        merge_wait <= 1'b0;
     end
 
-  assign scale_request = (staging_count != 2'd0);
-  assign scale_address = staging[staging_read][71:64];
-  assign scale_data = staging[staging_read][63:0];
+  // A word finished in the next cycle must find a staging word free even if nothing is written.
+  assign scale_room = ({1'b0, staging_count} + {2'b00, word_done} <= 3'd1);
+
+  assign scale_request = head_staged ? !(head_merge && merge_wait) : direct;
+  assign scale_merge = head_staged && head_merge;
+  assign scale_address = head_staged ? staging_head[71:64] : word_address;
+  assign scale_data = head_staged ? staging_head[63:0] : assembly;
+
+  // SET BUSY
+  // A set is not read while one of its scale words waits here, so a read never meets an
+  // unwritten word.
+  wire [1:0] entry_valid;
+  wire [1:0] entry_left;
+
+  generate
+    for (staging_index = 0; staging_index < 2; staging_index = staging_index + 1) begin : staging_sets
+      assign entry_valid[staging_index] = (staging_count == 2'd2)
+                                       || ((staging_count == 2'd1) && (staging_read == staging_index));
+      assign entry_left[staging_index] = entry_valid[staging_index]
+                                      && !(staging_pop && (staging_read == staging_index));
+    end
+  endgenerate
+
+  wire word_left = word_done && !(scale_done && direct);
+
+  genvar set_index;
+
+  generate
+    for (set_index = 0; set_index < 2; set_index = set_index + 1) begin : set_busy
+      assign scale_busy[set_index] = (entry_left[0] && (staging[0][71] == set_index))
+                                  || (entry_left[1] && (staging[1][71] == set_index))
+                                  || (word_left && (word_address[7] == set_index));
+    end
+  endgenerate
 
   // CHECKS
   // Checks start after the first reset, because registers hold arbitrary values before it.
@@ -276,7 +347,8 @@ module mxu_weight_loader (
 
   always @(posedge clk)
     if (rst_n && checks_armed) begin
-      assert (!(word_done && !scale_done && (staging_count == 2'd2)));
+      assert (!(staging_push && !staging_pop && (staging_count == 2'd2)));
+      assert (!(merge_ready && !(head_staged && head_merge && merge_wait)));
       assert (!(port_valid && !pop && (count == 3'd4)));
     end
 

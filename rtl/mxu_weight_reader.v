@@ -17,9 +17,13 @@ module mxu_weight_reader (
   input  wire [7:0]    write_address,
   input  wire [127:0]  write_data,
   input  wire          scale_request,
+  input  wire          scale_merge,
   input  wire [7:0]    scale_address,
   input  wire [63:0]   scale_data,
+  input  wire [1:0]    scale_busy,
   output wire          scale_done,
+  output reg           merge_ready,
+  output reg  [63:0]   merge_data,
 
   // PLANE SRAMS
   output wire [7:0]    plane_ce,
@@ -72,7 +76,7 @@ module mxu_weight_reader (
 
   assign scale_done = scale_request && !scale_read;
   assign scale_ce = scale_read || scale_request;
-  assign scale_we = scale_done;
+  assign scale_we = scale_done && !scale_merge;
   assign scale_sram_address = scale_read ? {read_set, read_word} : scale_address;
   assign scale_wdata = scale_data;
 
@@ -149,6 +153,30 @@ module mxu_weight_reader (
 
   always @(posedge scale_clk)
     capture_scale <= scale_rdata;
+
+  // MERGE READ
+  // The loader's read-back of a partial scale word is taken here too, one edge after the read.
+  reg  merge_access;
+  wire merge_clk;
+
+  mxu_clock_gate u_gate_merge (
+    .clk         (clk),
+    .enable      (merge_access),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always @(posedge merge_clk)
+    merge_data <= scale_rdata;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      merge_access <= 1'b0;
+      merge_ready <= 1'b0;
+    end else begin
+      merge_access <= scale_done && scale_merge;
+      merge_ready <= merge_access;
+    end
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -315,6 +343,7 @@ module mxu_weight_reader (
     if (rst_n && checks_armed) begin
       assert (!(read_valid && |(write_enable & (read_set ? 8'hF0 : 8'h0F))));
       assert (!(scale_read && scale_request && (scale_address == {read_set, read_word})));
+      assert (!(scale_read && scale_busy[read_set]));
     end
 
 endmodule
