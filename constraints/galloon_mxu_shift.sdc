@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
-# MODE
-# Scan shift mode holds the enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -24,6 +20,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ALL PORTS
+# scan_en takes no case analysis, because it switches under this clock and its tree to every scan flop,
+# clock gate and tile must meet the same budget as any other input.
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
