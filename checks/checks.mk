@@ -263,9 +263,10 @@ power-breakdown: $(POWER_OUT)/breakdown.txt
 # The tile's Liberty view of each corner against the tile's own timing, at the worst slew and load that
 # the routed top gives each tile pin. The top, the routed tile netlist with its parasitics and a wrapper
 # of the view's cell are timed in sessions of their own, from netlists, so that no setting that the
-# router keeps in its databases enters. The scan ports are compared again in shift, and scan_en's own
-# setup and hold arcs with it left free. The bad input is a copy of the SS view with the clock to
-# output tables of res_out[255] and scan_out[0] and the check tables of scan_en scaled by 1.1.
+# router keeps in its databases enters. The scan ports are compared again in shift, where scan_en is
+# left free as in the shift constraints, so its own setup and hold arcs are compared there too. The bad
+# input is a copy of the SS view with the clock to output tables of res_out[255] and scan_out[0] and
+# the check tables of scan_en scaled by 1.1.
 # VIEW_FOLDER may name another folder of views, whose files then go to a folder of their own.
 VIEW_FOLDER ?= build/mxu_tile
 VIEWS_AGREED := $(CHECKS)/tile_views/agreement.txt
@@ -311,11 +312,11 @@ $(VIEWS)/agreement.txt: $(VIEW_INPUTS) $(VIEWS)/spoiled_SS.lib
 	done; \
 	if $(call compare_views,SS,$(VIEWS)/spoiled_SS.lib,$(VIEWS)/spoiled) > $(VIEWS)/spoiled.log 2>&1; then \
 	  echo "check-tile-views FAIL: the spoiled view passed"; exit 1; fi; \
-	for arc in 'res_out\[255\] +output_max' 'shift:scan_out\[0\] +output_max' 'free:scan_en +setup' 'free:scan_en +hold'; do \
+	for arc in 'res_out\[255\] +output_max' 'shift:scan_out\[0\] +output_max' 'shift:scan_en +setup' 'shift:scan_en +hold'; do \
 	  grep -q -E "^$$arc"'_(rise|fall) .* FAIL$$' $(VIEWS)/spoiled/table.txt \
 	    || { echo "check-tile-views FAIL: the spoiled arcs $$arc were not found"; exit 1; }; \
 	done; \
-	echo "spoiled SS view: $$(grep -E '^  FAIL SS (output_max|shift output_max|free setup|free hold):' $(VIEWS)/spoiled.log \
+	echo "spoiled SS view: $$(grep -E '^  FAIL SS (output_max|shift output_max|shift setup|shift hold):' $(VIEWS)/spoiled.log \
 	  | sed 's/^ *//' | paste -s -d ';' | sed 's/;/; /g')"; \
 	if [ $$failed -ne 0 ]; then echo "check-tile-views FAIL: the views of $(VIEW_FOLDER) differ from the tile, $$(($$(date +%s) - start)) s"; exit 1; fi; \
 	grep -h '^FIGURE' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/judge.log) > $@.new; \

@@ -101,9 +101,9 @@ if {$step eq "top"} {
 # Both timing steps take the same constraints: the clock propagated through the tile's own tree or
 # the view's arcs, the top's slew at each input and its load on each output, and port delays of 0. No
 # uncertainty, derate or driving cell, so each port reads the bare arc. The tile step adds the
-# tile's derates for its setup and hold arcs alone. Each step times three modes: func with scan_en
-# held at 0 (every port), shift with it held at 1 (the scan ports) and free, with scan_en itself
-# timed.
+# tile's derates for its setup and hold arcs alone. Each step times the two modes of the sign-off:
+# func with scan_en held at 0 (every port) and shift with scan_en free (the scan ports, scan_en among
+# them).
 proc constrain {environment} {
   create_clock -name clk -period $::period [get_ports clk]
   set_propagated_clock [get_clocks clk]
@@ -140,8 +140,8 @@ proc write_arcs {file {with_tree 1} {pattern *} {mode func}} {
   foreach port [get_ports $pattern] {
     set name [get_full_name $port]
     if {$name eq "clk"} continue
-    if {$name eq "scan_en" && $mode ne "free"} {
-      puts $output "$prefix$name held [expr {$mode eq "shift" ? 1 : 0}]"
+    if {$name eq "scan_en" && $mode eq "func"} {
+      puts $output "$name held 0"
       continue
     }
     set input [expr {[get_property $port direction] eq "input"}]
@@ -232,7 +232,6 @@ if {$step eq "tile"} {
   }
   write_arcs $::env(VIEW_FIGURES).bare
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
   write_arcs $::env(VIEW_FIGURES).shift_bare 0 $scan_ports shift
 
   # DERATED CHECK ARCS
@@ -258,13 +257,11 @@ if {$step eq "tile"} {
     eval $line
   }
   write_arcs $::env(VIEW_FIGURES).shift_derated 0 $scan_ports shift
-  unset_case_analysis [get_ports scan_en]
-  write_arcs $::env(VIEW_FIGURES).free_derated 0 scan_en free
   set_case_analysis 0 [get_ports scan_en]
   write_arcs $::env(VIEW_FIGURES).derated 0
   gather $::env(VIEW_FIGURES) [list $::env(VIEW_FIGURES).bare {output tree held} \
-    $::env(VIEW_FIGURES).derated {setup hold} $::env(VIEW_FIGURES).shift_bare {output held} \
-    $::env(VIEW_FIGURES).shift_derated {setup hold} $::env(VIEW_FIGURES).free_derated {setup hold}]
+    $::env(VIEW_FIGURES).derated {setup hold} $::env(VIEW_FIGURES).shift_bare {output} \
+    $::env(VIEW_FIGURES).shift_derated {setup hold}]
 
   set buses {}
   set directions {}
@@ -316,12 +313,9 @@ if {$step eq "view"} {
   }
   write_arcs $::env(VIEW_FIGURES).func
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
   write_arcs $::env(VIEW_FIGURES).shift 0 $scan_ports shift
-  unset_case_analysis [get_ports scan_en]
-  write_arcs $::env(VIEW_FIGURES).free 0 scan_en free
   gather $::env(VIEW_FIGURES) [list $::env(VIEW_FIGURES).func {output tree setup hold held} \
-    $::env(VIEW_FIGURES).shift {output setup hold held} $::env(VIEW_FIGURES).free {setup hold}]
+    $::env(VIEW_FIGURES).shift {output setup hold}]
   exit [expr {$faults > 0}]
 }
 
@@ -355,9 +349,9 @@ if {$step eq "judge"} {
       }
     }
   }
-  # Arcs of the shift and free modes carry the mode before the pin's name.
+  # Arcs of the shift mode carry the mode before the pin's name.
   set classes {output_max output_min setup hold tree_max tree_min
-    {shift output_max} {shift output_min} {shift setup} {shift hold} {free setup} {free hold}}
+    {shift output_max} {shift output_min} {shift setup} {shift hold}}
   set counts {}
   set beyond {}
   set worst {}
@@ -368,7 +362,7 @@ if {$step eq "judge"} {
     set theirs [figure_of $view $name $quantity]
     set mode ""
     set pin $name
-    regexp {^(shift|free):(.*)$} $name -> mode pin
+    regexp {^(shift):(.*)$} $name -> mode pin
     set top [figure_of $environment $pin [expr {[dict exists $environment $pin slew] ? "slew" : "load"}]]
     if {$quantity eq "held"} {
       set verdict [expr {$ours eq $theirs ? "held" : "FAIL"}]
