@@ -138,6 +138,47 @@ check-flat-timing: $(FLAT_INPUTS) $(FLAT)/thinned.spef
 	if [ $$failed -ne 0 ]; then echo "check-flat-timing FAIL on the $(CHECK_TOP) top, $$(($$(date +%s) - start)) s"; exit 1; fi; \
 	echo "check-flat-timing PASS on the $(CHECK_TOP) top, the missing and the thinned SPEF fail, $$(($$(date +%s) - start)) s"
 
+# SCAN ENABLE TREE
+# The arrival of scan_en at every scan flop's scan enable and every clock gate's test enable at SS,
+# from the pin with the driver and derates of the level's shift constraints, with the top read flat
+# with its sixteen tiles. The latest must fit the part of the shift period that the port budget
+# leaves, 10,000 ps less the 2,000 ps input delay and the 25 ps setup uncertainty. The sink's own setup
+# time and clock arrival are left to the sign-off's timing. SCAN_ENABLE_LEVELS=mxu_tile reports the
+# tile alone, which the bad inputs need. The bad inputs are a missing tile SPEF and the tile held to a
+# budget 1 ps below its latest arrival.
+SCAN_ENABLE := $(CHECK_OUT)/scan_enable
+SCAN_ENABLE_BUDGET_PS ?= 7975
+SCAN_ENABLE_LEVELS ?= mxu_tile galloon_mxu
+SCAN_ENABLE_INPUTS := checks/scan_enable_tree.tcl $(TILE_NETLIST) $(TILE_SPEF) constraints/mxu_tile_shift.sdc \
+	$(if $(filter galloon_mxu,$(SCAN_ENABLE_LEVELS)),$(TOP_NETLIST) $(TOP_SPEF) constraints/galloon_mxu_shift.sdc)
+
+# $(1) is the level, $(2) the budget in ps, $(3) the tile SPEF, $(4) the name of the session's files.
+scan_enable_session = SCAN_ENABLE_LEVEL=$(1) SCAN_ENABLE_BUDGET_PS=$(2) SCAN_ENABLE_TILE_NETLIST=$(TILE_NETLIST) \
+	SCAN_ENABLE_TILE_SPEF=$(3) SCAN_ENABLE_TOP_NETLIST=$(TOP_NETLIST) SCAN_ENABLE_TOP_SPEF=$(TOP_SPEF) \
+	SCAN_ENABLE_REPORT=$(SCAN_ENABLE)/$(4).txt $(call run_script,$(1),checks/scan_enable_tree.tcl) > $(SCAN_ENABLE)/$(4).log 2>&1
+
+check-scan-enable: $(SCAN_ENABLE_INPUTS)
+	@start=$$(date +%s); failed=0; mkdir -p $(SCAN_ENABLE); \
+	for level in $(SCAN_ENABLE_LEVELS); do \
+	  $(call scan_enable_session,$$level,$(SCAN_ENABLE_BUDGET_PS),$(TILE_SPEF),$$level) || failed=1; \
+	  grep -E '^(FIGURE|FAIL)' $(SCAN_ENABLE)/$$level.log | sed 's/^/  /' || true; \
+	  tail -n 1 $(SCAN_ENABLE)/$$level.log; \
+	done; \
+	if $(call scan_enable_session,mxu_tile,$(SCAN_ENABLE_BUDGET_PS),$(SCAN_ENABLE)/missing.spef,missing); then \
+	  echo "check-scan-enable FAIL: a missing SPEF passed"; exit 1; fi; \
+	grep -q '^FAIL cannot read' $(SCAN_ENABLE)/missing.log || { echo "check-scan-enable FAIL: the missing SPEF was not reported"; exit 1; }; \
+	latest=$$(awk '$$2 == "scan_enable_mxu_tile_all_latest_ps" { print $$3 }' $(SCAN_ENABLE)/mxu_tile.log 2>/dev/null); \
+	[ -n "$$latest" ] || { echo "check-scan-enable FAIL: no latest arrival of the tile for the short budget"; exit 1; }; \
+	short=$$(awk -v latest=$$latest 'BEGIN { printf "%.1f", latest - 1 }'); \
+	if $(call scan_enable_session,mxu_tile,$$short,$(TILE_SPEF),short); then \
+	  echo "check-scan-enable FAIL: the tile passed a budget of $$short ps"; exit 1; fi; \
+	grep -q '^FAIL the latest arrival.* over the budget' $(SCAN_ENABLE)/short.log \
+	  || { echo "check-scan-enable FAIL: the short budget was not reported"; exit 1; }; \
+	echo "missing SPEF: $$(grep -m 1 '^FAIL' $(SCAN_ENABLE)/missing.log)"; \
+	echo "budget of $$short ps: $$(grep -m 1 '^FAIL' $(SCAN_ENABLE)/short.log)"; \
+	if [ $$failed -ne 0 ]; then echo "check-scan-enable FAIL on $(SCAN_ENABLE_LEVELS), $$(($$(date +%s) - start)) s"; exit 1; fi; \
+	echo "check-scan-enable PASS on $(SCAN_ENABLE_LEVELS)$(if $(filter galloon_mxu,$(SCAN_ENABLE_LEVELS)), ($(CHECK_TOP) top)), the missing SPEF and the short budget fail, $$(($$(date +%s) - start)) s"
+
 # TARGETS
 # SLVT share, utilization and sinks from each level's database, and the idle ratio from two windows of
 # the top testbench on the netlists. The RTL runs find the windows, and the netlist runs count the
@@ -415,7 +456,7 @@ check-port-budgets: $(PORTS)/table.txt
 
 # ALL
 # Every check runs even after a failure, and the last line counts them.
-CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky
+CHECK_STEPS := check-scan-shift check-reset-x check-flat-timing check-scan-enable check-targets check-tile-views check-sticky
 
 check-all:
 	@passed=0; failed=0; \
@@ -426,5 +467,5 @@ check-all:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets check-tile-views check-sticky check-all power-breakdown \
-	check-port-budgets
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-scan-enable check-targets check-tile-views check-sticky \
+	check-all power-breakdown check-port-budgets
