@@ -377,7 +377,7 @@ sequencer. Loads alternate between the sets, starting with set 0 after reset.
   read it from the next cycle. The last write is the later of the ``wgt_tlast``
   beat's plane write and the write of the load's last scale word. With the scale
   port free both come in the same cycle, and a load that ends inside a scale
-  word adds at least four cycles for the read-back and merge.
+  word adds at least three cycles for the read-back and merge.
 - A group waits until its set is full or in use, so stale or unwritten weights
   are never read.
 
@@ -638,10 +638,6 @@ value between valids instead of taking one at every edge.
      - 1
      - ``access_scale``
      - exact
-   * - weight reader read-back capture (64)
-     - 1
-     - ``merge_access``
-     - exact
    * - weight reader north, south, middle half registers
      - 3
      - ``capture_valid``
@@ -652,7 +648,7 @@ value between valids instead of taking one at every edge.
        loads a tile of row r
      - exact
 
-That is 47 gates. The port registers, the sequencer's control, the collector's
+That is 46 gates. The port registers, the sequencer's control, the collector's
 read selects and every reset register keep the free clock. No gated bank has a
 reset. Its enable comes from reset registers (``access_scale`` clears itself
 two edges into a reset), so after a reset the gates stay closed until the first

@@ -23,7 +23,7 @@ module mxu_weight_reader (
   input  wire [1:0]    scale_busy,
   output wire          scale_done,
   output reg           merge_ready,
-  output reg  [63:0]   merge_data,
+  output wire [63:0]   merge_data,
 
   // PLANE SRAMS
   output wire [7:0]    plane_ce,
@@ -155,28 +155,14 @@ module mxu_weight_reader (
     capture_scale <= scale_rdata;
 
   // MERGE READ
-  // The loader's read-back of a partial scale word is taken here too, one edge after the read.
-  reg  merge_access;
-  wire merge_clk;
-
-  mxu_clock_gate u_gate_merge (
-    .clk         (clk),
-    .enable      (merge_access),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clk)
-  );
-
-  always @(posedge merge_clk)
-    merge_data <= scale_rdata;
+  // The loader merges a read-back word straight from the SRAM pins, in the cycle after the read.
+  assign merge_data = scale_rdata;
 
   always @(posedge clk)
-    if (!rst_n) begin
-      merge_access <= 1'b0;
+    if (!rst_n)
       merge_ready <= 1'b0;
-    end else begin
-      merge_access <= scale_done && scale_merge;
-      merge_ready <= merge_access;
-    end
+    else
+      merge_ready <= scale_done && scale_merge;
 
   always @(posedge clk)
     if (!rst_n) begin
