@@ -85,9 +85,9 @@ ours does at 5%. Their setup and hold arcs keep the tile's own 5% derates,
 because a top does not derate timing checks; a top that does would count the
 derate twice. The views carry the scan arcs beside the functional ones (see
 Test). ``make check-tile-views`` compares every arc of each view with the tile's
-own timing at the routed top's worst slew and load on each tile pin, the scan
-ports again in ``shift`` and ``scan_en`` with the enable left free, and ``make
-handoff`` runs only after it passes. Each corner's view is written
+own timing at the routed top's worst slew and load on each tile pin, in
+``func`` and again for the scan ports in ``shift``, where ``scan_en`` is left
+free as in the shift constraints. ``make handoff`` runs only after it passes. Each corner's view is written
 in a session of its own with only that corner's libraries loaded
 (``flow/common/abstract.tcl``, one make rule a corner), since a session with
 several corners loaded gives the fast view the slow corner's clock to output,
@@ -433,7 +433,9 @@ Test
 The macro has full scan with 16 chains from ``scan_in[15:0]`` on the west edge
 to ``scan_out[15:0]`` on the east edge. ``scan_en`` selects shift, at 10 ns
 (100 MHz), and is also the test enable of every clock gate. It must be low in
-``func``. Chain 4r+q passes about 726 of the top's own flops and then tile chain
+``func`` and may change only while ``clk`` runs at 10 ns, with the 2.0 ns budget
+of every port in ``shift``. Our sign-off times its tree from the pin to every
+scan flop and clock gate in ``shift``. Chain 4r+q passes about 726 of the top's own flops and then tile chain
 q of the four tiles of tile row r, from west to east.
 
 .. list-table::

@@ -670,7 +670,7 @@ Modes and scan
      - ``scan_en`` low
    * - ``shift``
      - 10 ns
-     - ``scan_en`` high
+     - ``scan_en`` free, high while the chains shift
 
 The design has full scan. A tile has four chains (``scan_in[3:0]`` on its west
 edge, ``scan_out[3:0]`` on its east edge). The top has 16 chains from
@@ -679,6 +679,13 @@ chain k runs through a share of the top's own registers and then through tile
 chain k mod 4 of each tile in row k/4, from the westernmost tile to the
 easternmost. With the synthesized counts (see Size) a top chain holds a quarter
 of each of four tiles' flops and a sixteenth of the top's, about 4,500 flops.
+
+``scan_en`` changes only while ``clk`` runs at 10 ns, and in ``shift`` it takes
+the 2.0 ns budget of every port. Its tree must therefore reach every scan flop
+and clock gate within 7,975 ps (10 ns less 2.0 ns and the 25 ps setup
+uncertainty). The top's layout flow holds it to ten functional periods, 7,888 ps
+after the 420 ps functional input delay and the uncertainty, and the tile's flow
+to one functional period.
 
 Floorplan
 =========
@@ -1075,7 +1082,8 @@ comes straight from one.
      - 430 ps
 
 These budgets apply in ``func``, where ``scan_en`` is held low and not timed.
-In ``shift`` every tile port takes the top's 2.0 ns. Flat timing of the whole
+In ``shift`` every tile port takes the top's 2.0 ns, and ``scan_en`` is timed
+there like the other inputs. Flat timing of the whole
 unit checks that the two sides add up.
 
 Within a tile, lane i has its ``act_data`` and ``wgt_data`` bits at the same x
@@ -1189,6 +1197,9 @@ the RTL differ from the model's (section 3.2 of the first reference).
      - a shift through every tile and top chain of the stitched netlists
    * - ``make check-flat-timing``
      - timing of the top with sixteen tile netlists and their parasitics
+   * - ``make check-scan-enable``
+     - the arrival of ``scan_en`` at every scan flop and clock gate of the tile
+       and of the flat top at SS, against the 7,975 ps of its shift budget
    * - ``make check-tile-views``
      - the tile's Liberty view of each corner against the tile's own timing,
        arc by arc, at the slews and loads of the routed top
