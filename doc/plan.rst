@@ -1041,8 +1041,10 @@ Tile
 ----
 
 The tile's budgets follow from where its ports are driven and received in the
-top floorplan. Every tile input goes straight into a register and every output
-comes straight from one.
+top floorplan. Every tile output comes straight from a register. Every input
+goes straight into one, except that ``act_valid`` and ``wgt_load`` also open the
+clock gates of the input and next weight registers, and ``rst_n`` opens every
+stage's gate and resets the control registers.
 
 - The north and south inputs come from the row registers in the channel between
   tile columns 1 and 2. The longest route runs from that channel to the far
