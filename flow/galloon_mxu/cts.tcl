@@ -114,6 +114,87 @@ report_stage_timing cts_tree
 read_constraints
 report_tile_clocks cts_tree
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the clock of every port register within 5% of the period (41.7 ps) of the mean
+# arrival at the registers. The tree left the rst_n port register 50.8 ps before the mean at SS (the
+# run of make signoff at commit ee2c860), since it sits beside the clock pin. A port register that
+# arrives more than 25 ps before the mean gets clock buffers in front of its clock pin, one at a time,
+# until it is within that figure.
+set port_inputs [get_ports {act_* wgt_* res_tready rst_n scan_in*}]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_registers [get_cells -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    lappend port_registers [get_cells -of_objects $pin]
+  }
+}
+set port_registers [lsort -unique [lmap cell $port_registers {
+  set master [get_property $cell ref_name]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  get_full_name $cell
+}]]
+
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set port_skew_limit 25.0
+set delayed 0
+for {set round 0} {1} {incr round} {
+  set mean [register_mean]
+  set early {}
+  foreach name $port_registers {
+    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $name]/CLK] arrival_max_rise]
+    if {$arrival < $mean - $port_skew_limit} {
+      lappend early $name
+      puts [format "port register clocks: %s at %.1f ps, %.1f ps before the mean of %.1f ps" $name $arrival \
+        [expr {$mean - $arrival}] $mean]
+    }
+  }
+  if {![llength $early]} break
+  if {$round == 4} {
+    error "port register clocks: [llength $early] port registers still arrive more than $port_skew_limit ps before the mean"
+  }
+  foreach name $early {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "port register clocks: no instance $name"
+    }
+    set pin [$inst findITerm CLK]
+    set feed [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$delayed]
+    set net [odb::dbNet_create $block port_clock_$delayed]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  read_constraints
+}
+puts "port register clocks: [llength $port_registers] port registers, $delayed clock buffers added"
+
 # REPAIR
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
