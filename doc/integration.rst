@@ -13,6 +13,13 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
+- *be4df9b*: the whole ``make signoff`` run from a clean checkout of commit
+  be4df9b, the head after release 1.1. It signed off both levels, and the
+  project's checks and ``make handoff`` passed in it. Against release 1.1 it
+  mends the weight path's scale writes, times ``scan_en`` in ``shift``, keeps
+  the top's port register clocks near the mean and takes surplus hold buffers
+  out of the top's setup paths. The tile's layout is release 1.1's. The macro
+  delivered from it is this one.
 - *release 1.1*: the whole ``make signoff`` run from a clean checkout of
   commit 88e973c, the released commit, and the release runs of the sign-off
   command at both levels on that checkout. It gates the top's banks, limits
@@ -188,7 +195,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (release 1.1).
+the level, on its final layout with its extracted parasitics (be4df9b).
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +204,20 @@ the level, on its final layout with its extracted parasitics (release 1.1).
      - SS
      - FF
    * - top flops, range (mean)
-     - 556.9 to 648.6 ps (588.0)
-     - 344.0 to 408.3 ps (366.9)
+     - 617.2 to 711.3 ps (667.4)
+     - 380.6 to 441.1 ps (407.6)
    * - SRAM clock pins
-     - 583.2 to 609.9 ps
-     - 365.4 to 387.7 ps
+     - 652.1 to 676.4 ps
+     - 401.6 to 418.8 ps
    * - tile ``clk`` pins
-     - 361.5 to 401.6 ps
-     - 228.0 to 256.2 ps
+     - 424.6 to 458.0 ps
+     - 259.1 to 280.1 ps
    * - flops inside a tile, from the tile's ``clk``, range (mean)
      - 199.0 to 226.6 ps (214.5)
      - 116.9 to 135.4 ps (125.8)
    * - port budget reference, top
-     - 551.1 ps
-     - 344.3 ps
+     - 626.9 ps
+     - 383.3 ps
    * - port budget reference, tile
      - 197.8 ps
      - 116.6 ps
@@ -219,18 +226,20 @@ The port budgets count from the mean clock arrival at the level's registers.
 The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
 which is why it is lower than the late mean above. From the tiles' views, the
-tiles' flops are clocked 536.1 to 616.1 ps after the macro's ``clk`` pin at SS
-and 331.0 to 383.9 ps at FF (release 1.1), so the latest tile flop is at most
-28.1 ps (SS) and 17.1 ps (FF) after the top's mean. The top's registers behind the bank gates are among the top flops in
+tiles' flops are clocked 598.7 to 672.8 ps after the macro's ``clk`` pin at SS
+and 362.0 to 407.8 ps at FF (be4df9b), so the latest tile flop is at most
+5.4 ps (SS) and 0.2 ps (FF) after the top's mean. The top's registers behind the bank gates are among the top flops in
 the table. The top's clock
 reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
 every tile.
 
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
 and both levels' parasitics, passes at the frozen latency: setup +33.9 ps at SS
-between registers and +41.4 ps on port paths, hold +8.4 ps at FF and
-+13.7 ps on port paths, and ``shift`` passes (release 1.1,
-``make check-flat-timing``).
+between registers and +29.0 ps on port paths, hold +8.1 ps at FF and
++4.2 ps on port paths, and ``shift`` passes (be4df9b,
+``make check-flat-timing``). The port paths are reported only, because the
+flat netlist's mean arrival, which places the port delays, takes in the tiles'
+flops.
 
 Port budgets
 ============
@@ -257,33 +266,33 @@ reference of that corner.
    * - ``act_*``
      - ``func``
      - 330 ps
-     - 881.1 / 674.3 ps
-     - -221.1 / -14.3 ps
+     - 956.9 / 713.3 ps
+     - -296.9 / -53.3 ps
    * - ``wgt_*``
      - ``func``
      - 420 ps
-     - 971.1 / 764.3 ps
-     - -131.1 / 75.7 ps
+     - 1046.9 / 803.3 ps
+     - -206.9 / 36.7 ps
    * - ``res_*``
      - ``func``
      - 375 ps
-     - 926.1 / 719.3 ps
-     - -176.1 / 30.7 ps
+     - 1001.9 / 758.3 ps
+     - -251.9 / -8.3 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
      - 420 ps
-     - 971.1 / 764.3 ps
-     - -131.1 / 75.7 ps
+     - 1046.9 / 803.3 ps
+     - -206.9 / 36.7 ps
    * - every port but ``clk``
      - ``shift``
      - 2.0 ns
-     - 2551.1 / 2344.3 ps
-     - 1448.9 / 1655.7 ps
+     - 2626.9 / 2383.3 ps
+     - 1373.1 / 1616.7 ps
    * - every port, minimum
      - both
      - 0
-     - 551.1 / 344.3 ps
-     - -551.1 / -344.3 ps
+     - 626.9 / 383.3 ps
+     - -626.9 / -383.3 ps
 
 The tile's files follow the same rule from 197.8 ps at SS and 116.6 ps at FF,
 with 300 ps on the north and south inputs and 430 ps on the west inputs and
@@ -294,7 +303,7 @@ mean, on the macro's own tree, read late for setup and early for hold. The
 plain delays count from the fixed mean, so the macro's tree then carries its
 full 5% derate against the chip's clock, which the chip must model on its own
 side. ``make check-port-budgets`` times both on the final netlists with their
-parasitics, one corner a session. In release 1.1 the worst port slacks are:
+parasitics, one corner a session. In be4df9b the worst port slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -305,25 +314,25 @@ parasitics, one corner a session. In release 1.1 the worst port slacks are:
      - Project's SDC, FF
      - Hand-off SDC, FF
    * - top inputs, setup
-     - 44.7 ps
-     - 83.2 ps
-     - 191.9 ps
-     - 214.3 ps
+     - 28.6 ps
+     - 70.0 ps
+     - 182.1 ps
+     - 206.7 ps
    * - top inputs, hold
-     - 49.0 ps
-     - 87.4 ps
-     - 16.0 ps
-     - 38.4 ps
+     - 37.5 ps
+     - 79.0 ps
+     - 16.4 ps
+     - 40.9 ps
    * - top outputs, setup
-     - 56.0 ps
-     - 78.5 ps
-     - 226.9 ps
-     - 230.1 ps
+     - 42.2 ps
+     - 61.2 ps
+     - 218.5 ps
+     - 229.3 ps
    * - top outputs, hold
-     - 118.0 ps
-     - 118.2 ps
-     - 32.9 ps
-     - 45.8 ps
+     - 90.1 ps
+     - 80.4 ps
+     - 22.6 ps
+     - 31.4 ps
    * - tile inputs, setup
      - 117.2 ps
      - 134.2 ps
@@ -412,20 +421,20 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
    * - ``mxu_tile``
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
-     - 0.44% (2.76 mV)
-     - release 1.1
+     - 0.44% (2.78 mV)
+     - be4df9b
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
-     - 1.35% (8.49 mV)
-     - release 1.1
+     - 1.36% (8.56 mV)
+     - be4df9b
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
-The macro took 261.9 mW at SS in the sustained workload, 215.2 mW of it in the
-nine SRAMs and the sixteen tiles (release 1.1; 291.8 mW in release 1.0.1),
+The macro took 261.5 mW at SS in the sustained workload, 215.2 mW of it in the
+nine SRAMs and the sixteen tiles (be4df9b; 261.9 mW in release 1.1),
 which the chip's grid must carry for each of the 32 macros. With the unit
-idle its standard cells take 7.29 mW (release 1.1, ``make check-targets``).
+idle its standard cells take 6.98 mW (be4df9b, ``make check-targets``).
 
 Test
 ====
@@ -442,15 +451,15 @@ q of the four tiles of tile row r, from west to east.
    :header-rows: 1
 
    * - Chains
-     - Flops (release 1.1)
+     - Flops (be4df9b)
    * - 0, 2, 4, 6, 8, 10, 12, 14
-     - 4,814
+     - 4,815
    * - 1, 5, 7, 9, 13, 15
-     - 4,818
-   * - 3, 11
      - 4,819
+   * - 3, 11
+     - 4,820
 
-The longest chain takes 4,819 shift cycles, 48.2 us at 100 MHz. The kit's scan
+The longest chain takes 4,820 shift cycles, 48.2 us at 100 MHz. The kit's scan
 flop has only an inverted output, so every flop passes its data on inverted,
 and a chain with an odd number of flops delivers its input inverted. The chain
 lists are written by the flow in ``build/LEVEL/scan_chains.txt``.
@@ -463,10 +472,11 @@ arc as it was with the enable held low, table for table. The scan flop's check
 at its scan input does not depend on the enable, so the chains' arcs were
 already in the views of release 1.0, and only ``scan_en`` had none. A top that
 times the tiles by these views in ``shift`` therefore times every path into
-and out of the tile scan pins, as our sign-off does. In release 1.1 the flat
-timing of the whole unit in ``shift`` (``make check-flat-timing``) gives
-+9,313.5 ps setup at SS and +47.3 ps hold at FF on the paths into the tiles,
-and +9,219.5 ps and +86.0 ps on the paths out of them.
+and out of the tile scan pins, as our sign-off does. In be4df9b the flat
+timing of the whole unit in ``shift``, with ``scan_en`` free
+(``make check-flat-timing``), gives +9,317.8 ps setup at SS and +40.0 ps hold
+at FF on the paths into the tiles, and +9,207.4 ps and +54.3 ps on the paths
+out of them.
 
 Estimates
 =========

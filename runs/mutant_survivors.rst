@@ -339,3 +339,29 @@ in the check's netlist. The release runs of releases 1.0 and 1.0.1 made no such 
 proof would drop top 2, 3 and 17 was not tried. The arguments for
 top 2, 17 and 3 were read from the RTL and the mutated netlist and are backed by the probe runs
 above, not by a proof.
+
+After the weight-path repair
+----------------------------
+
+The weight-path repair changes the top's RTL (loader, reader and sequencer), so the top's mutant
+check draws again. Its runs in the whole ``make signoff`` of commits ee2c860 and be4df9b (the same
+RTL) left these survivors, and CI on commit f0d9dab left the same ones. The lines are be4df9b's:
+
+.. code-block:: text
+
+   tile: 17, 96, 97, 103, 106, 108 (the tile's RTL is unchanged)
+   top:
+   PASS  mutants      2 of 2 items passed, 1208 s
+           note: survivor 2 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_5.lanes[15].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 3 (all): rtl/mxu_result_collector.v:148: u_result_collector.chain_out[262] stuck at 1 in 'chain_out[256*row_select[bit_index / 24] + bit_index]', in the logic of u_result_collector.chain_selected (Yosys's $bmux, pin A, bit 262 of 1024)
+           note: survivor 17 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_7.lanes[28].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 23 (all): rtl/mxu_accumulator.v:104: '!rst_n' stuck at 0 in 'sum_valid | !rst_n', in the logic of u_tile_1.u_accumulator.u_gate_11.enable
+           note: survivor 97 (control): rtl/mxu_sequencer.v:423: '!rst_n' stuck at 1 in '!rst_n || !row_rst_n[row_index]', in the logic of u_sequencer.tile_enable
+           note: survivor 103 (control): rtl/mxu_accumulator.v:70: u_tile_3.u_accumulator.shift_16 stuck at 0
+
+Top 2, 3, 17 and 23 are the mutants of release 1.1 with the same numbers and text. Top 97 and 103 are
+release 1.1's top 95 and 102: the same changes, renumbered by the new draw, and top 97's line moved
+by the three lines that the sequencer gained. Their arguments above stand. None of the survivors lies
+in the logic that the repair added. The probe runs of release 1.1 (every output at every
+edge) were not repeated on this draw, and the check again tried no survivor for equivalence
+(``$mem_v2``).

@@ -28,18 +28,18 @@ galloon_mxu,bench_rate_pct,99.92
 galloon_mxu,bench_result_delay,18
 galloon_mxu,bench_vector_results,1616
 galloon_mxu,bench_wgt_ready_extra_stalls,0
-galloon_mxu,cell_area_um2,9821.54
+galloon_mxu,cell_area_um2,9752.61
 galloon_mxu,core_area_um2,145895
 galloon_mxu,die_area_um2,147599
 galloon_mxu,excepted_endpoints,0
-galloon_mxu,exceptions,2
-galloon_mxu,hold_slack_ns,0.007733
+galloon_mxu,exceptions,1
+galloon_mxu,hold_slack_ns,0.006706
 galloon_mxu,period_ns,0.8333
-galloon_mxu,power_mw,261.868
-galloon_mxu,setup_slack_ns,0.04587
-galloon_mxu,synth_cells,24737
-galloon_mxu,timed_endpoints,73128
-galloon_mxu,wire_length_um,1.7051e+06
+galloon_mxu,power_mw,261.53
+galloon_mxu,setup_slack_ns,0.031037
+galloon_mxu,synth_cells,25224
+galloon_mxu,timed_endpoints,84896
+galloon_mxu,wire_length_um,1.70252e+06
 mxu_tile,bench_cycles,5213
 mxu_tile,bench_idle_end_ns,552.108
 mxu_tile,bench_idle_start_ns,218.508
@@ -73,11 +73,11 @@ mxu_tile,cell_area_um2,3224.44
 mxu_tile,core_area_um2,4845.3
 mxu_tile,die_area_um2,5153.46
 mxu_tile,excepted_endpoints,0
-mxu_tile,exceptions,2
+mxu_tile,exceptions,1
 mxu_tile,hold_slack_ns,0.008151
 mxu_tile,period_ns,0.8333
 mxu_tile,power_mw,8.84749
 mxu_tile,setup_slack_ns,0.040979
 mxu_tile,synth_cells,16229
-mxu_tile,timed_endpoints,16910
+mxu_tile,timed_endpoints,21022
 mxu_tile,wire_length_um,110606
