@@ -74,8 +74,8 @@ puts "eco: $released kept nets over their slew limit released to the repair"
 # HOLD BUFFERS ON SETUP PATHS
 # Hold repair before routing, on estimated wires, can leave a port path with more delay than hold at
 # FF needs. With the port register clocks of the clock tree stage, wgt_tlast reached its register
-# through three hold buffers, with setup +11.3 ps at SS and hold +47.5 ps at FF on extracted wires (the
-# run of make signoff at commit ee2c860 with that stage added), and the repair below takes no hold
+# through three hold buffers, with setup +11.3 ps at SS and hold +47.5 ps at FF on extracted wires (a
+# layout of commit ee2c860 with that stage added), and the repair below takes no hold
 # buffer out. Each endpoint below the setup margin loses the hold buffer nearest to it on a chain of
 # cells that each drive one load, where its worst hold slack less that buffer's delay on the hold
 # path still meets the hold margin. The changed nets are routed again before the repair.
