@@ -20,13 +20,14 @@ keeps the faults found in the plan, and [runs](runs/runs.rst) has the table of r
 
 ## Status
 
-The head of `main` is signed off at both levels. A whole `make signoff` from a clean checkout of
-commit be4df9b gave
+Commit be4df9b is signed off at both levels, and the commits after it change only records, documents
+and one comment of the flow. A whole `make signoff` from a clean checkout of commit be4df9b gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with the project's checks (7 of 7) and `make handoff` passing ([Weight path repair and scan-enable
+with the project's checks (7 of 7) and `make handoff` passing, and the tile's release run on that
+build gave `SIGNOFF PASS mxu_tile: 28 passed` ([Weight path repair and scan-enable
 timing](runs/weight_path.rst)). Against release 1.1 it mends three faults in the top's scale writes
 (a load that ended inside a scale word lost the older scales of that word, a set could be read before
 its last scale word was written, and a run of packets could overflow the loader's staging buffer),
