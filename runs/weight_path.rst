@@ -154,8 +154,11 @@ The whole run of commit be4df9b signed off both levels:
    PASS hand-off: 24 views, 8 constraint files load cleanly, model tests pass
    4 passed, 0 failed
 
-The release run of the tile on that build (``make release-run-mxu_tile``) gave ``SIGNOFF PASS
-mxu_tile: 28 passed``. Lines of the whole run are in ``signoff_be4df9b_excerpt.txt``.
+The release runs on that build gave ``SIGNOFF PASS mxu_tile: 28 passed`` (``make
+release-run-mxu_tile`` beside the top's part of the whole run, 1,629 s) and ``SIGNOFF PASS
+galloon_mxu: 30 passed`` (``make release-run-galloon_mxu`` after it, 1,684 s), each with its record
+check at 43 of 43. Lines of the whole run are in ``signoff_be4df9b_excerpt.txt`` and those of the
+release runs in ``release_runs_be4df9b_excerpt.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -26,9 +26,13 @@ and one comment of the flow. A whole `make signoff` from a clean checkout of com
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with the project's checks (7 of 7) and `make handoff` passing, and the tile's release run on that
-build gave `SIGNOFF PASS mxu_tile: 28 passed` ([Weight path repair and scan-enable
-timing](runs/weight_path.rst)). Against release 1.1 it mends three faults in the top's scale writes
+with the project's checks (7 of 7) and `make handoff` passing, and the release runs of the sign-off
+command on that build gave
+
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS galloon_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+([Weight path repair and scan-enable timing](runs/weight_path.rst)). Against release 1.1 it mends three faults in the top's scale writes
 (a load that ended inside a scale word lost the older scales of that word, a set could be read before
 its last scale word was written, and a run of packets could overflow the loader's staging buffer),
 times `scan_en` against its 2.0 ns budget in `shift` at both levels, keeps the top's port register
