@@ -14,8 +14,9 @@ These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
 - *be4df9b*: the whole ``make signoff`` run from a clean checkout of commit
-  be4df9b, the head after release 1.1. It signed off both levels, and the
-  project's checks and ``make handoff`` passed in it. Against release 1.1 it
+  be4df9b, after release 1.1, and the release runs of the sign-off command at
+  both levels on that checkout. It signed off both levels, and the project's
+  checks and ``make handoff`` passed in it. Against release 1.1 it
   mends the weight path's scale writes, times ``scan_en`` in ``shift``, keeps
   the top's port register clocks near the mean and takes surplus hold buffers
   out of the top's setup paths. The tile's layout is release 1.1's. The macro
