@@ -90,7 +90,7 @@ Known weaknesses:
 - The hand-off SDC's plain port delays read 38.5 ps more input slack at SS than the project's constraints, because the timer gives input paths no credit for the clock tree that they share with the reference register (integration notes, section Port budgets).
 - Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)). Tile 17 (bit 30 of the sticky count) is proved without effect by `make check-sticky`; tile 96, 97, 106 and 108 and top 23 change only the accumulator writes made in reset; tile 103 adds one such write after a reset of one edge; top 97 keeps a tile's clock enable high, which costs power only; top 2 and 17 read another of the activation format's equal copies, and top 3 changes an input of a selector that never selects it (argued from the RTL and the mutated netlist, not proved); top 103 (tile 3's shadow never shifts) no longer shows at any output, since the gated port register keeps its last beat while `res_tvalid` is low. In all twelve bench runs each of release 1.1's top survivors gave the same outputs as the design at every edge (an uncommitted probe on the mutated source of release 1.1); the weight-path repair renumbered top 95 and 102 as 97 and 103 and added none, and the probe was not repeated.
 - The top's RTL since the bank gates holds arrays of wires (the gated entries of the collector, loader and reader, the staging words) that the sign-off command's mutant check keeps as memories, which its prover cannot model, so it no longer tries the top's survivors for equivalence ("Cannot find the model for subcircuit $mem_v2"). Equivalent mutants such as top 2, 3 and 17 therefore stay as survivors and are argued by hand ([Mutant survivors](runs/mutant_survivors.rst)).
-- CI passed 10 of 10 in 937 s on a clean clone of commit ecf70ab with the machine to itself, within its aim of 20 minutes, but only because the top's mutant check (849 s) no longer runs the survivor proofs above; release 1.0.1's took 26 to 29 minutes ([CI time](runs/ci_time.rst)).
+- CI passed 10 of 10 in 384 s on a clean clone of commit d2615a4 with the machine to itself, within its aim of 20 minutes, but only because the top's mutant check no longer runs the survivor proofs above; release 1.0.1's took 26 to 29 minutes ([CI time](runs/ci_time.rst)).
 - Where the machine runs out of memory in CI, the kernel stops one of the top's two large mutant processes, and the check may then leave more survivors ([CI time](runs/ci_time.rst)).
 - The top's sign-off needs about 60 GB of memory and swap and runs only beside the memory gate ([Memory gate scope](runs/memory_gate_scope.rst)).
 - P = 16, which the specification accepts, is not implemented, and selecting it stops elaboration (integration notes, section Not provided).
