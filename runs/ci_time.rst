@@ -123,5 +123,5 @@ A run of commit f0d9dab (the mended weight path and scan-enable constraints), fr
 an empty HOME, passed all ten steps in 703 s while the first whole run of ``make signoff`` shared the
 machine. A run of commit d2615a4 (the records of be4df9b), from a clean clone with an empty HOME and
 the machine to itself, passed all ten steps in 384 s. The top's bench, coverage and mutant check
-took 384 s and left the six survivors of the whole runs (top 2, 3, 17, 23, 97 and 103); it again
+took 309 s and left the six survivors of the whole runs (top 2, 3, 17, 23, 97 and 103); it again
 tried no survivor for equivalence (``$mem_v2``).
