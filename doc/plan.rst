@@ -925,7 +925,7 @@ selects merged). L, the ports and the outlines are
 unchanged.
 
 A fourth change mended the scale writes of the weight path (commits 1694e19 and
-c50e6f3, see Memories and Weight sets). A load that ended inside a scale word
+3a31356, see Memories and Weight sets). A load that ended inside a scale word
 lost the older scales of that word, a set could be read before its last scale
 word was written, and a run of packets that restart the reads could overflow
 the staging buffer. Synthesis then gives the top 25,249 cells with 11,634 flops

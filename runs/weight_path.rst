@@ -3,7 +3,7 @@ Weight path repair and scan-enable timing
 
 Three faults in the top's scale writes gave wrong results after release 1.1 with nothing to see at
 the ports, and the sign-off timed ``scan_en`` in neither mode. The RTL of the weight loader, the
-weight reader and the sequencer changed (commits 1694e19 and c50e6f3), and the shift constraints of
+weight reader and the sequencer changed (commits 1694e19 and 3a31356), and the shift constraints of
 both levels and the top's flow constraints changed (commit ebe8644), and the top's clock tree and ECO
 stages gained a step each (commit be4df9b). Both levels were laid out again and signed off in the
 whole run of ``make signoff`` from a clean checkout of commit be4df9b.
