@@ -336,8 +336,9 @@ by both, and its port use is as follows.
   ends inside a word leaves the word's later scales to the set's older
   contents, so that word is first read back and merged, one read per load.
 - Each restart of block 0's reads launches a scale read at once, so a run of
-  packets can take the port in every cycle. Without restarts at most 5 of every
-  8 cycles are used.
+  packets can take the port in every cycle. Without restarts the reads use at
+  most 4 of every 8 cycles, and each finished word one more (two for a word
+  that is merged).
 
 Reads take priority. Finished words wait in a two-word staging buffer, and the
 loader takes no beat that finishes a word unless the buffer is sure to have room
