@@ -145,7 +145,10 @@ module mxu_result_collector #(
     end
 
     for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin : port_bits
-      assign chain_selected[bit_index] = chain_out[256*row_select[bit_index / 24] + bit_index];
+      wire [1:0] row = row_select[bit_index / 24];
+
+      assign chain_selected[bit_index] = row[1] ? (row[0] ? chain_out[768 + bit_index] : chain_out[512 + bit_index])
+                                                : (row[0] ? chain_out[256 + bit_index] : chain_out[bit_index]);
       assign port_next[bit_index] = empty_select[bit_index / 24] ? chain_selected[bit_index] : buffer_head[bit_index];
     end
   endgenerate
