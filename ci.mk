@@ -71,9 +71,9 @@ ci_nice_ci-bench-top := 0
 $(foreach job,$(CI_LAYOUT_LANE),$(eval ci_threads_$(job) := $(CI_LAYOUT_THREADS)))
 $(foreach job,$(CI_SIDE_LANE),$(eval ci_threads_$(job) := $(CI_SIDE_THREADS)))
 
-# The top's mutant check grows two processes to about 17 and 23 GB, which the kernel can stop when
-# the machine runs out of memory. Sign-off beside it gets two cores, because each core holds a timing
-# session of about 0.8 GB.
+# The top's mutant check grows two processes to about 5 GB each; in the CI run of commit ee2d79d on a
+# 47 GB machine without swap at least 31 GB stayed available. Sign-off beside it gets two cores,
+# because each core holds a timing session of about 0.8 GB.
 $(foreach job,$(CI_LAYOUT_LANE) $(CI_SIDE_LANE),$(eval ci_signoff_cores_$(job) := 2))
 
 # The two other lanes run at a lower priority. With them at the same priority the top's mutant check

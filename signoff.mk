@@ -8,11 +8,11 @@ SIGNOFF_STEPS := signoff-tile signoff-top check-all handoff
 .PHONY: signoff signoff-prerequisites signoff-tile signoff-top
 
 # PREREQUISITES
-# A whole run takes about two hours and its last step needs pytest, so what it needs is checked before
-# the first step. A full build takes about 13 GB, and the top's checks need about 60 GB of memory and
-# swap together.
+# A whole run takes more than an hour and its last step needs pytest, so what it needs is checked
+# before the first step. A full build takes about 13 GB, and the top's checks need about 40 GB of
+# memory and swap together (see signoff-top).
 SIGNOFF_COMMANDS := signoff openroad yosys klayout sta verilator tclsh python3 $(TOOL_COMMANDS)
-SIGNOFF_MEMORY_GB ?= 60
+SIGNOFF_MEMORY_GB ?= 40
 SIGNOFF_DISK_GB ?= 15
 
 signoff-prerequisites:
@@ -33,18 +33,14 @@ signoff: signoff-prerequisites
 signoff-tile: mxu_tile-final mxu_tile-abstract
 	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
-# The top's rtl check reads the whole unit in two processes of about 18 and 25 GB, and its mutant check
-# grows two of about 17 and 24 GB. Beside all the other checks the rtl check was killed for memory in
-# two whole runs on a 47 GB machine without swap. With two cores the run kept its memory but its DRC
-# alone needed about seven hours (304 windows, two at a time). With eight cores all four large
-# processes ran at once, the machine spent most of its time swapping, and the rtl check's readers hit
-# their time-out after 60 minutes. With the four held to two at a time, one reader grew to 46 GB and
-# still ran 40 minutes, as it had in the run on two cores, and the mutant check's two waited. The
-# top's checks now run on twelve cores beside flow/memory_gate.sh, which holds the large processes to
-# two at a time, lets a second one run only with 25 GB of memory free and stops the newer of two when
-# under 2 GB stays free (the sign-off command's own process takes up to 23 GB); the configuration's
-# patience of 12 multiplies each tool's time-out by 12 (three hours for those readers). The machine
-# needs about 60 GB of memory and swap. The gate's log is build/signoff/memory_gate_top.log.
+# The top's checks run on twelve cores. In a run of them on commit ee2d79d, on a machine of 47 GB of
+# memory without swap and with the tile's checks running beside them, the machine kept at least 10 GB
+# of memory available: the sign-off command's own process grew to 12.5 GB, each of the routing
+# check's router sessions to about 7 GB and the mutant check's two processes to about 5 GB. Hence the
+# 40 GB above. flow/memory_gate.sh runs beside them: it holds yosys processes over 3 GB to two at a
+# time, lets a second one continue only with 25 GB of memory free, and stops the newer of two when
+# under 2 GB stays free. In that run it stopped none. Its log is build/signoff/memory_gate_top.log.
+# The configuration's patience of 12 multiplies each tool's time-out by 12.
 # The gate is given the PID of the recipe's shell and acts only on the processes below it, so another
 # run on the same machine is never stopped. The sign-off command stays in the foreground, because a
 # command started with & ignores an interrupt.
@@ -57,7 +53,7 @@ signoff-top: galloon_mxu-final
 # RELEASE RUNS
 # The release bars at both levels, on the build that the last whole run left and against the record that
 # it wrote, so nothing is rebuilt here. The tile runs first, and a failed tile stops the target before
-# the top's run, which needs about 60 GB of memory and swap and 80 minutes. Each run has a memory gate
+# the top's run, which needs about 40 GB of memory and swap. Each run has a memory gate
 # of its own, bound to its recipe line's shell, and passes only with exit status 0 and SIGNOFF PASS on
 # its last line.
 SIGNOFF ?= signoff

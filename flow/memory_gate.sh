@@ -5,9 +5,9 @@
 # the process that runs the sign-off command, are counted, stopped or continued, so that other runs on
 # the same machine are left alone. A yosys process over 3 GB of virtual memory counts as large. Past
 # the limit the newest is stopped (SIGSTOP). A stopped one is continued, oldest first, when none runs,
-# or when fewer than the limit run and the machine has more than 25 GB of memory available (one of the
-# rtl check's readers grows to about 46 GB). Other processes, such as the sign-off command's own (up to
-# 23 GB), are not counted but do take memory: so while more than one large process runs and the machine
+# or when fewer than the limit run and the machine has more than ROOM of memory available. Other
+# processes, such as the sign-off command's own and the router sessions of its checks, are not
+# counted but do take memory: so while more than one large process runs and the machine
 # has had less than FLOOR of memory available for three polls in a row, the newest is stopped too. A
 # process is continued whenever none runs, so the gate never holds every process at once. The gate ends
 # with ROOT, and on exit it continues every process that it stopped and that is still stopped. Each stop
