@@ -365,3 +365,28 @@ by the three lines that the sequencer gained. Their arguments above stand. None 
 in the logic that the repair added. The probe runs of release 1.1 (every output at every
 edge) were not repeated on this draw, and the check again tried no survivor for equivalence
 (``$mem_v2``).
+
+After the collector's row select
+--------------------------------
+
+Commit ee2d79d rewrites the collector's row select (``top_memory.rst``), so the top's mutant check
+draws again. Its run in the whole ``make signoff`` of commit 6cedad2 left these survivors, and CI on
+commit ee2d79d left the same ones:
+
+.. code-block:: text
+
+   tile: 17, 96, 97, 103, 106, 108 (the tile's RTL is unchanged)
+   top:
+   PASS  mutants      2 of 2 items passed, 725 s
+           note: survivor 2 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_5.lanes[15].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 17 (all): rtl/mxu_tile.v:193: bit 3 of a constant inverted in 'format_copy_5[lane / 2]', in the logic of u_tile_7.lanes[28].u_lane.act_format (Yosys's $memrd_v2, pin ADDR, bit 3 of 4)
+           note: survivor 22 (all): rtl/mxu_accumulator.v:104: '!rst_n' stuck at 0 in 'sum_valid | !rst_n', in the logic of u_tile_1.u_accumulator.u_gate_11.enable
+           note: survivor 97 (control): rtl/mxu_sequencer.v:423: '!rst_n' stuck at 1 in '!rst_n || !row_rst_n[row_index]', in the logic of u_sequencer.tile_enable
+           note: survivor 103 (control): rtl/mxu_accumulator.v:70: u_tile_3.u_accumulator.shift_16 stuck at 0
+
+Top 2, 17, 97 and 103 are be4df9b's mutants with the same numbers and text, and top 22 is its top 23
+(edge-11 gate of tile 1 closed in reset) with a new number. Their arguments above stand. Top 3 of
+be4df9b changed an input of the rewritten selector, which no longer exists, and the new draw's
+mutant 3 (a constant of the collector's read select inverted) is caught by ``+test=gaps``. The probe
+runs of release 1.1 were not repeated on this draw, and the check again tried no survivor for
+equivalence (``$mem_v2``).

@@ -28,18 +28,18 @@ galloon_mxu,bench_rate_pct,99.92
 galloon_mxu,bench_result_delay,18
 galloon_mxu,bench_vector_results,1616
 galloon_mxu,bench_wgt_ready_extra_stalls,0
-galloon_mxu,cell_area_um2,9752.61
+galloon_mxu,cell_area_um2,9705.99
 galloon_mxu,core_area_um2,145895
 galloon_mxu,die_area_um2,147599
 galloon_mxu,excepted_endpoints,0
 galloon_mxu,exceptions,1
-galloon_mxu,hold_slack_ns,0.006706
+galloon_mxu,hold_slack_ns,0.00792
 galloon_mxu,period_ns,0.8333
-galloon_mxu,power_mw,261.53
-galloon_mxu,setup_slack_ns,0.031037
-galloon_mxu,synth_cells,25224
+galloon_mxu,power_mw,262.287
+galloon_mxu,setup_slack_ns,0.037867
+galloon_mxu,synth_cells,25067
 galloon_mxu,timed_endpoints,84896
-galloon_mxu,wire_length_um,1.70252e+06
+galloon_mxu,wire_length_um,1.69257e+06
 mxu_tile,bench_cycles,5213
 mxu_tile,bench_idle_end_ns,552.108
 mxu_tile,bench_idle_start_ns,218.508
