@@ -33,13 +33,14 @@ signoff: signoff-prerequisites
 signoff-tile: mxu_tile-final mxu_tile-abstract
 	signoff run signoff/mxu_tile.toml --record --out build/signoff/mxu_tile
 
-# The top's checks run on twelve cores. In a run of them on commit ee2d79d, on a machine of 47 GB of
-# memory without swap and with the tile's checks running beside them, the machine kept at least 10 GB
-# of memory available: the sign-off command's own process grew to 12.5 GB, each of the routing
-# check's router sessions to about 7 GB and the mutant check's two processes to about 5 GB. Hence the
-# 40 GB above. flow/memory_gate.sh runs beside them: it holds yosys processes over 3 GB to two at a
-# time, lets a second one continue only with 25 GB of memory free, and stops the newer of two when
-# under 2 GB stays free. In that run it stopped none. Its log is build/signoff/memory_gate_top.log.
+# The top's checks run on twelve cores. On a machine of 47 GB of memory without swap, the whole run of
+# commit 6cedad2 kept at least 14.5 GB available, and a run of the top's checks on commit ee2d79d with
+# the tile's checks beside them at least 10 GB. The sign-off command's own process grew to 12.5 GB,
+# each of the routing check's router sessions to about 7 GB and the mutant check's two processes to
+# about 5 GB. Hence the 40 GB above. flow/memory_gate.sh runs beside them: it holds yosys processes
+# over 3 GB to two at a time, lets a second one continue only with 25 GB of memory free, and stops the
+# newer of two when under 2 GB stays free. It stopped none in those runs. Its log is
+# build/signoff/memory_gate_top.log.
 # The configuration's patience of 12 multiplies each tool's time-out by 12.
 # The gate is given the PID of the recipe's shell and acts only on the processes below it, so another
 # run on the same machine is never stopped. The sign-off command stays in the foreground, because a

@@ -13,14 +13,22 @@ specification*.
 These notes are for the engineer who places the macro. Figures name the run
 that made them:
 
+- *6cedad2*: the whole ``make signoff`` run from a clean checkout of commit
+  6cedad2, and the release runs of the sign-off command at both levels on that
+  checkout. It signed off both levels, and the project's checks and
+  ``make handoff`` passed in it. Against be4df9b it rewrites one expression of
+  the top's result collector as an equivalent four-way choice, which lets the
+  top's sign-off run in about 40 GB of memory and gives a slightly different
+  netlist, so the top was laid out again with the same ports, outline, pins
+  and latency. The tile's layout is release 1.1's. The
+  macro delivered from it is this one.
 - *be4df9b*: the whole ``make signoff`` run from a clean checkout of commit
   be4df9b, after release 1.1, and the release runs of the sign-off command at
   both levels on that checkout. It signed off both levels, and the project's
   checks and ``make handoff`` passed in it. Against release 1.1 it
   mends the weight path's scale writes, times ``scan_en`` in ``shift``, keeps
   the top's port register clocks near the mean and takes surplus hold buffers
-  out of the top's setup paths. The tile's layout is release 1.1's. The macro
-  delivered from it is this one.
+  out of the top's setup paths. The tile's layout is release 1.1's.
 - *release 1.1*: the whole ``make signoff`` run from a clean checkout of
   commit 88e973c, the released commit, and the release runs of the sign-off
   command at both levels on that checkout. It gates the top's banks, limits
@@ -196,7 +204,7 @@ of the tile's south edge) through one clock gate per tile, and each tile has a
 tree of its own.
 
 Insertion delays are late arrivals with the 5% derate, from the ``clk`` pin of
-the level, on its final layout with its extracted parasitics (be4df9b).
+the level, on its final layout with its extracted parasitics (6cedad2).
 
 .. list-table::
    :header-rows: 1
@@ -205,20 +213,20 @@ the level, on its final layout with its extracted parasitics (be4df9b).
      - SS
      - FF
    * - top flops, range (mean)
-     - 617.2 to 711.3 ps (667.4)
-     - 380.6 to 441.1 ps (407.6)
+     - 595.5 to 657.0 ps (625.8)
+     - 360.3 to 404.6 ps (379.6)
    * - SRAM clock pins
-     - 652.1 to 676.4 ps
-     - 401.6 to 418.8 ps
+     - 621.7 to 639.2 ps
+     - 377.7 to 394.5 ps
    * - tile ``clk`` pins
-     - 424.6 to 458.0 ps
-     - 259.1 to 280.1 ps
+     - 395.8 to 431.0 ps
+     - 241.1 to 263.8 ps
    * - flops inside a tile, from the tile's ``clk``, range (mean)
      - 199.0 to 226.6 ps (214.5)
      - 116.9 to 135.4 ps (125.8)
    * - port budget reference, top
-     - 626.9 ps
-     - 383.3 ps
+     - 587.7 ps
+     - 357.0 ps
    * - port budget reference, tile
      - 197.8 ps
      - 116.6 ps
@@ -227,17 +235,17 @@ The port budgets count from the mean clock arrival at the level's registers.
 The reference in the table is that mean as the project's constraints compute
 it. It lies between the early and the late arrival of the register at the mean,
 which is why it is lower than the late mean above. From the tiles' views, the
-tiles' flops are clocked 598.7 to 672.8 ps after the macro's ``clk`` pin at SS
-and 362.0 to 407.8 ps at FF (be4df9b), so the latest tile flop is at most
-5.4 ps (SS) and 0.2 ps (FF) after the top's mean. The top's registers behind the bank gates are among the top flops in
+tiles' flops are clocked 570.1 to 645.9 ps after the macro's ``clk`` pin at SS
+and 344.1 to 391.7 ps at FF (6cedad2), so the latest tile flop is at most
+20.0 ps (SS) and 12.1 ps (FF) after the top's mean. The top's registers behind the bank gates are among the top flops in
 the table. The top's clock
 reports ``final_SS_tile_clocks.txt`` and ``final_FF_tile_clocks.txt`` list
 every tile.
 
 Flat timing of the whole unit, the top's netlist with the sixteen tile netlists
 and both levels' parasitics, passes at the frozen latency: setup +33.9 ps at SS
-between registers and +29.0 ps on port paths, hold +8.1 ps at FF and
-+4.2 ps on port paths, and ``shift`` passes (be4df9b,
+between registers and +35.9 ps on port paths, hold +8.4 ps at FF and
++6.9 ps on port paths, and ``shift`` passes (6cedad2,
 ``make check-flat-timing``). The port paths are reported only, because the
 flat netlist's mean arrival, which places the port delays, takes in the tiles'
 flops.
@@ -267,33 +275,33 @@ reference of that corner.
    * - ``act_*``
      - ``func``
      - 330 ps
-     - 956.9 / 713.3 ps
-     - -296.9 / -53.3 ps
+     - 917.7 / 687.0 ps
+     - -257.7 / -27.0 ps
    * - ``wgt_*``
      - ``func``
      - 420 ps
-     - 1046.9 / 803.3 ps
-     - -206.9 / 36.7 ps
+     - 1007.7 / 777.0 ps
+     - -167.7 / 63.0 ps
    * - ``res_*``
      - ``func``
      - 375 ps
-     - 1001.9 / 758.3 ps
-     - -251.9 / -8.3 ps
+     - 962.7 / 732.0 ps
+     - -212.7 / 18.0 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
      - 420 ps
-     - 1046.9 / 803.3 ps
-     - -206.9 / 36.7 ps
+     - 1007.7 / 777.0 ps
+     - -167.7 / 63.0 ps
    * - every port but ``clk``
      - ``shift``
      - 2.0 ns
-     - 2626.9 / 2383.3 ps
-     - 1373.1 / 1616.7 ps
+     - 2587.7 / 2357.0 ps
+     - 1412.3 / 1643.0 ps
    * - every port, minimum
      - both
      - 0
-     - 626.9 / 383.3 ps
-     - -626.9 / -383.3 ps
+     - 587.7 / 357.0 ps
+     - -587.7 / -357.0 ps
 
 The tile's files follow the same rule from 197.8 ps at SS and 116.6 ps at FF,
 with 300 ps on the north and south inputs and 430 ps on the west inputs and
@@ -304,7 +312,7 @@ mean, on the macro's own tree, read late for setup and early for hold. The
 plain delays count from the fixed mean, so the macro's tree then carries its
 full 5% derate against the chip's clock, which the chip must model on its own
 side. ``make check-port-budgets`` times both on the final netlists with their
-parasitics, one corner a session. In be4df9b the worst port slacks are:
+parasitics, one corner a session. In 6cedad2 the worst port slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -315,25 +323,25 @@ parasitics, one corner a session. In be4df9b the worst port slacks are:
      - Project's SDC, FF
      - Hand-off SDC, FF
    * - top inputs, setup
-     - 28.6 ps
-     - 70.0 ps
-     - 182.1 ps
-     - 206.7 ps
+     - 34.2 ps
+     - 72.5 ps
+     - 169.6 ps
+     - 192.3 ps
    * - top inputs, hold
-     - 37.5 ps
-     - 79.0 ps
-     - 16.4 ps
-     - 40.9 ps
+     - 27.5 ps
+     - 65.9 ps
+     - 11.1 ps
+     - 33.7 ps
    * - top outputs, setup
-     - 42.2 ps
-     - 61.2 ps
-     - 218.5 ps
-     - 229.3 ps
+     - 69.8 ps
+     - 77.8 ps
+     - 241.1 ps
+     - 245.0 ps
    * - top outputs, hold
-     - 90.1 ps
-     - 80.4 ps
-     - 22.6 ps
-     - 31.4 ps
+     - 101.1 ps
+     - 79.6 ps
+     - 44.0 ps
+     - 33.3 ps
    * - tile inputs, setup
      - 117.2 ps
      - 134.2 ps
@@ -355,14 +363,14 @@ parasitics, one corner a session. In be4df9b the worst port slacks are:
      - 46.3 ps
      - 49.9 ps
 
-On the top's inputs the hand-off files read 38.5 ps more slack at SS and
-22.4 ps at FF than the project's constraints, in setup and hold alike. The
-difference comes from the reference alone. On the worst input path of release
-1.0.1 (``res_tready`` into the collector's read select) both files give the
-same data delay and the same capture clock. The project's input delay starts at
-its reference register's clock pin, read late for setup and early for hold,
-while the hand-off delay starts at the mean between them. The timer gives an
-input path no credit for the clock tree that the reference register shares
+On the top's inputs the hand-off files read 38.3 ps more slack at SS and
+22.7 ps at FF than the project's constraints in setup, and 38.4 ps and 22.6 ps
+in hold. The difference comes from the reference alone. On the worst input path
+of release 1.0.1 (``res_tready`` into the collector's read select) both files
+give the same data delay and the same capture clock. The project's input delay
+starts at its reference register's clock pin, read late for setup and early for
+hold, while the hand-off delay starts at the mean between them. The timer gives
+an input path no credit for the clock tree that the reference register shares
 with the capture register, so the project's figure keeps half the spread of
 that register's late and early arrival on each side. Output paths get the
 credit, so their gap is smaller and varies by path. Sign-off judges the
@@ -422,20 +430,20 @@ levels, and the drops add. The SRAMs are counted at 5 mW per
    * - ``mxu_tile``
      - 0.5% (3.15 mV)
      - the M8 landings on its M5 straps
-     - 0.44% (2.78 mV)
-     - be4df9b
+     - 0.44% (2.76 mV)
+     - 6cedad2
    * - ``galloon_mxu``
      - 1.5% (9.45 mV)
      - every M9 strap of the macro
-     - 1.36% (8.56 mV)
-     - be4df9b
+     - 1.34% (8.47 mV)
+     - 6cedad2
 
 The whole 2% is spent inside the macro. The chip's drop from its bumps to the
 macro's M9 straps is not in either share, and the chip must budget it on top.
-The macro took 261.5 mW at SS in the sustained workload, 215.2 mW of it in the
-nine SRAMs and the sixteen tiles (be4df9b; 261.9 mW in release 1.1),
+The macro took 262.3 mW at SS in the sustained workload, 215.2 mW of it in the
+nine SRAMs and the sixteen tiles (6cedad2; 261.9 mW in release 1.1),
 which the chip's grid must carry for each of the 32 macros. With the unit
-idle its standard cells take 6.98 mW (be4df9b, ``make check-targets``).
+idle its standard cells take 7.67 mW (6cedad2, ``make check-targets``).
 
 Test
 ====
@@ -445,14 +453,14 @@ to ``scan_out[15:0]`` on the east edge. ``scan_en`` selects shift, at 10 ns
 (100 MHz), and is also the test enable of every clock gate. It must be low in
 ``func`` and may change only while ``clk`` runs at 10 ns, with the 2.0 ns budget
 of every port in ``shift``. Our sign-off times its tree from the pin to every
-scan flop and clock gate in ``shift``. Chain 4r+q passes about 726 of the top's own flops and then tile chain
+scan flop and clock gate in ``shift``. Chain 4r+q passes about 727 of the top's own flops and then tile chain
 q of the four tiles of tile row r, from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Flops (be4df9b)
+     - Flops (6cedad2)
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - 4,815
    * - 1, 5, 7, 9, 13, 15
@@ -473,10 +481,10 @@ arc as it was with the enable held low, table for table. The scan flop's check
 at its scan input does not depend on the enable, so the chains' arcs were
 already in the views of release 1.0, and only ``scan_en`` had none. A top that
 times the tiles by these views in ``shift`` therefore times every path into
-and out of the tile scan pins, as our sign-off does. In be4df9b the flat
+and out of the tile scan pins, as our sign-off does. In 6cedad2 the flat
 timing of the whole unit in ``shift``, with ``scan_en`` free
-(``make check-flat-timing``), gives +9,317.8 ps setup at SS and +40.0 ps hold
-at FF on the paths into the tiles, and +9,207.4 ps and +54.3 ps on the paths
+(``make check-flat-timing``), gives +9,321.4 ps setup at SS and +60.9 ps hold
+at FF on the paths into the tiles, and +9,211.6 ps and +75.9 ps on the paths
 out of them.
 
 Estimates

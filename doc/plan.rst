@@ -933,6 +933,17 @@ the staging buffer. Synthesis then gives the top 25,249 cells with 11,634 flops
 (the run of ``make signoff`` at commit be4df9b). L, the ports and the outlines
 are unchanged.
 
+A fifth change rewrote one expression of the result collector (commit
+ee2d79d). The port's bit of the captured row was a bit select with a computed
+index, ``chain_out[256*row + bit]``, on the 1,024-bit chain vector. The
+sign-off command's rtl check reads the top's RTL through a Verilog reader that
+makes each of those 256 selects a selector across the whole vector. That reader
+took 26.6 GB for the collector alone, and the top's sign-off needed about 60 GB
+of memory and swap. The bit is now chosen among the four rows' bits at fixed indices, which a SAT proof shows
+equal for every select value. Synthesis gives the top 25,092 cells with the
+same 11,634 flops (the run of ``make signoff`` at commit 6cedad2). L, the
+ports and the outlines are unchanged.
+
 Built design
 ============
 
