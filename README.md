@@ -95,7 +95,7 @@ Known weaknesses:
 - The hand-off SDC's plain port delays read 38.3 ps more input slack at SS than the project's constraints, because the timer gives input paths no credit for the clock tree that they share with the reference register (integration notes, section Port budgets).
 - Mutant survivors stay at both levels, each settled by a proof or an argument from the RTL and the interface ([Mutant survivors](runs/mutant_survivors.rst)). Tile 17 (bit 30 of the sticky count) is proved without effect by `make check-sticky`; tile 96, 97, 106 and 108 and top 22 change only the accumulator writes made in reset; tile 103 adds one such write after a reset of one edge; top 97 keeps a tile's clock enable high, which costs power only; top 2 and 17 read another of the activation format's equal copies (argued from the RTL, not proved); top 103 (tile 3's shadow never shifts) no longer shows at any output, since the gated port register keeps its last beat while `res_tvalid` is low. In all twelve bench runs each of release 1.1's top survivors gave the same outputs as the design at every edge (an uncommitted probe on the mutated source of release 1.1); the later draws renumbered top 95, 102 and 23 as 97, 103 and 22 and added none, and the probe was not repeated.
 - The top's RTL since the bank gates holds arrays of wires (the gated entries of the collector, loader and reader, the staging words) that the sign-off command's mutant check keeps as memories, which its prover cannot model, so it no longer tries the top's survivors for equivalence ("Cannot find the model for subcircuit $mem_v2"). Equivalent mutants such as top 2 and 17 therefore stay as survivors and are argued by hand ([Mutant survivors](runs/mutant_survivors.rst)).
-- CI passed 10 of 10 in 384 s on a clean clone of commit d2615a4 with the machine to itself, within its aim of 20 minutes, but only because the top's mutant check no longer runs the survivor proofs above; release 1.0.1's took 26 to 29 minutes ([CI time](runs/ci_time.rst)).
+- CI passed 10 of 10 in 538 s on a clean clone of commit ee2d79d with the machine to itself, within its aim of 20 minutes, but partly because the top's mutant check no longer runs the survivor proofs above; release 1.0.1's took 26 to 29 minutes ([CI time](runs/ci_time.rst), [Memory of the top's sign-off](runs/top_memory.rst)).
 - The top's sign-off needs about 40 GB of memory and swap, a figure taken from the peak of one whole run on one machine, sampled every 10 s ([Memory of the top's sign-off](runs/top_memory.rst)).
 - P = 16, which the specification accepts, is not implemented, and selecting it stops elaboration (integration notes, section Not provided).
 
