@@ -20,8 +20,9 @@ keeps the faults found in the plan, and [runs](runs/runs.rst) has the table of r
 
 ## Status
 
-Commit 6cedad2 is signed off at both levels. A whole `make signoff` from a clean checkout of commit
-6cedad2, on a machine of 47 GB of memory without swap, gave
+Commit 6cedad2 is signed off at both levels, and the commits after it change only records, documents
+and one comment of `signoff.mk`. A whole `make signoff` from a clean checkout of commit 6cedad2, on a
+machine of 47 GB of memory without swap, gave
 
     SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS galloon_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -32,8 +33,9 @@ gave
     SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS galloon_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-([Memory of the top's sign-off](runs/top_memory.rst)). Against commit be4df9b only the result collector's row select
-differs, written as an equivalent four-way choice, and the top was laid out again on the new netlist.
+([Memory of the top's sign-off](runs/top_memory.rst)). Against commit be4df9b only the result
+collector's row select differs, written as an equivalent four-way choice, and the top was laid out
+again on the new netlist.
 The top's sign-off needs about 40 GB of memory and swap. The tile's layout, the latency, ports,
 outlines and limits are unchanged. One item stands open in `tb/pending`: the tile's clock
 tree was not shortened (see the first weakness below).
